@@ -547,11 +547,15 @@ Resets
 
 Each reset is asserted asynchronously at its pin and acts on the unit after its own
 two-stage synchronizer.
-Assertion takes effect within 3 cycles of the clock that it resets (and of the other
-clock, for the register-port handshake); release takes effect 2 to 3 cycles after the pin
+Assertion takes effect at the ports within 3 cycles of the clock that it resets (and of
+the other clock, for the register-port handshake).
+The core reset is registered once more inside the core, so it reaches the core's state
+within 4 `clk` cycles, and its release takes effect 3 to 4 `clk` cycles after the pin
 rises.
+The register-port reset is released 2 to 3 cycles after its pin rises.
 The minimum length of each reset, alone or together, is 5 `reg_clk` cycles (50 ns),
-which covers both synchronizers and one further cycle of each clock.
+which covers both synchronizers, the core reset's register stage and one further cycle
+of each clock.
 
 Core reset
 ~~~~~~~~~~

@@ -91,16 +91,16 @@ The stage table gives the cycle in which a request is in each register.
      - tile rectangle, partial min and max per column; layer offset, first stage
      - slice input register
    * - 3
-     - tile rectangle clamped and final; layer offset plus base
+     - tile rectangle, west and east column pairs; layer offset plus base
      - clamp and tiling index
    * - 4
-     - request queue head, scoreboard check and allocate
+     - tile rectangle clamped and final
      - pitch multiply, first stage; layer base input register
    * - 5
-     - 
+     - request queue head, scoreboard check and allocate
      - pitch multiply, second stage, with the base add; line address output register
    * - 6
-     - coalescer input queue (spine centre)
+     - coalescer head register (spine centre)
      - store: packed texels ready at the earliest
    * - 7
      - leader select and lane match; line register to the slices
@@ -149,14 +149,21 @@ The protocol model (`make model`) checks these rules.
 
 The check, the stall and the allocation form one single-cycle loop of 16 comparators, an
 OR, a priority encoder and the entry write.
-Its inputs are registered in cycle 3, and its logic is placed in a region at the spine
+Its inputs are registered in cycle 4, and its logic is placed in a region at the spine
 centre.
+The check of a request ends in cycle 5, one cycle before its lane lines reach the
+coalescer head, and the coalescer may start a request in the cycle after its check.
 
 Coalescer
 ---------
 
 The coalescer input queue holds, for each request, the 32 lane line addresses from the
 slices and the active mask.
+The oldest request stands in a head register with its own copy of the lane lines, and up
+to five requests wait in entries behind it, six in all as the issue credits allow.
+The head is loaded from the oldest entry, or straight from the slices when no entry
+waits, in the cycle after the previous request's last line, so the line loop (leader,
+lane compare and unserved mask) reads no entry and no queue pointer.
 A request leaves the request queue head when its check passes, and the coalescer may
 start it after that.
 A store also waits until the slices report its packed data ready in their store staging
@@ -244,6 +251,9 @@ A slice answers each take, two cycles later, with the next beat of its holding r
 (`wb_valid`, id, beat, last and 128 bits) or with `wb_valid` low.
 The slices answer alike, so the top takes the control fields from slice 0 and adds the
 tag and mask of the id.
+The queue's head register is loaded in nine groups (the 128 bits of each slice, and the
+control fields), and each group has its own registered copy of the head select, decoded
+from the next cycle's count and read pointer, so that no select net spans the south strip.
 
 Slice store path
 ----------------
@@ -361,6 +371,20 @@ registers are cleared only by the register-port reset.
 Each reset pin drives one two-flop synchronizer in each clock domain.
 The first stage of a synchronizer is a plain flop; every other flop is a scan flop.
 Every register has a synchronous reset from a synchronized reset.
+The synchronized core reset is registered once more in each unit of the top (issue,
+rectangle, layer offset, request queue, scoreboard, coalescer, L1 request, outstanding
+queue, return buffer, writeback, store data and registers), as it is in each slice, and
+the unit's logic takes that registered copy.
+The port flops `iss_ready`, `st_ready`, `l1_rsp_ready`, `l1_req_valid` and `wb_valid`
+are reset by either copy, so they fall in the cycle after the synchronizer output and
+rise only once the unit itself is out of reset.
+The register-port logic on the `clk` side takes the synchronizer output directly.
+
+CONTROL.HOLD is a register that `iss_ready` reads in the next cycle, and the load, store
+and stall events, IDLE and the pending count are registered in the register unit before
+they count or are read, because they come from the spine centre and the east end.
+Each of these lags the event by one cycle, well inside the six `clk` cycles of a register
+transfer.
 
 Clocks and gating
 -----------------

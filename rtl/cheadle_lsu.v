@@ -79,7 +79,7 @@ module cheadle_lsu (
     wire core_reset = !core_rst_n;
 
     // issue register, ids and credits
-    wire hold_next;
+    wire hold;
     wire credit_return;
     wire load_free;
     wire [5:0] load_free_id;
@@ -109,7 +109,7 @@ module cheadle_lsu (
         .clk(clk),
         .reset(core_reset),
         .scan_en(scan_en),
-        .hold_next(hold_next),
+        .hold(hold),
         .iss_valid(iss_valid),
         .iss_ready(iss_ready),
         .iss_store(iss_store),
@@ -152,7 +152,6 @@ module cheadle_lsu (
     );
 
     // tile rectangle, partial bounds above each column
-    wire [3:0] column_any;
     wire [51:0] column_x_low;
     wire [51:0] column_x_high;
     wire [51:0] column_y_low;
@@ -165,7 +164,6 @@ module cheadle_lsu (
         .active({request_mask[19:16], request_mask[3:0]}),
         .x({request_x[319:256], request_x[63:0]}),
         .y({request_y[319:256], request_y[63:0]}),
-        .any_active(column_any[0]),
         .x_low(column_x_low[12:0]),
         .x_high(column_x_high[12:0]),
         .y_low(column_y_low[12:0]),
@@ -179,7 +177,6 @@ module cheadle_lsu (
         .active({request_mask[23:20], request_mask[7:4]}),
         .x({request_x[383:320], request_x[127:64]}),
         .y({request_y[383:320], request_y[127:64]}),
-        .any_active(column_any[1]),
         .x_low(column_x_low[25:13]),
         .x_high(column_x_high[25:13]),
         .y_low(column_y_low[25:13]),
@@ -193,7 +190,6 @@ module cheadle_lsu (
         .active({request_mask[27:24], request_mask[11:8]}),
         .x({request_x[447:384], request_x[191:128]}),
         .y({request_y[447:384], request_y[191:128]}),
-        .any_active(column_any[2]),
         .x_low(column_x_low[38:26]),
         .x_high(column_x_high[38:26]),
         .y_low(column_y_low[38:26]),
@@ -207,7 +203,6 @@ module cheadle_lsu (
         .active({request_mask[31:28], request_mask[15:12]}),
         .x({request_x[511:448], request_x[255:192]}),
         .y({request_y[511:448], request_y[255:192]}),
-        .any_active(column_any[3]),
         .x_low(column_x_low[51:39]),
         .x_high(column_x_high[51:39]),
         .y_low(column_y_low[51:39]),
@@ -226,7 +221,6 @@ module cheadle_lsu (
         .request_valid(request_valid),
         .request_width(request_width),
         .request_height(request_height),
-        .column_any(column_any),
         .column_x_low(column_x_low),
         .column_x_high(column_x_high),
         .column_y_low(column_y_low),
@@ -634,7 +628,7 @@ module cheadle_lsu (
         .access_address(access_address),
         .access_wdata(access_wdata),
         .read_value(read_value),
-        .hold_next(hold_next),
+        .hold(hold),
         .load_done(load_free),
         .store_done(store_free),
         .empty_store_done(empty_store_free),

@@ -29,7 +29,14 @@ module lsu_coalescer (
     output wire [5:0]    empty_store_free_id
 );
 
-    localparam DEPTH = 6;
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
+    localparam DEPTH = 5;
     localparam INFO = 46;
     localparam LINES = 1088;
 
@@ -46,7 +53,7 @@ module lsu_coalescer (
     wire [INFO-1:0] info_one = {request_id, request_store, request_format, request_mask};
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             valid_two <= 1'b0;
             valid_three <= 1'b0;
             valid_four <= 1'b0;
@@ -108,10 +115,16 @@ module lsu_coalescer (
         info_five <= info_four;
     end
 
-    // input queue, one-hot read and write pointers
-    reg [DEPTH-1:0] entry_valid;
+    // head register and the entries behind it
+    // The head keeps its own copy of the lane lines, so that the line loop reads no queue entry
+    // and no queue select.
+    reg head_valid;
+    reg [31:0] unserved;
+    wire [LINES-1:0] lanes;
+    reg [13:0] head_fields;
     reg [DEPTH-1:0] read_select;
     reg [DEPTH-1:0] write_select;
+    reg [2:0] count;
     reg [2:0] passed_count;
     wire [DEPTH*32-1:0] entry_masks;
     wire [DEPTH*LINES-1:0] entry_lines;
@@ -121,36 +134,29 @@ module lsu_coalescer (
     wire done;
     wire [31:0] remaining;
 
+    wire head_free = !head_valid | done;
+    wire buffer_empty = (count == 3'd0);
+    wire buffer_push = valid_five & !(buffer_empty & head_free);
+    wire buffer_pop = head_free & !buffer_empty;
+    wire head_load = head_free & (valid_five | !buffer_empty);
+
     genvar e;
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : entry
             reg [31:0] mask;
             reg [LINES-1:0] lines;
             reg [13:0] fields;
-            wire push_here = valid_five & write_select[e];
-            wire update_here = emit & read_select[e];
-            wire mask_clk;
-            wire lines_clk;
+            wire entry_clk;
 
-            clock_gate u_mask_gate (
+            clock_gate u_entry_gate (
                 .clk(clk),
-                .enable(push_here | update_here),
+                .enable(buffer_push & write_select[e]),
                 .test_enable(scan_en),
-                .gated_clk(mask_clk)
+                .gated_clk(entry_clk)
             );
 
-            clock_gate u_lines_gate (
-                .clk(clk),
-                .enable(push_here),
-                .test_enable(scan_en),
-                .gated_clk(lines_clk)
-            );
-
-            always @(posedge mask_clk) begin
-                mask <= push_here ? info_five[31:0] : remaining;
-            end
-
-            always @(posedge lines_clk) begin
+            always @(posedge entry_clk) begin
+                mask <= info_five[31:0];
                 lines <= lane_lines;
                 fields <= info_five[INFO-1:32];
             end
@@ -161,24 +167,74 @@ module lsu_coalescer (
         end
     endgenerate
 
-    // head entry
-    reg [31:0] unserved;
-    reg [LINES-1:0] lanes;
-    reg [13:0] head_fields;
+    // oldest entry
+    reg [31:0] oldest_mask;
+    reg [LINES-1:0] oldest_lines;
+    reg [13:0] oldest_fields;
     integer i;
 
     always @(*) begin
-        unserved = 32'd0;
-        lanes = {LINES{1'b0}};
-        head_fields = 14'd0;
+        oldest_mask = 32'd0;
+        oldest_lines = {LINES{1'b0}};
+        oldest_fields = 14'd0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            unserved = unserved | ({32{read_select[i]}} & entry_masks[32*i +: 32]);
-            lanes = lanes | ({LINES{read_select[i]}} & entry_lines[LINES*i +: LINES]);
-            head_fields = head_fields | ({14{read_select[i]}} & entry_fields[14*i +: 14]);
+            oldest_mask = oldest_mask | ({32{read_select[i]}} & entry_masks[32*i +: 32]);
+            oldest_lines = oldest_lines | ({LINES{read_select[i]}} & entry_lines[LINES*i +: LINES]);
+            oldest_fields = oldest_fields | ({14{read_select[i]}} & entry_fields[14*i +: 14]);
         end
     end
 
-    wire head_valid = |(read_select & entry_valid);
+    // head load, one gate for the lines of each slice
+    genvar s;
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : head_lines
+            reg [135:0] lines;
+            wire lines_clk;
+
+            clock_gate u_lines_gate (
+                .clk(clk),
+                .enable(head_load),
+                .test_enable(scan_en),
+                .gated_clk(lines_clk)
+            );
+
+            always @(posedge lines_clk) begin
+                lines <= buffer_empty ? lane_lines[136*s +: 136] : oldest_lines[136*s +: 136];
+            end
+
+            assign lanes[136*s +: 136] = lines;
+        end
+    endgenerate
+
+    wire fields_clk;
+    wire unserved_clk;
+
+    clock_gate u_fields_gate (
+        .clk(clk),
+        .enable(head_load),
+        .test_enable(scan_en),
+        .gated_clk(fields_clk)
+    );
+
+    clock_gate u_unserved_gate (
+        .clk(clk),
+        .enable(head_load | emit),
+        .test_enable(scan_en),
+        .gated_clk(unserved_clk)
+    );
+
+    always @(posedge fields_clk) begin
+        head_fields <= buffer_empty ? info_five[INFO-1:32] : oldest_fields;
+    end
+
+    always @(posedge unserved_clk) begin
+        if (head_load) begin
+            unserved <= buffer_empty ? info_five[31:0] : oldest_mask;
+        end else begin
+            unserved <= remaining;
+        end
+    end
+
     wire [5:0] head_id = head_fields[13:8];
     wire head_store = head_fields[7];
     wire [6:0] head_format = head_fields[6:0];
@@ -237,23 +293,30 @@ module lsu_coalescer (
     wire outstanding_room = (outstanding_claimed <= 7'd31);
     wire store_ready = stg_ready & (stg_id == head_id);
 
-    assign emit = head_valid & (passed_count != 3'd0) & (!head_store | store_ready) & l1_room & outstanding_room;
+    // The check is one cycle behind the lane lines, so a request checked in this cycle may start.
+    wire checked = (passed_count != 3'd0) | passed;
+
+    assign emit = head_valid & checked & (!head_store | store_ready) & l1_room & outstanding_room;
     assign done = emit & last;
 
     always @(posedge clk) begin
-        if (reset) begin
-            entry_valid <= {DEPTH{1'b0}};
+        if (unit_reset) begin
+            head_valid <= 1'b0;
             read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
             write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+            count <= 3'd0;
             passed_count <= 3'd0;
         end else begin
-            entry_valid <= (entry_valid & ~({DEPTH{done}} & read_select)) | ({DEPTH{valid_five}} & write_select);
-            if (done) begin
+            if (head_free) begin
+                head_valid <= !buffer_empty | valid_five;
+            end
+            if (buffer_pop) begin
                 read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
-            if (valid_five) begin
+            if (buffer_push) begin
                 write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
             end
+            count <= count + {2'd0, buffer_push} - {2'd0, buffer_pop};
             passed_count <= passed_count + {2'd0, passed} - {2'd0, done};
         end
     end
@@ -281,7 +344,7 @@ module lsu_coalescer (
     wire emit_store = emit & head_store;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             line_valid <= 1'b0;
             sl_valid <= 1'b0;
             sl_last <= 1'b0;

@@ -8,61 +8,64 @@ module lsu_column_bounds (
     input  wire [127:0] x,
     input  wire [127:0] y,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg          any_active,
     output reg  [12:0]  x_low,
     output reg  [12:0]  x_high,
     output reg  [12:0]  y_low,
     output reg  [12:0]  y_high
 );
 
-    // {valid, low, high} of two lane groups
-    function [26:0] combine;
-        input [26:0] first;
-        input [26:0] second;
-        reg [12:0] low;
-        reg [12:0] high;
+    function [12:0] lower;
+        input [12:0] first;
+        input [12:0] second;
         begin
-            low = (second[25:13] < first[25:13]) ? second[25:13] : first[25:13];
-            high = (second[12:0] > first[12:0]) ? second[12:0] : first[12:0];
-            if (!second[26]) begin
-                combine = first;
-            end else if (!first[26]) begin
-                combine = second;
-            end else begin
-                combine = {1'b1, low, high};
-            end
+            lower = (second < first) ? second : first;
         end
     endfunction
 
-    reg [8*27-1:0] x_lanes;
-    reg [8*27-1:0] y_lanes;
-    reg [4*27-1:0] x_pairs;
-    reg [4*27-1:0] y_pairs;
-    reg [2*27-1:0] x_quads;
-    reg [2*27-1:0] y_quads;
-    reg [26:0] x_column;
-    // the valid bit of the y tree repeats that of the x tree
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [26:0] y_column;
-    /* verilator lint_on UNUSEDSIGNAL */
+    function [12:0] higher;
+        input [12:0] first;
+        input [12:0] second;
+        begin
+            higher = (second > first) ? second : first;
+        end
+    endfunction
+
+    // An inactive lane enters the low tree as all ones and the high tree as zero, so it never
+    // wins, and a column with no active lane leaves the rectangle unchanged.
+    reg [8*13-1:0] x_low_lanes;
+    reg [8*13-1:0] x_high_lanes;
+    reg [8*13-1:0] y_low_lanes;
+    reg [8*13-1:0] y_high_lanes;
+    reg [4*13-1:0] x_low_pairs;
+    reg [4*13-1:0] x_high_pairs;
+    reg [4*13-1:0] y_low_pairs;
+    reg [4*13-1:0] y_high_pairs;
+    reg [2*13-1:0] x_low_quads;
+    reg [2*13-1:0] x_high_quads;
+    reg [2*13-1:0] y_low_quads;
+    reg [2*13-1:0] y_high_quads;
     integer i;
 
     // tile coordinates, min and max trees
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
-            x_lanes[27*i +: 27] = {active[i], x[16*i+3 +: 13], x[16*i+3 +: 13]};
-            y_lanes[27*i +: 27] = {active[i], y[16*i+3 +: 13], y[16*i+3 +: 13]};
+            x_low_lanes[13*i +: 13] = x[16*i+3 +: 13] | {13{!active[i]}};
+            x_high_lanes[13*i +: 13] = x[16*i+3 +: 13] & {13{active[i]}};
+            y_low_lanes[13*i +: 13] = y[16*i+3 +: 13] | {13{!active[i]}};
+            y_high_lanes[13*i +: 13] = y[16*i+3 +: 13] & {13{active[i]}};
         end
         for (i = 0; i < 4; i = i + 1) begin
-            x_pairs[27*i +: 27] = combine(x_lanes[54*i +: 27], x_lanes[54*i+27 +: 27]);
-            y_pairs[27*i +: 27] = combine(y_lanes[54*i +: 27], y_lanes[54*i+27 +: 27]);
+            x_low_pairs[13*i +: 13] = lower(x_low_lanes[26*i +: 13], x_low_lanes[26*i+13 +: 13]);
+            x_high_pairs[13*i +: 13] = higher(x_high_lanes[26*i +: 13], x_high_lanes[26*i+13 +: 13]);
+            y_low_pairs[13*i +: 13] = lower(y_low_lanes[26*i +: 13], y_low_lanes[26*i+13 +: 13]);
+            y_high_pairs[13*i +: 13] = higher(y_high_lanes[26*i +: 13], y_high_lanes[26*i+13 +: 13]);
         end
         for (i = 0; i < 2; i = i + 1) begin
-            x_quads[27*i +: 27] = combine(x_pairs[54*i +: 27], x_pairs[54*i+27 +: 27]);
-            y_quads[27*i +: 27] = combine(y_pairs[54*i +: 27], y_pairs[54*i+27 +: 27]);
+            x_low_quads[13*i +: 13] = lower(x_low_pairs[26*i +: 13], x_low_pairs[26*i+13 +: 13]);
+            x_high_quads[13*i +: 13] = higher(x_high_pairs[26*i +: 13], x_high_pairs[26*i+13 +: 13]);
+            y_low_quads[13*i +: 13] = lower(y_low_pairs[26*i +: 13], y_low_pairs[26*i+13 +: 13]);
+            y_high_quads[13*i +: 13] = higher(y_high_pairs[26*i +: 13], y_high_pairs[26*i+13 +: 13]);
         end
-        x_column = combine(x_quads[26:0], x_quads[53:27]);
-        y_column = combine(y_quads[26:0], y_quads[53:27]);
     end
 
     wire bounds_clk;
@@ -75,11 +78,10 @@ module lsu_column_bounds (
     );
 
     always @(posedge bounds_clk) begin
-        any_active <= x_column[26];
-        x_low <= x_column[25:13];
-        x_high <= x_column[12:0];
-        y_low <= y_column[25:13];
-        y_high <= y_column[12:0];
+        x_low <= lower(x_low_quads[12:0], x_low_quads[25:13]);
+        x_high <= higher(x_high_quads[12:0], x_high_quads[25:13]);
+        y_low <= lower(y_low_quads[12:0], y_low_quads[25:13]);
+        y_high <= higher(y_high_quads[12:0], y_high_quads[25:13]);
     end
 
 endmodule

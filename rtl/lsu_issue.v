@@ -2,7 +2,7 @@ module lsu_issue (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
-    input  wire         hold_next,
+    input  wire         hold,
     input  wire         iss_valid,
     output reg          iss_ready,
     input  wire         iss_store,
@@ -46,6 +46,13 @@ module lsu_issue (
     output reg  [1:0]   request_tiling,
     output reg          idle
 );
+
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
 
     reg [5:0] next_id;
     reg [63:0] busy;
@@ -101,16 +108,23 @@ module lsu_issue (
     wire ready_after_accept = (credits_after_accept != 3'd0) & !busy_kept[following_id];
     wire ready_after_idle = (credits_after_idle != 3'd0) & !busy_kept[next_id];
 
+    // iss_ready falls with the synchronized reset and rises only after the unit reset
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | unit_reset) begin
             iss_ready <= 1'b0;
+        end else begin
+            iss_ready <= !hold & (accept ? ready_after_accept : ready_after_idle);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
             request_valid <= 1'b0;
             next_id <= 6'd0;
             busy <= 64'd0;
             credits <= 3'd6;
             idle <= 1'b1;
         end else begin
-            iss_ready <= !hold_next & (accept ? ready_after_accept : ready_after_idle);
             request_valid <= accept;
             if (accept) begin
                 next_id <= following_id;

@@ -20,6 +20,13 @@ module lsu_l1_request (
     output reg  [2:0]   occupancy
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     localparam WIDTH = 616;
 
     // cycle 8
@@ -151,11 +158,19 @@ module lsu_l1_request (
     wire [2:0] held = {2'd0, l1_req_valid} + count;
     wire [2:0] held_next = held + {2'd0, nine_valid} - {2'd0, pop};
 
+    // l1_req_valid falls with the synchronized reset and rises only after the unit reset
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | unit_reset) begin
+            l1_req_valid <= 1'b0;
+        end else if (head_free) begin
+            l1_req_valid <= !buffer_empty | nine_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
             eight_valid <= 1'b0;
             nine_valid <= 1'b0;
-            l1_req_valid <= 1'b0;
             read_pointer <= 2'd0;
             write_pointer <= 2'd0;
             count <= 3'd0;
@@ -164,9 +179,6 @@ module lsu_l1_request (
         end else begin
             eight_valid <= line_request;
             nine_valid <= eight_valid;
-            if (head_free) begin
-                l1_req_valid <= !buffer_empty | nine_valid;
-            end
             if (buffer_pop) begin
                 read_pointer <= read_pointer + 2'd1;
             end

@@ -9,6 +9,13 @@ module lsu_layer_offset (
     output reg  [33:0]  layer_base
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     // products of the low and high layer bytes, cycle 2
     reg valid_two;
     reg [33:0] low_product;
@@ -22,7 +29,7 @@ module lsu_layer_offset (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             valid_two <= 1'b0;
         end else begin
             valid_two <= request_valid;

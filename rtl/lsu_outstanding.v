@@ -20,6 +20,13 @@ module lsu_outstanding (
     output reg  [5:0]   count
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     localparam WIDTH = 48;
 
     // every line and every empty-load marker, in coalescing order
@@ -56,7 +63,7 @@ module lsu_outstanding (
     assign {head_store, head_marker, head_last, head_id, head_format, head_match} = entries[WIDTH*read_pointer +: WIDTH];
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             read_pointer <= 5'd0;
             write_pointer <= 5'd0;
             count <= 6'd0;

@@ -5,7 +5,6 @@ module lsu_rectangle (
     input  wire         request_valid,
     input  wire [15:0]  request_width,
     input  wire [15:0]  request_height,
-    input  wire [3:0]   column_any,
     input  wire [51:0]  column_x_low,
     input  wire [51:0]  column_x_high,
     input  wire [51:0]  column_y_low,
@@ -16,34 +15,32 @@ module lsu_rectangle (
     output reg  [12:0]  y_high
 );
 
-    function [26:0] combine;
-        input [26:0] first;
-        input [26:0] second;
-        reg [12:0] low;
-        reg [12:0] high;
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
+    function [12:0] lower;
+        input [12:0] first;
+        input [12:0] second;
         begin
-            low = (second[25:13] < first[25:13]) ? second[25:13] : first[25:13];
-            high = (second[12:0] > first[12:0]) ? second[12:0] : first[12:0];
-            if (!second[26]) begin
-                combine = first;
-            end else if (!first[26]) begin
-                combine = second;
-            end else begin
-                combine = {1'b1, low, high};
-            end
+            lower = (second < first) ? second : first;
         end
     endfunction
 
-    function [12:0] clamp;
-        input [12:0] value;
-        input [12:0] limit;
+    function [12:0] higher;
+        input [12:0] first;
+        input [12:0] second;
         begin
-            clamp = (value > limit) ? limit : value;
+            higher = (second > first) ? second : first;
         end
     endfunction
 
     // last tile of the surface, cycle 2
     reg valid_two;
+    reg valid_three;
     reg [12:0] x_limit;
     reg [12:0] y_limit;
 
@@ -54,10 +51,12 @@ module lsu_rectangle (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             valid_two <= 1'b0;
+            valid_three <= 1'b0;
         end else begin
             valid_two <= request_valid;
+            valid_three <= valid_two;
         end
     end
 
@@ -68,31 +67,60 @@ module lsu_rectangle (
         end
     end
 
-    // columns joined and clamped, cycle 3
-    wire [26:0] x_west = combine({column_any[0], column_x_low[12:0], column_x_high[12:0]}, {column_any[1], column_x_low[25:13], column_x_high[25:13]});
-    wire [26:0] x_east = combine({column_any[2], column_x_low[38:26], column_x_high[38:26]}, {column_any[3], column_x_low[51:39], column_x_high[51:39]});
-    wire [26:0] y_west = combine({column_any[0], column_y_low[12:0], column_y_high[12:0]}, {column_any[1], column_y_low[25:13], column_y_high[25:13]});
-    wire [26:0] y_east = combine({column_any[2], column_y_low[38:26], column_y_high[38:26]}, {column_any[3], column_y_low[51:39], column_y_high[51:39]});
-    // every column of a checked request has an active lane
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [26:0] x_all = combine(x_west, x_east);
-    wire [26:0] y_all = combine(y_west, y_east);
-    /* verilator lint_on UNUSEDSIGNAL */
+    // west and east column pairs joined, cycle 3
+    reg [12:0] x_limit_three;
+    reg [12:0] y_limit_three;
+    reg [12:0] x_west_low;
+    reg [12:0] x_west_high;
+    reg [12:0] x_east_low;
+    reg [12:0] x_east_high;
+    reg [12:0] y_west_low;
+    reg [12:0] y_west_high;
+    reg [12:0] y_east_low;
+    reg [12:0] y_east_high;
+
+    wire pairs_clk;
+
+    clock_gate u_pairs_gate (
+        .clk(clk),
+        .enable(valid_two),
+        .test_enable(scan_en),
+        .gated_clk(pairs_clk)
+    );
+
+    always @(posedge pairs_clk) begin
+        x_limit_three <= x_limit;
+        y_limit_three <= y_limit;
+        x_west_low <= lower(column_x_low[12:0], column_x_low[25:13]);
+        x_west_high <= higher(column_x_high[12:0], column_x_high[25:13]);
+        x_east_low <= lower(column_x_low[38:26], column_x_low[51:39]);
+        x_east_high <= higher(column_x_high[38:26], column_x_high[51:39]);
+        y_west_low <= lower(column_y_low[12:0], column_y_low[25:13]);
+        y_west_high <= higher(column_y_high[12:0], column_y_high[25:13]);
+        y_east_low <= lower(column_y_low[38:26], column_y_low[51:39]);
+        y_east_high <= higher(column_y_high[38:26], column_y_high[51:39]);
+    end
+
+    // whole rectangle, clamped to the last tile, cycle 4
+    wire [12:0] x_all_low = lower(x_west_low, x_east_low);
+    wire [12:0] x_all_high = higher(x_west_high, x_east_high);
+    wire [12:0] y_all_low = lower(y_west_low, y_east_low);
+    wire [12:0] y_all_high = higher(y_west_high, y_east_high);
 
     wire rectangle_clk;
 
     clock_gate u_rectangle_gate (
         .clk(clk),
-        .enable(valid_two),
+        .enable(valid_three),
         .test_enable(scan_en),
         .gated_clk(rectangle_clk)
     );
 
     always @(posedge rectangle_clk) begin
-        x_low <= clamp(x_all[25:13], x_limit);
-        x_high <= clamp(x_all[12:0], x_limit);
-        y_low <= clamp(y_all[25:13], y_limit);
-        y_high <= clamp(y_all[12:0], y_limit);
+        x_low <= lower(x_all_low, x_limit_three);
+        x_high <= lower(x_all_high, x_limit_three);
+        y_low <= lower(y_all_low, y_limit_three);
+        y_high <= lower(y_all_high, y_limit_three);
     end
 
 endmodule

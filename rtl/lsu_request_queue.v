@@ -33,31 +33,43 @@ module lsu_request_queue (
     output wire [12:0]  head_y_high
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     localparam FIELDS = 109;
     localparam WIDTH = 161;
     localparam DEPTH = 5;
     localparam [2:0] LAST = DEPTH - 1;
 
-    // scoreboard fields, cycles 2 and 3
+    // scoreboard fields, cycles 2 to 4
     reg valid_two;
     reg valid_three;
+    reg valid_four;
     reg [FIELDS-1:0] fields_two;
     reg [FIELDS-1:0] fields_three;
+    reg [FIELDS-1:0] fields_four;
 
     wire [FIELDS-1:0] fields_one = {request_id, request_store, request_empty, request_base, request_layer, request_format, request_pitch, request_tiling, request_stride};
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             valid_two <= 1'b0;
             valid_three <= 1'b0;
+            valid_four <= 1'b0;
         end else begin
             valid_two <= request_valid;
             valid_three <= valid_two;
+            valid_four <= valid_three;
         end
     end
 
     wire two_clk;
     wire three_clk;
+    wire four_clk;
 
     clock_gate u_two_gate (
         .clk(clk),
@@ -73,6 +85,13 @@ module lsu_request_queue (
         .gated_clk(three_clk)
     );
 
+    clock_gate u_four_gate (
+        .clk(clk),
+        .enable(valid_three),
+        .test_enable(scan_en),
+        .gated_clk(four_clk)
+    );
+
     always @(posedge two_clk) begin
         fields_two <= fields_one;
     end
@@ -81,7 +100,11 @@ module lsu_request_queue (
         fields_three <= fields_two;
     end
 
-    wire [WIDTH-1:0] arriving = {fields_three, rect_x_low, rect_x_high, rect_y_low, rect_y_high};
+    always @(posedge four_clk) begin
+        fields_four <= fields_three;
+    end
+
+    wire [WIDTH-1:0] arriving = {fields_four, rect_x_low, rect_x_high, rect_y_low, rect_y_high};
 
     // head register and the entries behind it
     reg [WIDTH-1:0] head;
@@ -92,7 +115,7 @@ module lsu_request_queue (
 
     wire head_free = !head_valid | pop;
     wire buffer_empty = (count == 3'd0);
-    wire buffer_push = valid_three & !(buffer_empty & head_free);
+    wire buffer_push = valid_four & !(buffer_empty & head_free);
     wire buffer_pop = head_free & !buffer_empty;
     wire [2:0] read_following = (read_pointer == LAST) ? 3'd0 : read_pointer + 3'd1;
     wire [2:0] write_following = (write_pointer == LAST) ? 3'd0 : write_pointer + 3'd1;
@@ -133,14 +156,14 @@ module lsu_request_queue (
     end
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             head_valid <= 1'b0;
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
             count <= 3'd0;
         end else begin
             if (head_free) begin
-                head_valid <= !buffer_empty | valid_three;
+                head_valid <= !buffer_empty | valid_four;
             end
             if (buffer_pop) begin
                 read_pointer <= read_following;

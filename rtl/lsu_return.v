@@ -23,6 +23,13 @@ module lsu_return (
     output reg  [5:0]   store_free_id
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     // return buffer
     reg [2:0] read_pointer;
     reg [2:0] write_pointer;
@@ -107,12 +114,20 @@ module lsu_return (
         rel_data <= entries[512*read_pointer +: 512];
     end
 
+    // l1_rsp_ready falls with the synchronized reset and rises only after the unit reset
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | unit_reset) begin
+            l1_rsp_ready <= 1'b0;
+        end else begin
+            l1_rsp_ready <= (count_next != 4'd8);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
             count <= 4'd0;
-            l1_rsp_ready <= 1'b0;
             rel_valid <= 1'b0;
             store_free <= 1'b0;
             store_free_id <= 6'd0;
@@ -126,7 +141,6 @@ module lsu_return (
                 read_pointer <= read_pointer + 3'd1;
             end
             count <= count_next;
-            l1_rsp_ready <= (count_next != 4'd8);
             rel_valid <= release_load;
             store_free <= release_line & head_store & head_last;
             store_free_id <= head_id;

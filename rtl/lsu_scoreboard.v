@@ -24,6 +24,13 @@ module lsu_scoreboard (
     output reg  [4:0]   pending
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     localparam ENTRIES = 16;
 
     reg [ENTRIES-1:0] valid;
@@ -100,7 +107,7 @@ module lsu_scoreboard (
     endfunction
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (unit_reset) begin
             valid <= {ENTRIES{1'b0}};
             passed <= 1'b0;
             stalled <= 1'b0;

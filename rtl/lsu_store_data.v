@@ -10,6 +10,13 @@ module lsu_store_data (
     output reg  [1023:0] stb_data
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     // beats between the port and the exit of the slices' beat queues
     reg [2:0] count;
 
@@ -29,14 +36,21 @@ module lsu_store_data (
         stb_data <= st_data;
     end
 
+    // st_ready falls with the synchronized reset and rises only after the unit reset
     always @(posedge clk) begin
-        if (reset) begin
-            count <= 3'd0;
+        if (reset | unit_reset) begin
             st_ready <= 1'b0;
+        end else begin
+            st_ready <= (count_next <= 3'd3);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
+            count <= 3'd0;
             stb_valid <= 1'b0;
         end else begin
             count <= count_next;
-            st_ready <= (count_next <= 3'd3);
             stb_valid <= accept;
         end
     end

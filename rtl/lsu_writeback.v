@@ -23,6 +23,13 @@ module lsu_writeback (
     output reg  [5:0]    load_free_id
 );
 
+    // reset, registered beside the unit
+    reg unit_reset;
+
+    always @(posedge clk) begin
+        unit_reset <= reset;
+    end
+
     localparam WIDTH = 1073;
     localparam [1:0] LAST = 2'd2;
 
@@ -58,7 +65,7 @@ module lsu_writeback (
     wire [WIDTH-1:0] arriving = {answer_data, answer_id, answer_beat, answer_last, answer_table};
 
     // beat queue, head register and the entries behind it
-    reg [WIDTH-1:0] head;
+    wire [WIDTH-1:0] head;
     reg [1:0] read_pointer;
     reg [1:0] write_pointer;
     reg [1:0] count;
@@ -71,6 +78,8 @@ module lsu_writeback (
     wire buffer_pop = head_free & !buffer_empty;
     wire [1:0] read_following = (read_pointer == LAST) ? 2'd0 : read_pointer + 2'd1;
     wire [1:0] write_following = (write_pointer == LAST) ? 2'd0 : write_pointer + 2'd1;
+    wire [1:0] read_pointer_next = buffer_pop ? read_following : read_pointer;
+    wire [1:0] count_next = count + {1'b0, buffer_push} - {1'b0, buffer_pop};
 
     generate
         for (e = 0; e < 3; e = e + 1) begin : entry
@@ -93,18 +102,49 @@ module lsu_writeback (
         end
     endgenerate
 
-    wire head_clk;
+    // The head is loaded in nine groups, the data of each slice and the control fields, and each
+    // group has its own copy of the select, so that no select drives more than one group across
+    // the south strip.
+    wire [3:0] select_next;
 
-    clock_gate u_head_gate (
-        .clk(clk),
-        .enable(head_free),
-        .test_enable(scan_en),
-        .gated_clk(head_clk)
-    );
+    assign select_next[0] = (count_next == 2'd0);
+    assign select_next[1] = (count_next != 2'd0) & (read_pointer_next == 2'd0);
+    assign select_next[2] = (count_next != 2'd0) & (read_pointer_next == 2'd1);
+    assign select_next[3] = (count_next != 2'd0) & (read_pointer_next == 2'd2);
 
-    always @(posedge head_clk) begin
-        head <= buffer_empty ? arriving : entries[WIDTH*read_pointer +: WIDTH];
-    end
+    generate
+        for (e = 0; e < 9; e = e + 1) begin : head_group
+            localparam BASE = (e == 8) ? 0 : 49 + 128 * e;
+            localparam SIZE = (e == 8) ? 49 : 128;
+            reg [3:0] select;
+            reg [SIZE-1:0] part;
+            wire part_clk;
+
+            (* keep *) always @(posedge clk) begin
+                if (unit_reset) begin
+                    select <= 4'b0001;
+                end else begin
+                    select <= select_next;
+                end
+            end
+
+            clock_gate u_head_gate (
+                .clk(clk),
+                .enable(head_free),
+                .test_enable(scan_en),
+                .gated_clk(part_clk)
+            );
+
+            always @(posedge part_clk) begin
+                part <= ({SIZE{select[0]}} & arriving[BASE +: SIZE])
+                      | ({SIZE{select[1]}} & entries[BASE +: SIZE])
+                      | ({SIZE{select[2]}} & entries[WIDTH + BASE +: SIZE])
+                      | ({SIZE{select[3]}} & entries[2*WIDTH + BASE +: SIZE]);
+            end
+
+            assign head[BASE +: SIZE] = part;
+        end
+    endgenerate
 
     wire [5:0] head_id;
 
@@ -117,9 +157,17 @@ module lsu_writeback (
     wire [3:0] held = {3'd0, wb_valid} + {2'd0, count} - {3'd0, pop};
     wire [3:0] claimed = held + {3'd0, wb_take} + {3'd0, take_one} + {3'd0, take_two};
 
+    // wb_valid falls with the synchronized reset and rises only after the unit reset
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | unit_reset) begin
             wb_valid <= 1'b0;
+        end else if (head_free) begin
+            wb_valid <= !buffer_empty | answer_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
             read_pointer <= 2'd0;
             write_pointer <= 2'd0;
             count <= 2'd0;
@@ -129,16 +177,11 @@ module lsu_writeback (
             load_free <= 1'b0;
             load_free_id <= 6'd0;
         end else begin
-            if (head_free) begin
-                wb_valid <= !buffer_empty | answer_valid;
-            end
-            if (buffer_pop) begin
-                read_pointer <= read_following;
-            end
+            read_pointer <= read_pointer_next;
             if (buffer_push) begin
                 write_pointer <= write_following;
             end
-            count <= count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+            count <= count_next;
             wb_take <= (claimed <= 4'd3);
             take_one <= wb_take;
             take_two <= take_one;
