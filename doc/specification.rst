@@ -147,10 +147,18 @@ stalled request could hold an entry that the stalled request then matches, which
 deadlock behind the in-order coalescer.
 The protocol model (`make model`) checks these rules.
 
-The check, the stall and the allocation form one single-cycle loop of 16 comparators, an
-OR, a priority encoder and the entry write.
+The check, the stall and the allocation form one single-cycle loop.
 Its inputs are registered in cycle 4, and its logic is placed in a region at the spine
 centre.
+The comparisons are made one cycle ahead: in every cycle in which the head may move on,
+each entry is compared with the request that would become the head (the oldest waiting
+entry of the request queue, or the arriving request), and the entry that the head
+allocates is compared with the head itself. The results are registered.
+A stalled head keeps its registered results, because no entry is written while it
+stalls and a freed entry is masked by its valid bit.
+The loop is then the 16 registered results masked by the valid bits, an OR, the stall,
+the priority encoder and the entry write, and it checks exactly the same values as a
+comparison made in the cycle of the check.
 The check of a request ends in cycle 5, one cycle before its lane lines reach the
 coalescer head, and the coalescer may start a request in the cycle after its check.
 

@@ -250,6 +250,7 @@ module cheadle_lsu (
     wire scoreboard_passed;
     wire scoreboard_stalled;
     wire [4:0] pending_stores;
+    wire [152:0] next_fields;
     wire head_valid;
     wire [5:0] head_id;
     wire head_store;
@@ -284,6 +285,7 @@ module cheadle_lsu (
         .rect_y_low(rect_y_low),
         .rect_y_high(rect_y_high),
         .pop(scoreboard_pop),
+        .next_fields(next_fields),
         .head_valid(head_valid),
         .head_id(head_id),
         .head_store(head_store),
@@ -318,6 +320,7 @@ module cheadle_lsu (
         .head_x_high(head_x_high),
         .head_y_low(head_y_low),
         .head_y_high(head_y_high),
+        .next_fields(next_fields),
         .free_valid(store_free),
         .free_id(store_free_id),
         .pop(scoreboard_pop),

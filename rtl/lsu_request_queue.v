@@ -17,6 +17,7 @@ module lsu_request_queue (
     input  wire [12:0]  rect_y_low,
     input  wire [12:0]  rect_y_high,
     input  wire         pop,
+    output wire [152:0] next_fields,
     output reg          head_valid,
     output wire [5:0]   head_id,
     output wire         head_store,
@@ -151,8 +152,13 @@ module lsu_request_queue (
         .gated_clk(head_clk)
     );
 
+    // the head if it moves on, for the scoreboard's check one cycle ahead
+    wire [WIDTH-1:0] candidate = buffer_empty ? arriving : entries[WIDTH*read_pointer +: WIDTH];
+
+    assign next_fields = candidate[152:0];
+
     always @(posedge head_clk) begin
-        head <= buffer_empty ? arriving : entries[WIDTH*read_pointer +: WIDTH];
+        head <= candidate;
     end
 
     always @(posedge clk) begin

@@ -16,6 +16,7 @@ module lsu_scoreboard (
     input  wire [12:0]  head_x_high,
     input  wire [12:0]  head_y_low,
     input  wire [12:0]  head_y_high,
+    input  wire [152:0] next_fields,
     input  wire         free_valid,
     input  wire [5:0]   free_id,
     output wire         pop,
@@ -33,6 +34,26 @@ module lsu_scoreboard (
 
     localparam ENTRIES = 16;
 
+    // {base, layer, format, pitch, tiling, stride, x low, x high, y low, y high}
+    function collides;
+        input [152:0] entry;
+        input [152:0] request;
+        reg same_base;
+        reg same_shape;
+        reg same_layer;
+        reg overlap;
+        begin
+            same_base = (entry[152:119] == request[152:119]);
+            same_shape = (entry[102:52] == request[102:52]);
+            same_layer = (entry[118:103] == request[118:103]);
+            overlap = (entry[51:39] <= request[38:26]) & (request[51:39] <= entry[38:26])
+                    & (entry[25:13] <= request[12:0]) & (request[25:13] <= entry[12:0]);
+            collides = same_base & (!same_shape | (same_layer & overlap));
+        end
+    endfunction
+
+    wire [152:0] head_fields = {head_base, head_layer, head_format, head_pitch, head_tiling, head_stride, head_x_low, head_x_high, head_y_low, head_y_high};
+
     reg [ENTRIES-1:0] valid;
     wire [ENTRIES-1:0] hit;
     wire [ENTRIES-1:0] released;
@@ -47,20 +68,17 @@ module lsu_scoreboard (
 
     assign pop = head_valid & !stall;
 
+    // Each entry is compared with the next head one cycle ahead, while the loop only selects
+    // the registered result. The entry that the head allocates is compared with the head itself.
+    wire head_free = !head_valid | pop;
+    wire head_matches_next = collides(head_fields, next_fields);
+
     genvar e;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : entry
             reg [5:0] id;
-            reg [33:0] base;
-            reg [15:0] layer;
-            reg [6:0] format;
-            reg [15:0] pitch;
-            reg [1:0] tiling;
-            reg [25:0] stride;
-            reg [12:0] x_low;
-            reg [12:0] x_high;
-            reg [12:0] y_low;
-            reg [12:0] y_high;
+            reg [152:0] fields;
+            reg match;
             wire entry_clk;
 
             clock_gate u_entry_gate (
@@ -72,25 +90,16 @@ module lsu_scoreboard (
 
             always @(posedge entry_clk) begin
                 id <= head_id;
-                base <= head_base;
-                layer <= head_layer;
-                format <= head_format;
-                pitch <= head_pitch;
-                tiling <= head_tiling;
-                stride <= head_stride;
-                x_low <= head_x_low;
-                x_high <= head_x_high;
-                y_low <= head_y_low;
-                y_high <= head_y_high;
+                fields <= head_fields;
             end
 
-            // match rule
-            wire same_base = (base == head_base);
-            wire same_shape = (format == head_format) & (pitch == head_pitch) & (tiling == head_tiling) & (stride == head_stride);
-            wire same_layer = (layer == head_layer);
-            wire overlap = (x_low <= head_x_high) & (head_x_low <= x_high) & (y_low <= head_y_high) & (head_y_low <= y_high);
+            always @(posedge clk) begin
+                if (head_free) begin
+                    match <= (allocate & lowest_free[e]) ? head_matches_next : collides(fields, next_fields);
+                end
+            end
 
-            assign hit[e] = valid[e] & same_base & (!same_shape | (same_layer & overlap));
+            assign hit[e] = valid[e] & match;
             assign released[e] = free_valid & valid[e] & (id == free_id);
         end
     endgenerate
