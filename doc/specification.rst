@@ -189,8 +189,10 @@ The coalescer serves requests strictly in issue order.
 An empty request takes one cycle and emits a marker with no lane: for a load, a release
 marker in L1 order; for a store, a final store line with no lane, which frees the
 slices' staging register.
-That store line goes to the slices only: it makes no L1 request, does not enter the
-outstanding queue, and frees the store's id in the same cycle.
+That store line goes to the slices only. It makes no L1 request and does not enter the
+outstanding queue, and the issue unit frees the store's id one cycle after the line.
+The issue unit also registers each issue credit returned by the coalescer before it
+counts, because both signals cross from the spine centre to the north strip.
 An empty store waits for `stg_ready` like any other store.
 
 L1 return and release

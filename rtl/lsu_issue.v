@@ -93,18 +93,38 @@ module lsu_issue (
 
     assign request_empty = (request_mask == 32'd0);
 
+    // The credit and the empty store's id come from the spine centre, so they are registered
+    // here before they count.
+    reg credit_arrived;
+    reg empty_store_done;
+    reg [5:0] empty_store_done_id;
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
+            credit_arrived <= 1'b0;
+            empty_store_done <= 1'b0;
+        end else begin
+            credit_arrived <= credit_return;
+            empty_store_done <= empty_store_free;
+        end
+    end
+
+    always @(posedge clk) begin
+        empty_store_done_id <= empty_store_free_id;
+    end
+
     // id release and allocation
     wire [63:0] load_free_mask = load_free ? (64'd1 << load_free_id) : 64'd0;
     wire [63:0] store_free_mask = store_free ? (64'd1 << store_free_id) : 64'd0;
-    wire [63:0] empty_free_mask = empty_store_free ? (64'd1 << empty_store_free_id) : 64'd0;
+    wire [63:0] empty_free_mask = empty_store_done ? (64'd1 << empty_store_done_id) : 64'd0;
     wire [63:0] busy_kept = busy & ~(load_free_mask | store_free_mask | empty_free_mask);
     wire [63:0] busy_set = {63'd0, accept} << next_id;
     wire [63:0] busy_next = busy_kept | busy_set;
 
     // ready for the next cycle, with and without a transfer in this one
     wire [5:0] following_id = next_id + 6'd1;
-    wire [2:0] credits_after_accept = credits + {2'd0, credit_return} - 3'd1;
-    wire [2:0] credits_after_idle = credits + {2'd0, credit_return};
+    wire [2:0] credits_after_accept = credits + {2'd0, credit_arrived} - 3'd1;
+    wire [2:0] credits_after_idle = credits + {2'd0, credit_arrived};
     wire ready_after_accept = (credits_after_accept != 3'd0) & !busy_kept[following_id];
     wire ready_after_idle = (credits_after_idle != 3'd0) & !busy_kept[next_id];
 
