@@ -127,6 +127,63 @@ proc chain_end {port net} {
     remove_unused_driver $port_net
 }
 
+# Moves an output pin along the south edge to the free track of its layer nearest to x, with the
+# buffer that drives it.
+proc move_south_pin {port x} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set bterm [$block findBTerm $port]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box getDX]
+    set height [$box getDY]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pitch [$layer getPitch]
+    set taken {}
+    foreach other [$block getBTerms] {
+        if {$other eq $bterm} continue
+        foreach other_pin [$other getBPins] {
+            foreach other_box [$other_pin getBoxes] {
+                if {[$other_box yMin] == [$die yMin] && [[$other_box getTechLayer] getName] eq [$layer getName]} {
+                    lappend taken [list [expr {[$other_box xMin] - $pitch}] [expr {[$other_box xMax] + $pitch}]]
+                }
+            }
+        }
+    }
+    set steps [expr {round(double($x - $old_x) / $pitch)}]
+    for {set offset 0} {$offset < 2000} {incr offset} {
+        foreach sign {1 -1} {
+            set centre [expr {$old_x + ($steps + $sign * $offset) * $pitch}]
+            set left [expr {$centre - $width / 2}]
+            if {$left < [$die xMin] || $left + $width > [$die xMax]} continue
+            set free 1
+            foreach interval $taken {
+                if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                odb::dbBPin_destroy $bpin
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer $left [$die yMin] [expr {$left + $width}] [expr {[$die yMin] + $height}]
+                $bpin setPlacementStatus PLACED
+                foreach iterm [[$bterm getNet] getITerms] {
+                    set driver [$iterm getInst]
+                    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+                        set core [$block getCoreArea]
+                        set driver_x [expr {min(max($centre, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
+                        $driver setLocation $driver_x [$core yMin]
+                    }
+                }
+                return $centre
+            }
+        }
+    }
+    error "scan stitch: no free track on the south edge for $port"
+}
+
 # stitch
 # SDFH has only QN, so every flop inverts the chain.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -150,6 +207,14 @@ dict for {chain flops} $chains {
         incr position
     }
     chain_end "scan_out\[$chain\]" $previous
+    # The top's chains end all along the south strip and in the east end, so each output pin
+    # leaves the centre of the south edge for the edge below its chain's last flop.
+    if {$chain != $register_chain} {
+        set last [lindex $flops end]
+        lassign [$last getLocation] x
+        set placed [move_south_pin "scan_out\[$chain\]" $x]
+        puts $report "chain $chain output pin at x [expr {$placed / double([$block getDbUnitsPerMicron])}] um"
+    }
     incr stitched [llength $flops]
     puts $report "chain $chain ($clock): [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
