@@ -85,10 +85,11 @@ The stage table gives the cycle in which a request is in each register.
      - top
      - slice
    * - 1
-     - issue register (north strip); id, credit and scoreboard fields
+     - issue register (north strip) with the tile bounds of each lane pair; id, credit and
+       scoreboard fields
      - 
    * - 2
-     - tile rectangle, partial min and max per column; layer offset, first stage
+     - tile rectangle, min and max per column; layer offset, first stage
      - slice input register
    * - 3
      - tile rectangle, west and east column pairs; layer offset plus base
@@ -139,8 +140,10 @@ so the request behind it sees the entry one cycle later.
 A match, or a store with no free entry, stalls the head; nothing younger is checked.
 The entry is freed when the write acknowledge of the store's last line is released
 from the return buffer.
-A free takes effect at the end of the release cycle and is seen by the check from the
-next cycle, and allocation takes the lowest entry free at the start of the cycle.
+The scoreboard registers the release before it acts, because it comes from the east end,
+so a free takes effect at the end of the cycle after the release and is seen by the check
+from the cycle after that. Allocation takes the lowest entry free at the start of the
+cycle.
 A younger request is never checked while the head stalls: a younger load that passed
 could read ahead of the stalled store's write, and a younger store that allocated past a
 stalled request could hold an entry that the stalled request then matches, which would
@@ -167,11 +170,14 @@ Coalescer
 
 The coalescer input queue holds, for each request, the 32 lane line addresses from the
 slices and the active mask.
-The oldest request stands in a head register with its own copy of the lane lines, and up
-to five requests wait in entries behind it, six in all as the issue credits allow.
-The head is loaded from the oldest entry, or straight from the slices when no entry
-waits, in the cycle after the previous request's last line, so the line loop (leader,
-lane compare and unserved mask) reads no entry and no queue pointer.
+Every request is written into one of six entries of the queue in arrival order, as the
+six issue credits allow, and the oldest request not yet started is loaded into a head
+register with its own copy of the lane lines and mask.
+The head loads the next entry, or the arriving request straight from the slices when no
+entry waits, in the cycle after the previous request's last line.
+The line loop (leader, lane compare, unserved mask and the head load) therefore reads
+only the head register and drives no entry write, and the queue is placed in its own
+region beside the coalescer's.
 A request leaves the request queue head when its check passes, and the coalescer may
 start it after that.
 A store also waits until the slices report its packed data ready in their store staging
@@ -191,8 +197,9 @@ marker in L1 order; for a store, a final store line with no lane, which frees th
 slices' staging register.
 That store line goes to the slices only. It makes no L1 request and does not enter the
 outstanding queue, and the issue unit frees the store's id one cycle after the line.
-The issue unit also registers each issue credit returned by the coalescer before it
-counts, because both signals cross from the spine centre to the north strip.
+The issue unit registers each returned credit and each freed id (load, store and empty
+store) before they count, because they cross from the spine, the east end and the south
+strip to the north strip.
 An empty store waits for `stg_ready` like any other store.
 
 L1 return and release
@@ -262,8 +269,11 @@ A slice answers each take, two cycles later, with the next beat of its holding r
 The slices answer alike, so the top takes the control fields from slice 0 and adds the
 tag and mask of the id.
 The queue's head register is loaded in nine groups (the 128 bits of each slice, and the
-control fields), and each group has its own registered copy of the head select, decoded
-from the next cycle's count and read pointer, so that no select net spans the south strip.
+control fields).
+Each group keeps its own copy of the queue's valid bit, count and read pointer beside its
+part of the head, and prepares their next values for both outcomes of the `wb_` handshake,
+so that `wb_ready` only selects between them and no select or enable net spans the south
+strip.
 
 Slice store path
 ----------------

@@ -103,6 +103,10 @@ module cheadle_lsu (
     wire [25:0] request_stride;
     wire [6:0] request_format;
     wire [1:0] request_tiling;
+    wire [207:0] request_pair_x_low;
+    wire [207:0] request_pair_x_high;
+    wire [207:0] request_pair_y_low;
+    wire [207:0] request_pair_y_high;
     wire idle;
 
     lsu_issue u_issue (
@@ -148,6 +152,10 @@ module cheadle_lsu (
         .request_stride(request_stride),
         .request_format(request_format),
         .request_tiling(request_tiling),
+        .request_pair_x_low(request_pair_x_low),
+        .request_pair_x_high(request_pair_x_high),
+        .request_pair_y_low(request_pair_y_low),
+        .request_pair_y_high(request_pair_y_high),
         .idle(idle)
     );
 
@@ -161,9 +169,10 @@ module cheadle_lsu (
         .clk(clk),
         .scan_en(scan_en),
         .valid(request_valid),
-        .active({request_mask[19:16], request_mask[3:0]}),
-        .x({request_x[319:256], request_x[63:0]}),
-        .y({request_y[319:256], request_y[63:0]}),
+        .pair_x_low({request_pair_x_low[129:104], request_pair_x_low[25:0]}),
+        .pair_x_high({request_pair_x_high[129:104], request_pair_x_high[25:0]}),
+        .pair_y_low({request_pair_y_low[129:104], request_pair_y_low[25:0]}),
+        .pair_y_high({request_pair_y_high[129:104], request_pair_y_high[25:0]}),
         .x_low(column_x_low[12:0]),
         .x_high(column_x_high[12:0]),
         .y_low(column_y_low[12:0]),
@@ -174,9 +183,10 @@ module cheadle_lsu (
         .clk(clk),
         .scan_en(scan_en),
         .valid(request_valid),
-        .active({request_mask[23:20], request_mask[7:4]}),
-        .x({request_x[383:320], request_x[127:64]}),
-        .y({request_y[383:320], request_y[127:64]}),
+        .pair_x_low({request_pair_x_low[155:130], request_pair_x_low[51:26]}),
+        .pair_x_high({request_pair_x_high[155:130], request_pair_x_high[51:26]}),
+        .pair_y_low({request_pair_y_low[155:130], request_pair_y_low[51:26]}),
+        .pair_y_high({request_pair_y_high[155:130], request_pair_y_high[51:26]}),
         .x_low(column_x_low[25:13]),
         .x_high(column_x_high[25:13]),
         .y_low(column_y_low[25:13]),
@@ -187,9 +197,10 @@ module cheadle_lsu (
         .clk(clk),
         .scan_en(scan_en),
         .valid(request_valid),
-        .active({request_mask[27:24], request_mask[11:8]}),
-        .x({request_x[447:384], request_x[191:128]}),
-        .y({request_y[447:384], request_y[191:128]}),
+        .pair_x_low({request_pair_x_low[181:156], request_pair_x_low[77:52]}),
+        .pair_x_high({request_pair_x_high[181:156], request_pair_x_high[77:52]}),
+        .pair_y_low({request_pair_y_low[181:156], request_pair_y_low[77:52]}),
+        .pair_y_high({request_pair_y_high[181:156], request_pair_y_high[77:52]}),
         .x_low(column_x_low[38:26]),
         .x_high(column_x_high[38:26]),
         .y_low(column_y_low[38:26]),
@@ -200,9 +211,10 @@ module cheadle_lsu (
         .clk(clk),
         .scan_en(scan_en),
         .valid(request_valid),
-        .active({request_mask[31:28], request_mask[15:12]}),
-        .x({request_x[511:448], request_x[255:192]}),
-        .y({request_y[511:448], request_y[255:192]}),
+        .pair_x_low({request_pair_x_low[207:182], request_pair_x_low[103:78]}),
+        .pair_x_high({request_pair_x_high[207:182], request_pair_x_high[103:78]}),
+        .pair_y_low({request_pair_y_low[207:182], request_pair_y_low[103:78]}),
+        .pair_y_high({request_pair_y_high[207:182], request_pair_y_high[103:78]}),
         .x_low(column_x_low[51:39]),
         .x_high(column_x_high[51:39]),
         .y_low(column_y_low[51:39]),
@@ -250,6 +262,7 @@ module cheadle_lsu (
     wire scoreboard_passed;
     wire scoreboard_stalled;
     wire [4:0] pending_stores;
+    wire scoreboard_store_done;
     wire [152:0] next_fields;
     wire head_valid;
     wire [5:0] head_id;
@@ -326,7 +339,8 @@ module cheadle_lsu (
         .pop(scoreboard_pop),
         .passed(scoreboard_passed),
         .stalled(scoreboard_stalled),
-        .pending(pending_stores)
+        .pending(pending_stores),
+        .store_done(scoreboard_store_done)
     );
 
     // slice outputs
@@ -633,7 +647,7 @@ module cheadle_lsu (
         .read_value(read_value),
         .hold(hold),
         .load_done(load_free),
-        .store_done(store_free),
+        .store_done(scoreboard_store_done),
         .empty_store_done(empty_store_free),
         .stalled(scoreboard_stalled),
         .idle(idle),

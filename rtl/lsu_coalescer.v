@@ -36,7 +36,6 @@ module lsu_coalescer (
         unit_reset <= reset;
     end
 
-    localparam DEPTH = 5;
     localparam INFO = 46;
     localparam LINES = 1088;
 
@@ -115,105 +114,48 @@ module lsu_coalescer (
         info_five <= info_four;
     end
 
-    // head register and the entries behind it
-    // The head keeps its own copy of the lane lines, so that the line loop reads no queue entry
-    // and no queue select.
+    // head register
+    // Every request also enters the queue unit, and the head loads the queue's next entry, or the
+    // arriving request when nothing waits, so the line loop reads no queue entry and drives no
+    // queue select.
     reg head_valid;
     reg [31:0] unserved;
-    wire [LINES-1:0] lanes;
+    reg [LINES-1:0] lanes;
     reg [13:0] head_fields;
-    reg [DEPTH-1:0] read_select;
-    reg [DEPTH-1:0] write_select;
-    reg [2:0] count;
+    reg [5:0] next_select;
+    reg [2:0] waiting;
     reg [2:0] passed_count;
-    wire [DEPTH*32-1:0] entry_masks;
-    wire [DEPTH*LINES-1:0] entry_lines;
-    wire [DEPTH*14-1:0] entry_fields;
+    wire [45:0] next_info;
+    wire [LINES-1:0] next_lines;
 
     wire emit;
     wire done;
     wire [31:0] remaining;
 
     wire head_free = !head_valid | done;
-    wire buffer_empty = (count == 3'd0);
-    wire buffer_push = valid_five & !(buffer_empty & head_free);
-    wire buffer_pop = head_free & !buffer_empty;
-    wire head_load = head_free & (valid_five | !buffer_empty);
+    wire nothing_waits = (waiting == 3'd0);
+    wire head_load = head_free & (valid_five | !nothing_waits);
 
-    genvar e;
-    generate
-        for (e = 0; e < DEPTH; e = e + 1) begin : entry
-            reg [31:0] mask;
-            reg [LINES-1:0] lines;
-            reg [13:0] fields;
-            wire entry_clk;
+    lsu_coalescer_queue u_queue (
+        .clk(clk),
+        .reset(reset),
+        .scan_en(scan_en),
+        .push(valid_five),
+        .push_info(info_five),
+        .lane_lines(lane_lines),
+        .next_select(next_select),
+        .next_info(next_info),
+        .next_lines(next_lines)
+    );
 
-            clock_gate u_entry_gate (
-                .clk(clk),
-                .enable(buffer_push & write_select[e]),
-                .test_enable(scan_en),
-                .gated_clk(entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                mask <= info_five[31:0];
-                lines <= lane_lines;
-                fields <= info_five[INFO-1:32];
-            end
-
-            assign entry_masks[32*e +: 32] = mask;
-            assign entry_lines[LINES*e +: LINES] = lines;
-            assign entry_fields[14*e +: 14] = fields;
-        end
-    endgenerate
-
-    // oldest entry
-    reg [31:0] oldest_mask;
-    reg [LINES-1:0] oldest_lines;
-    reg [13:0] oldest_fields;
-    integer i;
-
-    always @(*) begin
-        oldest_mask = 32'd0;
-        oldest_lines = {LINES{1'b0}};
-        oldest_fields = 14'd0;
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            oldest_mask = oldest_mask | ({32{read_select[i]}} & entry_masks[32*i +: 32]);
-            oldest_lines = oldest_lines | ({LINES{read_select[i]}} & entry_lines[LINES*i +: LINES]);
-            oldest_fields = oldest_fields | ({14{read_select[i]}} & entry_fields[14*i +: 14]);
-        end
-    end
-
-    // head load, one gate for the lines of each slice
-    genvar s;
-    generate
-        for (s = 0; s < 8; s = s + 1) begin : head_lines
-            reg [135:0] lines;
-            wire lines_clk;
-
-            clock_gate u_lines_gate (
-                .clk(clk),
-                .enable(head_load),
-                .test_enable(scan_en),
-                .gated_clk(lines_clk)
-            );
-
-            always @(posedge lines_clk) begin
-                lines <= buffer_empty ? lane_lines[136*s +: 136] : oldest_lines[136*s +: 136];
-            end
-
-            assign lanes[136*s +: 136] = lines;
-        end
-    endgenerate
-
-    wire fields_clk;
+    wire head_clk;
     wire unserved_clk;
 
-    clock_gate u_fields_gate (
+    clock_gate u_head_gate (
         .clk(clk),
         .enable(head_load),
         .test_enable(scan_en),
-        .gated_clk(fields_clk)
+        .gated_clk(head_clk)
     );
 
     clock_gate u_unserved_gate (
@@ -223,13 +165,14 @@ module lsu_coalescer (
         .gated_clk(unserved_clk)
     );
 
-    always @(posedge fields_clk) begin
-        head_fields <= buffer_empty ? info_five[INFO-1:32] : oldest_fields;
+    always @(posedge head_clk) begin
+        lanes <= nothing_waits ? lane_lines : next_lines;
+        head_fields <= nothing_waits ? info_five[INFO-1:32] : next_info[INFO-1:32];
     end
 
     always @(posedge unserved_clk) begin
         if (head_load) begin
-            unserved <= buffer_empty ? info_five[31:0] : oldest_mask;
+            unserved <= nothing_waits ? info_five[31:0] : next_info[31:0];
         end else begin
             unserved <= remaining;
         end
@@ -240,6 +183,7 @@ module lsu_coalescer (
     wire [6:0] head_format = head_fields[6:0];
 
     // leader: lowest unserved lane, as a tree of 2:1 muxes
+    integer i;
     reg [15:0] any_one;
     reg [7:0] any_two;
     reg [3:0] any_three;
@@ -302,21 +246,17 @@ module lsu_coalescer (
     always @(posedge clk) begin
         if (unit_reset) begin
             head_valid <= 1'b0;
-            read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
-            write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
-            count <= 3'd0;
+            next_select <= 6'd1;
+            waiting <= 3'd0;
             passed_count <= 3'd0;
         end else begin
             if (head_free) begin
-                head_valid <= !buffer_empty | valid_five;
+                head_valid <= valid_five | !nothing_waits;
             end
-            if (buffer_pop) begin
-                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+            if (head_load) begin
+                next_select <= {next_select[4:0], next_select[5]};
             end
-            if (buffer_push) begin
-                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-            end
-            count <= count + {2'd0, buffer_push} - {2'd0, buffer_pop};
+            waiting <= waiting + {2'd0, valid_five} - {2'd0, head_load};
             passed_count <= passed_count + {2'd0, passed} - {2'd0, done};
         end
     end

@@ -2,12 +2,10 @@ module lsu_column_bounds (
     input  wire         clk,
     input  wire         scan_en,
     input  wire         valid,
-    input  wire [7:0]   active,
-    // only the tile bits of each coordinate are compared
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [127:0] x,
-    input  wire [127:0] y,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [51:0]  pair_x_low,
+    input  wire [51:0]  pair_x_high,
+    input  wire [51:0]  pair_y_low,
+    input  wire [51:0]  pair_y_high,
     output reg  [12:0]  x_low,
     output reg  [12:0]  x_high,
     output reg  [12:0]  y_low,
@@ -30,43 +28,15 @@ module lsu_column_bounds (
         end
     endfunction
 
-    // An inactive lane enters the low tree as all ones and the high tree as zero, so it never
-    // wins, and a column with no active lane leaves the rectangle unchanged.
-    reg [8*13-1:0] x_low_lanes;
-    reg [8*13-1:0] x_high_lanes;
-    reg [8*13-1:0] y_low_lanes;
-    reg [8*13-1:0] y_high_lanes;
-    reg [4*13-1:0] x_low_pairs;
-    reg [4*13-1:0] x_high_pairs;
-    reg [4*13-1:0] y_low_pairs;
-    reg [4*13-1:0] y_high_pairs;
-    reg [2*13-1:0] x_low_quads;
-    reg [2*13-1:0] x_high_quads;
-    reg [2*13-1:0] y_low_quads;
-    reg [2*13-1:0] y_high_quads;
-    integer i;
-
-    // tile coordinates, min and max trees
-    always @(*) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            x_low_lanes[13*i +: 13] = x[16*i+3 +: 13] | {13{!active[i]}};
-            x_high_lanes[13*i +: 13] = x[16*i+3 +: 13] & {13{active[i]}};
-            y_low_lanes[13*i +: 13] = y[16*i+3 +: 13] | {13{!active[i]}};
-            y_high_lanes[13*i +: 13] = y[16*i+3 +: 13] & {13{active[i]}};
-        end
-        for (i = 0; i < 4; i = i + 1) begin
-            x_low_pairs[13*i +: 13] = lower(x_low_lanes[26*i +: 13], x_low_lanes[26*i+13 +: 13]);
-            x_high_pairs[13*i +: 13] = higher(x_high_lanes[26*i +: 13], x_high_lanes[26*i+13 +: 13]);
-            y_low_pairs[13*i +: 13] = lower(y_low_lanes[26*i +: 13], y_low_lanes[26*i+13 +: 13]);
-            y_high_pairs[13*i +: 13] = higher(y_high_lanes[26*i +: 13], y_high_lanes[26*i+13 +: 13]);
-        end
-        for (i = 0; i < 2; i = i + 1) begin
-            x_low_quads[13*i +: 13] = lower(x_low_pairs[26*i +: 13], x_low_pairs[26*i+13 +: 13]);
-            x_high_quads[13*i +: 13] = higher(x_high_pairs[26*i +: 13], x_high_pairs[26*i+13 +: 13]);
-            y_low_quads[13*i +: 13] = lower(y_low_pairs[26*i +: 13], y_low_pairs[26*i+13 +: 13]);
-            y_high_quads[13*i +: 13] = higher(y_high_pairs[26*i +: 13], y_high_pairs[26*i+13 +: 13]);
-        end
-    end
+    // the column's four lane pairs, min and max trees
+    wire [12:0] x_low_north = lower(pair_x_low[12:0], pair_x_low[25:13]);
+    wire [12:0] x_low_south = lower(pair_x_low[38:26], pair_x_low[51:39]);
+    wire [12:0] x_high_north = higher(pair_x_high[12:0], pair_x_high[25:13]);
+    wire [12:0] x_high_south = higher(pair_x_high[38:26], pair_x_high[51:39]);
+    wire [12:0] y_low_north = lower(pair_y_low[12:0], pair_y_low[25:13]);
+    wire [12:0] y_low_south = lower(pair_y_low[38:26], pair_y_low[51:39]);
+    wire [12:0] y_high_north = higher(pair_y_high[12:0], pair_y_high[25:13]);
+    wire [12:0] y_high_south = higher(pair_y_high[38:26], pair_y_high[51:39]);
 
     wire bounds_clk;
 
@@ -78,10 +48,10 @@ module lsu_column_bounds (
     );
 
     always @(posedge bounds_clk) begin
-        x_low <= lower(x_low_quads[12:0], x_low_quads[25:13]);
-        x_high <= higher(x_high_quads[12:0], x_high_quads[25:13]);
-        y_low <= lower(y_low_quads[12:0], y_low_quads[25:13]);
-        y_high <= higher(y_high_quads[12:0], y_high_quads[25:13]);
+        x_low <= lower(x_low_north, x_low_south);
+        x_high <= higher(x_high_north, x_high_south);
+        y_low <= lower(y_low_north, y_low_south);
+        y_high <= higher(y_high_north, y_high_south);
     end
 
 endmodule

@@ -44,6 +44,10 @@ module lsu_issue (
     output reg  [25:0]  request_stride,
     output reg  [6:0]   request_format,
     output reg  [1:0]   request_tiling,
+    output reg  [207:0] request_pair_x_low,
+    output reg  [207:0] request_pair_x_high,
+    output reg  [207:0] request_pair_y_low,
+    output reg  [207:0] request_pair_y_high,
     output reg          idle
 );
 
@@ -63,6 +67,41 @@ module lsu_issue (
     // a surface of zero width or height has no active lane
     wire zero_size = (iss_desc_width == 16'd0) | (iss_desc_height == 16'd0);
     wire [31:0] active_mask = zero_size ? 32'd0 : iss_mask;
+
+    // tile bounds of each lane pair
+    // The first level of the tile-rectangle trees is made here from the port, which leaves the
+    // bounds units two levels after the wire from this register. An inactive lane enters the low
+    // side as all ones and the high side as zero, so it never wins.
+    function [12:0] lower;
+        input [12:0] first;
+        input [12:0] second;
+        begin
+            lower = (second < first) ? second : first;
+        end
+    endfunction
+
+    function [12:0] higher;
+        input [12:0] first;
+        input [12:0] second;
+        begin
+            higher = (second > first) ? second : first;
+        end
+    endfunction
+
+    reg [207:0] pair_x_low;
+    reg [207:0] pair_x_high;
+    reg [207:0] pair_y_low;
+    reg [207:0] pair_y_high;
+    integer pair;
+
+    always @(*) begin
+        for (pair = 0; pair < 16; pair = pair + 1) begin
+            pair_x_low[13*pair +: 13] = lower(iss_x[32*pair+3 +: 13] | {13{!active_mask[2*pair]}}, iss_x[32*pair+19 +: 13] | {13{!active_mask[2*pair+1]}});
+            pair_x_high[13*pair +: 13] = higher(iss_x[32*pair+3 +: 13] & {13{active_mask[2*pair]}}, iss_x[32*pair+19 +: 13] & {13{active_mask[2*pair+1]}});
+            pair_y_low[13*pair +: 13] = lower(iss_y[32*pair+3 +: 13] | {13{!active_mask[2*pair]}}, iss_y[32*pair+19 +: 13] | {13{!active_mask[2*pair+1]}});
+            pair_y_high[13*pair +: 13] = higher(iss_y[32*pair+3 +: 13] & {13{active_mask[2*pair]}}, iss_y[32*pair+19 +: 13] & {13{active_mask[2*pair+1]}});
+        end
+    end
 
     // issue register
     wire issue_clk;
@@ -89,33 +128,47 @@ module lsu_issue (
         request_stride <= iss_desc_layer_stride[31:6];
         request_format <= iss_desc_format;
         request_tiling <= iss_desc_tiling;
+        request_pair_x_low <= pair_x_low;
+        request_pair_x_high <= pair_x_high;
+        request_pair_y_low <= pair_y_low;
+        request_pair_y_high <= pair_y_high;
     end
 
     assign request_empty = (request_mask == 32'd0);
 
-    // The credit and the empty store's id come from the spine centre, so they are registered
-    // here before they count.
+    // The credit and the freed ids come from the spine and the south strip, so they are
+    // registered here before they count.
     reg credit_arrived;
+    reg load_done;
+    reg store_done;
     reg empty_store_done;
+    reg [5:0] load_done_id;
+    reg [5:0] store_done_id;
     reg [5:0] empty_store_done_id;
 
     always @(posedge clk) begin
         if (unit_reset) begin
             credit_arrived <= 1'b0;
+            load_done <= 1'b0;
+            store_done <= 1'b0;
             empty_store_done <= 1'b0;
         end else begin
             credit_arrived <= credit_return;
+            load_done <= load_free;
+            store_done <= store_free;
             empty_store_done <= empty_store_free;
         end
     end
 
     always @(posedge clk) begin
+        load_done_id <= load_free_id;
+        store_done_id <= store_free_id;
         empty_store_done_id <= empty_store_free_id;
     end
 
     // id release and allocation
-    wire [63:0] load_free_mask = load_free ? (64'd1 << load_free_id) : 64'd0;
-    wire [63:0] store_free_mask = store_free ? (64'd1 << store_free_id) : 64'd0;
+    wire [63:0] load_free_mask = load_done ? (64'd1 << load_done_id) : 64'd0;
+    wire [63:0] store_free_mask = store_done ? (64'd1 << store_done_id) : 64'd0;
     wire [63:0] empty_free_mask = empty_store_done ? (64'd1 << empty_store_done_id) : 64'd0;
     wire [63:0] busy_kept = busy & ~(load_free_mask | store_free_mask | empty_free_mask);
     wire [63:0] busy_set = {63'd0, accept} << next_id;

@@ -22,7 +22,8 @@ module lsu_scoreboard (
     output wire         pop,
     output reg          passed,
     output reg          stalled,
-    output reg  [4:0]   pending
+    output reg  [4:0]   pending,
+    output reg          store_done
 );
 
     // reset, registered beside the unit
@@ -53,6 +54,21 @@ module lsu_scoreboard (
     endfunction
 
     wire [152:0] head_fields = {head_base, head_layer, head_format, head_pitch, head_tiling, head_stride, head_x_low, head_x_high, head_y_low, head_y_high};
+
+    // The free comes from the east end, so it is registered here before it acts.
+    reg [5:0] store_done_id;
+
+    always @(posedge clk) begin
+        if (unit_reset) begin
+            store_done <= 1'b0;
+        end else begin
+            store_done <= free_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        store_done_id <= free_id;
+    end
 
     reg [ENTRIES-1:0] valid;
     wire [ENTRIES-1:0] hit;
@@ -100,7 +116,7 @@ module lsu_scoreboard (
             end
 
             assign hit[e] = valid[e] & match;
-            assign released[e] = free_valid & valid[e] & (id == free_id);
+            assign released[e] = store_done & valid[e] & (id == store_done_id);
         end
     endgenerate
 

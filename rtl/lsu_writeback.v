@@ -78,8 +78,6 @@ module lsu_writeback (
     wire buffer_pop = head_free & !buffer_empty;
     wire [1:0] read_following = (read_pointer == LAST) ? 2'd0 : read_pointer + 2'd1;
     wire [1:0] write_following = (write_pointer == LAST) ? 2'd0 : write_pointer + 2'd1;
-    wire [1:0] read_pointer_next = buffer_pop ? read_following : read_pointer;
-    wire [1:0] count_next = count + {1'b0, buffer_push} - {1'b0, buffer_pop};
 
     generate
         for (e = 0; e < 3; e = e + 1) begin : entry
@@ -102,47 +100,27 @@ module lsu_writeback (
         end
     endgenerate
 
-    // The head is loaded in nine groups, the data of each slice and the control fields, and each
-    // group has its own copy of the select, so that no select drives more than one group across
-    // the south strip.
-    wire [3:0] select_next;
-
-    assign select_next[0] = (count_next == 2'd0);
-    assign select_next[1] = (count_next != 2'd0) & (read_pointer_next == 2'd0);
-    assign select_next[2] = (count_next != 2'd0) & (read_pointer_next == 2'd1);
-    assign select_next[3] = (count_next != 2'd0) & (read_pointer_next == 2'd2);
-
+    // The head is loaded in nine groups, the data of each slice and the control fields. Each
+    // group keeps its own copy of the queue state beside its part of the head, so that no select
+    // and no enable spans the south strip.
     generate
         for (e = 0; e < 9; e = e + 1) begin : head_group
             localparam BASE = (e == 8) ? 0 : 49 + 128 * e;
             localparam SIZE = (e == 8) ? 49 : 128;
-            reg [3:0] select;
-            reg [SIZE-1:0] part;
-            wire part_clk;
 
-            (* keep *) always @(posedge clk) begin
-                if (unit_reset) begin
-                    select <= 4'b0001;
-                end else begin
-                    select <= select_next;
-                end
-            end
-
-            clock_gate u_head_gate (
+            lsu_writeback_group #(
+                .SIZE(SIZE)
+            ) u_group (
                 .clk(clk),
-                .enable(head_free),
-                .test_enable(scan_en),
-                .gated_clk(part_clk)
+                .reset(reset),
+                .unit_reset(unit_reset),
+                .scan_en(scan_en),
+                .wb_ready(wb_ready),
+                .answer_valid(answer_valid),
+                .arriving(arriving[BASE +: SIZE]),
+                .entries({entries[2*WIDTH + BASE +: SIZE], entries[WIDTH + BASE +: SIZE], entries[BASE +: SIZE]}),
+                .head(head[BASE +: SIZE])
             );
-
-            always @(posedge part_clk) begin
-                part <= ({SIZE{select[0]}} & arriving[BASE +: SIZE])
-                      | ({SIZE{select[1]}} & entries[BASE +: SIZE])
-                      | ({SIZE{select[2]}} & entries[WIDTH + BASE +: SIZE])
-                      | ({SIZE{select[3]}} & entries[2*WIDTH + BASE +: SIZE]);
-            end
-
-            assign head[BASE +: SIZE] = part;
         end
     endgenerate
 
@@ -177,11 +155,13 @@ module lsu_writeback (
             load_free <= 1'b0;
             load_free_id <= 6'd0;
         end else begin
-            read_pointer <= read_pointer_next;
+            if (buffer_pop) begin
+                read_pointer <= read_following;
+            end
             if (buffer_push) begin
                 write_pointer <= write_following;
             end
-            count <= count_next;
+            count <= count + {1'b0, buffer_push} - {1'b0, buffer_pop};
             wb_take <= (claimed <= 4'd3);
             take_one <= wb_take;
             take_two <= take_one;
