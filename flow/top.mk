@@ -45,8 +45,9 @@ top-clean:
 
 # timing at SS, constraint check, estimated congestion and pictures of one top database
 TOP_REPORT_STAGE ?= 3_3_place_gp
+TOP_REPORT_DIR ?= $(TOP_PROJECT_DIR)/build/top/reports
 top-report:
 	$(TOP_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/top_place_report.tcl OR_ARGS=-gui \
 		RUN_LOG_NAME_STEM=top_report_$(TOP_REPORT_STAGE) TOP_REPORT_STAGE=$(TOP_REPORT_STAGE) \
-		TOP_REPORT_DIR=$(TOP_PROJECT_DIR)/build/top/reports \
+		TOP_REPORT_DIR=$(TOP_REPORT_DIR) \
 		TOP_REPORT_SDC=$(TOP_PROJECT_DIR)/flow/constraints/cheadle_lsu_func.sdc

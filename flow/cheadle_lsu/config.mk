@@ -15,7 +15,9 @@ export SLICE_FAST_LIB = $(SLICE_VIEWS)/lsu_slice_fast.lib
 export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v)
 export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
 export SDC_FILE ?= $(FLOW_DIR)/constraints/cheadle_lsu_func.sdc
-export ASAP7_USE_VT = LVT RVT SLVT
+# With SLVT allowed, synthesis and repair made it 37% of the top's cells (runs 13 and 14) against
+# the specification's 25%, so the top uses LVT, which gives the flops and clock buffers, and RVT.
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =

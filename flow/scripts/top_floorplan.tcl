@@ -15,6 +15,18 @@ proc in_units {unit patterns} {
     return 0
 }
 
+# The unit of a cell is its top-level instance, except for the coalescer's entry queue and the
+# core reset synchronizer, which are placed apart from the rest of their instance.
+proc unit_of {name} {
+    if {[string match u_coalescer/u_queue/* $name]} {
+        return u_coalescer_queue
+    }
+    if {[string match u_reset/u_core_clk/* $name]} {
+        return u_reset_core
+    }
+    return [lindex [split $name /] 0]
+}
+
 # Flops count at the area of their scan twin, since the swap may follow the floorplan.
 proc units_area {patterns} {
     set db [ord::get_db]
@@ -23,7 +35,7 @@ proc units_area {patterns} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
-        set unit [lindex [split [$inst getName] /] 0]
+        set unit [unit_of [$inst getName]]
         if {![in_units $unit $patterns]} continue
         if {[string match DFFHQN* [$master getName]] && ![string match *sync_meta* [$inst getName]]} {
             regsub {^DFFHQN} [$master getName] SDFH twin
@@ -41,10 +53,11 @@ set dbu [$block getDbUnitsPerMicron]
 # units by band
 set north_units {u_issue u_column_bounds_*}
 set south_units {u_store_data u_writeback}
-set scoreboard_units {u_request_queue u_scoreboard u_layer_offset u_north_merge_1 u_south_merge_5}
+set scoreboard_units {u_request_queue u_scoreboard u_layer_offset u_north_merge_1 u_south_merge_5 u_reset_core}
 set rectangle_units {u_rectangle}
-set coalescer_units {u_coalescer u_north_merge_2 u_south_merge_6}
-set centre_units [concat $scoreboard_units $rectangle_units $coalescer_units]
+set coalescer_units {u_coalescer}
+set queue_units {u_coalescer_queue u_north_merge_2 u_south_merge_6}
+set centre_units [concat $scoreboard_units $rectangle_units $coalescer_units $queue_units]
 set merge_units {u_north_merge_3 u_south_merge_7}
 set east_units {u_l1_request u_outstanding u_return}
 set west_units {u_register_port u_registers u_reset}
@@ -95,7 +108,7 @@ if {![llength [$block getRows]]} {
     set all_units {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
-            lappend all_units [lindex [split [$inst getName] /] 0]
+            lappend all_units [unit_of [$inst getName]]
         }
     }
     set total_area [units_area [lsort -unique $all_units]]
@@ -217,7 +230,8 @@ set region_boxes [dict create]
 # of repeaters.
 set centre_left [expr {$centre_x - $centre_half}]
 set centre_area [units_area $centre_units]
-foreach {name units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units] {
+foreach {name units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
+        coalescer_queue $queue_units] {
     set centre_right [expr {$centre_left + 2 * $centre_half * [units_area $units] / $centre_area}]
     dict set region_boxes $name [list $centre_left $spine_low $centre_right $spine_high]
     set centre_left $centre_right
@@ -289,8 +303,9 @@ dict for {name box} $region_boxes {
 # follows the flop that drives it.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set unit [lindex [split $name /] 0]
+    set unit [unit_of $name]
     foreach {region units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
+        coalescer_queue $queue_units \
         west $west_units east $east_units \
         north u_issue south $south_units merge_east $merge_units \
         column_bounds_0 u_column_bounds_0 column_bounds_1 u_column_bounds_1 \
