@@ -127,11 +127,12 @@ proc chain_end {port net} {
     remove_unused_driver $port_net
 }
 
-# Moves an output pin along the south edge to the free track of its layer nearest to x, with the
-# buffer that drives it.
-proc move_south_pin {port x} {
+# Moves a scan pin along the north or south edge to the free track of its layer nearest to x,
+# with the port buffer on its net.
+proc move_edge_pin {port x edge} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
+    set core [$block getCoreArea]
     set bterm [$block findBTerm $port]
     set bpin [lindex [$bterm getBPins] 0]
     set box [lindex [$bpin getBoxes] 0]
@@ -140,12 +141,13 @@ proc move_south_pin {port x} {
     set height [$box getDY]
     set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pitch [$layer getPitch]
+    set edge_y [expr {$edge eq "north" ? [$die yMax] - $height : [$die yMin]}]
     set taken {}
     foreach other [$block getBTerms] {
         if {$other eq $bterm} continue
         foreach other_pin [$other getBPins] {
             foreach other_box [$other_pin getBoxes] {
-                if {[$other_box yMin] == [$die yMin] && [[$other_box getTechLayer] getName] eq [$layer getName]} {
+                if {[$other_box yMin] == $edge_y && [[$other_box getTechLayer] getName] eq [$layer getName]} {
                     lappend taken [list [expr {[$other_box xMin] - $pitch}] [expr {[$other_box xMax] + $pitch}]]
                 }
             }
@@ -164,24 +166,22 @@ proc move_south_pin {port x} {
                     break
                 }
             }
-            if {$free} {
-                odb::dbBPin_destroy $bpin
-                set bpin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $bpin $layer $left [$die yMin] [expr {$left + $width}] [expr {[$die yMin] + $height}]
-                $bpin setPlacementStatus PLACED
-                foreach iterm [[$bterm getNet] getITerms] {
-                    set driver [$iterm getInst]
-                    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-                        set core [$block getCoreArea]
-                        set driver_x [expr {min(max($centre, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
-                        $driver setLocation $driver_x [$core yMin]
-                    }
-                }
-                return $centre
+            if {!$free} continue
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer $left $edge_y [expr {$left + $width}] [expr {$edge_y + $height}]
+            $bpin setPlacementStatus PLACED
+            foreach iterm [[$bterm getNet] getITerms] {
+                set buffer [$iterm getInst]
+                if {![string match BUF* [[$buffer getMaster] getName]]} continue
+                set buffer_x [expr {min(max($centre, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+                set buffer_y [expr {$edge eq "north" ? [$core yMax] - [[$buffer getMaster] getHeight] : [$core yMin]}]
+                $buffer setLocation $buffer_x $buffer_y
             }
+            return $centre
         }
     }
-    error "scan stitch: no free track on the south edge for $port"
+    error "scan stitch: no free track on the $edge edge for $port"
 }
 
 # stitch
@@ -207,13 +207,15 @@ dict for {chain flops} $chains {
         incr position
     }
     chain_end "scan_out\[$chain\]" $previous
-    # The top's chains end all along the south strip and in the east end, so each output pin
-    # leaves the centre of the south edge for the edge below its chain's last flop.
+    # The top's chains run along the whole strips and the east end, so each pin leaves the
+    # centre of its edge for the edge above its chain's first flop or below its last.
     if {$chain != $register_chain} {
-        set last [lindex $flops end]
-        lassign [$last getLocation] x
-        set placed [move_south_pin "scan_out\[$chain\]" $x]
-        puts $report "chain $chain output pin at x [expr {$placed / double([$block getDbUnitsPerMicron])}] um"
+        set microns [expr {double([$block getDbUnitsPerMicron])}]
+        lassign [[lindex $flops 0] getLocation] x
+        set placed_in [move_edge_pin "scan_in\[$chain\]" $x north]
+        lassign [[lindex $flops end] getLocation] x
+        set placed_out [move_edge_pin "scan_out\[$chain\]" $x south]
+        puts $report "chain $chain pins at x [expr {$placed_in / $microns}] um (in) and [expr {$placed_out / $microns}] um (out)"
     }
     incr stitched [llength $flops]
     puts $report "chain $chain ($clock): [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
