@@ -16,7 +16,12 @@ SLICE_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check slice-clean
 
-slice-synth:
+# A kept build folder is reused where its inputs' content is unchanged: files get their commit times first.
+.PHONY: checkout-times
+checkout-times:
+	$(PROJECT_DIR)/flow/scripts/checkout_times.sh
+
+slice-synth: checkout-times
 	$(SLICE_MAKE) synth
 
 slice-floorplan: slice-synth

@@ -59,7 +59,7 @@ export SLICE_TIMING_SDC = $(FLOW_DIR)/constraints/lsu_slice_func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/slice_post_cts.tcl
 export SLICE_SRAM_CLOCK_LEAD = 50
 # clock drivers are upsized until their load pins are under this slew (ps), 8 ps under the limit
-export SLICE_CLOCK_SLEW = 52
+export CLOCK_SLEW_TARGET = 52
 export CTS_BUF_DISTANCE = 60
 # BUFx24 alone served the first tree, three of them on each 24-flop offset table entry, and their
 # pins and wide root wires crowded the table's routing
@@ -71,7 +71,9 @@ export SETUP_SLACK_MARGIN = 5
 # routing
 # Pass 5 left 734 of overflow along the pin edge at the platform's derate, and the incremental route
 # after slew repair, which allows none, stopped the step. The derate is set per layer before routing.
+# With it the first route had no overflow, but the 496 buffers and 1,987 resized cells of the repair at
+# global route overflowed the incremental route again, so timing is repaired after the tree only.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64

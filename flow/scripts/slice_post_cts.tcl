@@ -7,7 +7,7 @@ report_clock_skew -hold
 
 source [file join [file dirname $::env(POST_CTS_TCL)] slice_gate_balance.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] slice_sram_clock.tcl]
-source [file join [file dirname $::env(POST_CTS_TCL)] slice_clock_slew.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_slew.tcl]
 
 # timing repair
 repair_timing_helper

@@ -1,10 +1,10 @@
 # clock slew repair
-# The tree builder sizes its buffers for delay, and some upper branches of the pass-5 tree reached
-# 85 ps at their far sinks. Each clock driver whose load pins pass SLICE_CLOCK_SLEW (ps) is swapped
-# for the next size of its family, which keeps its place and its net.
-proc clock_drivers {block} {
+# The tree builder sizes its buffers for delay, and some upper branches of the slice's pass-5 tree
+# reached 85 ps at their far sinks. Each clock driver whose load pins pass CLOCK_SLEW_TARGET (ps) is
+# swapped for the next size of its family, which keeps its place and its net.
+proc clock_drivers {block ports} {
     set drivers {}
-    set nets [list [[$block findBTerm clk] getNet]]
+    set nets [lmap port $ports { [$block findBTerm $port] getNet }]
     while {[llength $nets]} {
         set nets [lassign $nets net]
         if {$net eq "NULL"} continue
@@ -27,16 +27,20 @@ proc clock_drivers {block} {
 }
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
-# The port's net runs from the pin to the tree's root at the slice centre, and sign-off drives the
-# port with a small buffer, so the root gets a repeater next to the pin.
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_x [expr {[[$clock_pin getBBox] xCenter] / 1000.0}]
-set pin_y [expr {[[$clock_pin getBBox] yMax] / 1000.0 + 1.0}]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
-    -location [list $pin_x $pin_y] -buffer_name clock_port_buffer -net_name clock_port_net
-set slew_limit $::env(SLICE_CLOCK_SLEW)
+# The port's net runs from the pin to the tree's root, and sign-off drives the port with a small
+# buffer, so the root gets a repeater next to the pin.
+set clock_ports [lsort -unique [lmap clock [all_clocks] { get_name [get_property $clock sources] }]]
+foreach port $clock_ports {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin] + 1000), [$core xMax] - 1000) / 1000.0}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin] + 1000), [$core yMax] - 1000) / 1000.0}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
+        -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+}
+
+set slew_limit $::env(CLOCK_SLEW_TARGET)
 set families {
     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -44,8 +48,8 @@ set families {
 
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
-    set swapped 0
-    foreach inst [clock_drivers $block] {
+    set changed 0
+    foreach inst [clock_drivers $block $clock_ports] {
         set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
         set net [[$inst findITerm $output] getNet]
         if {$net eq "NULL"} continue
@@ -61,10 +65,11 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach family $families {
             set index [lsearch -exact $family $master]
             if {$index < 0 || $index == [llength $family] - 1} continue
-            $inst swapMaster [$db findMaster [lindex $family [expr {$index + 1}]]]
-            incr swapped
+            replace_cell [get_cells [$inst getName]] [lindex $family [expr {$index + 1}]]
+            incr changed
         }
     }
-    puts "clock slew: round $round swapped $swapped drivers"
-    if {!$swapped} break
+    puts "clock slew: round $round changed $changed drivers"
+    if {!$changed} break
 }
+estimate_parasitics -placement
