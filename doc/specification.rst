@@ -423,6 +423,10 @@ The flow gets this lead by moving each SRAM pair's clock gate up the built tree.
 It also puts buffers ahead of each clock gate whose registers the tree builder left more
 than 12 ps before the mean arrival, because the builder balances the free branch to the
 deepest gated branch and leaves small gated branches early.
+Each clock port drives a repeater placed beside its pin, which carries the port's net to
+the tree's root, because sign-off drives the port with a small buffer.
+Clock drivers whose load pins exceed 52 ps of transition at SS are upsized in up to three
+rounds, which leaves 8 ps of margin to the 60 ps clock limit before routing.
 Small register groups that load together share a gate with a select per entry, as the
 offset table does, because a gate per 24-flop entry gave a clock tree per entry that
 blocked the routing over the table.
