@@ -191,6 +191,9 @@ The room check uses registered counts only, because `l1_req_ready` arrives late 
 cycle, so the queue has five entries: one more than the lines in flight between the
 coalescer and the queue, which keeps one line a cycle flowing while `l1_req_ready` is
 high.
+The L1 request queue and the outstanding queue register the answer for both cases (a
+line in the coalescer's line register or none), and the coalescer selects one, because
+both counts are kept at the east end.
 The coalescer serves requests strictly in issue order.
 An empty request takes one cycle and emits a marker with no lane: for a load, a release
 marker in L1 order; for a store, a final store line with no lane, which frees the

@@ -361,8 +361,10 @@ module cheadle_lsu (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // coalescer
-    wire [2:0] l1_occupancy;
-    wire [5:0] outstanding_count;
+    wire l1_room_with_line;
+    wire l1_room_without_line;
+    wire outstanding_room_with_line;
+    wire outstanding_room_without_line;
     wire line_valid;
     wire line_l1;
     wire line_store;
@@ -388,8 +390,10 @@ module cheadle_lsu (
         .passed(scoreboard_passed),
         .stg_ready(slice_stg_ready[0]),
         .stg_id(slice_stg_id[5:0]),
-        .l1_occupancy(l1_occupancy),
-        .outstanding_count(outstanding_count),
+        .l1_room_with_line(l1_room_with_line),
+        .l1_room_without_line(l1_room_without_line),
+        .outstanding_room_with_line(outstanding_room_with_line),
+        .outstanding_room_without_line(outstanding_room_without_line),
         .line_valid(line_valid),
         .line_l1(line_l1),
         .line_store(line_store),
@@ -494,7 +498,8 @@ module cheadle_lsu (
         .l1_req_tag(l1_req_tag),
         .l1_req_data(l1_req_data),
         .l1_req_mask(l1_req_mask),
-        .occupancy(l1_occupancy)
+        .room_with_line(l1_room_with_line),
+        .room_without_line(l1_room_without_line)
     );
 
     wire outstanding_pop;
@@ -525,7 +530,8 @@ module cheadle_lsu (
         .head_id(outstanding_id),
         .head_format(outstanding_format),
         .head_match(outstanding_match),
-        .count(outstanding_count)
+        .room_with_line(outstanding_room_with_line),
+        .room_without_line(outstanding_room_without_line)
     );
 
     wire rel_valid;

@@ -11,8 +11,10 @@ module lsu_coalescer (
     input  wire          passed,
     input  wire          stg_ready,
     input  wire [5:0]    stg_id,
-    input  wire [2:0]    l1_occupancy,
-    input  wire [5:0]    outstanding_count,
+    input  wire          l1_room_with_line,
+    input  wire          l1_room_without_line,
+    input  wire          outstanding_room_with_line,
+    input  wire          outstanding_room_without_line,
     output reg           line_valid,
     output reg           line_l1,
     output reg           line_store,
@@ -231,10 +233,8 @@ module lsu_coalescer (
     // room for every line in flight
     wire line_to_l1 = line_valid & line_l1;
     wire line_to_outstanding = line_valid & (line_l1 | !line_store);
-    wire [3:0] l1_claimed = {1'b0, l1_occupancy} + {3'd0, line_to_l1};
-    wire [6:0] outstanding_claimed = {1'b0, outstanding_count} + {6'd0, line_to_outstanding};
-    wire l1_room = (l1_claimed <= 4'd4);
-    wire outstanding_room = (outstanding_claimed <= 7'd31);
+    wire l1_room = line_to_l1 ? l1_room_with_line : l1_room_without_line;
+    wire outstanding_room = line_to_outstanding ? outstanding_room_with_line : outstanding_room_without_line;
     wire store_ready = stg_ready & (stg_id == head_id);
 
     // The check is one cycle behind the lane lines, so a request checked in this cycle may start.

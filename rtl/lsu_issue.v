@@ -71,7 +71,9 @@ module lsu_issue (
     // tile bounds of each lane pair
     // The first level of the tile-rectangle trees is made here from the port, which leaves the
     // bounds units two levels after the wire from this register. An inactive lane enters the low
-    // side as all ones and the high side as zero, so it never wins.
+    // side as all ones and the high side as zero, so it never wins. The pairs take iss_mask
+    // beside their lanes' pins rather than the active mask, whose surface-size test comes from
+    // the centre of the strip, because a request to an empty surface is never checked.
     function [12:0] lower;
         input [12:0] first;
         input [12:0] second;
@@ -96,10 +98,10 @@ module lsu_issue (
 
     always @(*) begin
         for (pair = 0; pair < 16; pair = pair + 1) begin
-            pair_x_low[13*pair +: 13] = lower(iss_x[32*pair+3 +: 13] | {13{!active_mask[2*pair]}}, iss_x[32*pair+19 +: 13] | {13{!active_mask[2*pair+1]}});
-            pair_x_high[13*pair +: 13] = higher(iss_x[32*pair+3 +: 13] & {13{active_mask[2*pair]}}, iss_x[32*pair+19 +: 13] & {13{active_mask[2*pair+1]}});
-            pair_y_low[13*pair +: 13] = lower(iss_y[32*pair+3 +: 13] | {13{!active_mask[2*pair]}}, iss_y[32*pair+19 +: 13] | {13{!active_mask[2*pair+1]}});
-            pair_y_high[13*pair +: 13] = higher(iss_y[32*pair+3 +: 13] & {13{active_mask[2*pair]}}, iss_y[32*pair+19 +: 13] & {13{active_mask[2*pair+1]}});
+            pair_x_low[13*pair +: 13] = lower(iss_x[32*pair+3 +: 13] | {13{!iss_mask[2*pair]}}, iss_x[32*pair+19 +: 13] | {13{!iss_mask[2*pair+1]}});
+            pair_x_high[13*pair +: 13] = higher(iss_x[32*pair+3 +: 13] & {13{iss_mask[2*pair]}}, iss_x[32*pair+19 +: 13] & {13{iss_mask[2*pair+1]}});
+            pair_y_low[13*pair +: 13] = lower(iss_y[32*pair+3 +: 13] | {13{!iss_mask[2*pair]}}, iss_y[32*pair+19 +: 13] | {13{!iss_mask[2*pair+1]}});
+            pair_y_high[13*pair +: 13] = higher(iss_y[32*pair+3 +: 13] & {13{iss_mask[2*pair]}}, iss_y[32*pair+19 +: 13] & {13{iss_mask[2*pair+1]}});
         end
     end
 

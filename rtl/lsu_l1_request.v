@@ -17,7 +17,8 @@ module lsu_l1_request (
     output wire [4:0]   l1_req_tag,
     output wire [511:0] l1_req_data,
     output wire [63:0]  l1_req_mask,
-    output reg  [2:0]   occupancy
+    output reg          room_with_line,
+    output reg          room_without_line
 );
 
     // reset, registered beside the unit
@@ -155,8 +156,11 @@ module lsu_l1_request (
     end
 
     // held lines plus lines in cycles 8 and 9, as seen in the next cycle
+    // The coalescer's room check reads two registered answers, for a line in its line register
+    // and for none, because the count comes from the east end.
     wire [2:0] held = {2'd0, l1_req_valid} + count;
     wire [2:0] held_next = held + {2'd0, nine_valid} - {2'd0, pop};
+    wire [2:0] occupancy_next = held_next + {2'd0, line_request} + {2'd0, eight_valid};
 
     // l1_req_valid falls with the synchronized reset and rises only after the unit reset
     always @(posedge clk) begin
@@ -175,7 +179,8 @@ module lsu_l1_request (
             write_pointer <= 2'd0;
             count <= 3'd0;
             request_number <= 5'd0;
-            occupancy <= 3'd0;
+            room_with_line <= 1'b1;
+            room_without_line <= 1'b1;
         end else begin
             eight_valid <= line_request;
             nine_valid <= eight_valid;
@@ -189,7 +194,8 @@ module lsu_l1_request (
             if (nine_valid) begin
                 request_number <= request_number + 5'd1;
             end
-            occupancy <= held_next + {2'd0, line_request} + {2'd0, eight_valid};
+            room_with_line <= (occupancy_next <= 3'd3);
+            room_without_line <= (occupancy_next <= 3'd4);
         end
     end
 

@@ -17,7 +17,8 @@ module lsu_outstanding (
     output wire [5:0]   head_id,
     output wire [6:0]   head_format,
     output wire [31:0]  head_match,
-    output reg  [5:0]   count
+    output reg          room_with_line,
+    output reg          room_without_line
 );
 
     // reset, registered beside the unit
@@ -33,6 +34,7 @@ module lsu_outstanding (
     wire push = line_valid & (line_l1 | !line_store);
     wire [WIDTH-1:0] arriving = {line_store, !line_l1, line_last, line_id, line_format, line_match};
 
+    reg [5:0] count;
     reg [4:0] read_pointer;
     reg [4:0] write_pointer;
     wire [32*WIDTH-1:0] entries;
@@ -60,6 +62,10 @@ module lsu_outstanding (
     endgenerate
 
     assign head_valid = (count != 6'd0);
+
+    // The coalescer's room check reads two registered answers, for a line in its line register
+    // and for none, because the count is kept at the east end.
+    wire [5:0] count_next = count + {5'd0, push} - {5'd0, pop};
     assign {head_store, head_marker, head_last, head_id, head_format, head_match} = entries[WIDTH*read_pointer +: WIDTH];
 
     always @(posedge clk) begin
@@ -67,6 +73,8 @@ module lsu_outstanding (
             read_pointer <= 5'd0;
             write_pointer <= 5'd0;
             count <= 6'd0;
+            room_with_line <= 1'b1;
+            room_without_line <= 1'b1;
         end else begin
             if (pop) begin
                 read_pointer <= read_pointer + 5'd1;
@@ -74,7 +82,9 @@ module lsu_outstanding (
             if (push) begin
                 write_pointer <= write_pointer + 5'd1;
             end
-            count <= count + {5'd0, push} - {5'd0, pop};
+            count <= count_next;
+            room_with_line <= (count_next <= 6'd30);
+            room_without_line <= (count_next <= 6'd31);
         end
     end
 
