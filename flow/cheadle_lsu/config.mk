@@ -16,8 +16,9 @@ export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v)
 export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
 export SDC_FILE ?= $(FLOW_DIR)/constraints/cheadle_lsu_func.sdc
 # With SLVT allowed, synthesis and repair made it 37% of the top's cells (runs 13 and 14) against
-# the specification's 25%, so the top uses LVT, which gives the flops and clock buffers, and RVT.
-export ASAP7_USE_VT = LVT RVT
+# the specification's 25%. With LVT and RVT (run 15), repair buffered the long nets with RVT
+# repeaters at about 34 ps a stage, so the top uses LVT alone.
+export ASAP7_USE_VT = LVT
 export CORNER = WC
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
