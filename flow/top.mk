@@ -3,8 +3,12 @@ TOP_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TOP_BUILD_DIR := $(TOP_PROJECT_DIR)/build/flow/cheadle_lsu
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform overwrites this list
-# unless make gets it on its command line.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# unless make gets it on its command line. The RVT logic cells are left out so that the top is
+# built of LVT cells, with RVT only in taps, fill, decaps and ties.
+TOP_RVT_LOGIC = A*_ASAP7_75t_R B*_ASAP7_75t_R CKINV*_ASAP7_75t_R DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R \
+	DLL*_ASAP7_75t_R FAx*_ASAP7_75t_R HA*_ASAP7_75t_R INV*_ASAP7_75t_R MAJ*_ASAP7_75t_R \
+	N*_ASAP7_75t_R O*_ASAP7_75t_R X*_ASAP7_75t_R
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(TOP_RVT_LOGIC)
 
 TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_PROJECT_DIR)/flow/cheadle_lsu/config.mk \

@@ -17,8 +17,9 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
 export SDC_FILE ?= $(FLOW_DIR)/constraints/cheadle_lsu_func.sdc
 # With SLVT allowed, synthesis and repair made it 37% of the top's cells (runs 13 and 14) against
 # the specification's 25%. With LVT and RVT (run 15), repair buffered the long nets with RVT
-# repeaters at about 34 ps a stage, so the top uses LVT alone.
-export ASAP7_USE_VT = LVT
+# repeaters at about 34 ps a stage. The RVT libraries stay loaded, because the constraints name
+# an RVT port driver, but flow/top.mk keeps every RVT logic cell out of synthesis and repair.
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
