@@ -216,6 +216,9 @@ The release stage takes the outstanding queue head and, unless it is a marker, t
 return buffer head.
 A load line goes to all slices as a release, with its data, its id, its last-line flag
 and each slice's four match bits.
+The release register at the east end is followed by a second one at the spine centre,
+which drives the slices one cycle later, because slices 0 and 4 are too far from the east
+end for one cycle.
 A write acknowledge frees the store's scoreboard entry when it is the store's last line.
 A load's last line (or marker) is released at least `max(2, k)` cycles after the
 previous load's last line, where `k = ceil(n / CONVERTERS)` of the previous load and `n`
@@ -472,9 +475,11 @@ The slice's long side and its pin edge face the spine.
    * - scoreboard, tile rectangle, coalescer
      - region at the spine centre, kept free of pass-through flops
    * - L1 request queue, return buffer, release, final merge
-     - spine east end; L1 pins on the east edge centred on the spine
+     - spine east end (the release's second register at the spine centre); L1 pins on the
+       east edge centred on the spine
    * - register port and synchronizers
-     - spine west end; `cfg_*` and `reg_clk` pins on the west edge
+     - spine west end, but the core reset's `clk` synchronizer at the spine centre near
+       `rst_n` and its loads; `cfg_*` and `reg_clk` pins on the west edge
    * - `clk`
      - north edge at the centre channel
 

@@ -167,10 +167,37 @@ module lsu_coalescer (
         .gated_clk(unserved_clk)
     );
 
+    wire [LINES-1:0] load_lines = nothing_waits ? lane_lines : next_lines;
+
     always @(posedge head_clk) begin
-        lanes <= nothing_waits ? lane_lines : next_lines;
+        lanes <= load_lines;
         head_fields <= nothing_waits ? info_five[INFO-1:32] : next_info[INFO-1:32];
     end
+
+    // lane pairs on one line
+    // Every pair of lanes is compared as the head loads, and bit 32*i+j of same_line tells
+    // whether lanes i and j share a line. The line loop then selects the leader's row of this
+    // table, so no 34-bit comparison is made in the loop.
+    wire [1023:0] same_line;
+    genvar row;
+    genvar column;
+
+    generate
+        for (row = 0; row < 32; row = row + 1) begin : pair_row
+            assign same_line[33*row] = 1'b1;
+
+            for (column = row + 1; column < 32; column = column + 1) begin : pair_column
+                reg equal;
+
+                always @(posedge head_clk) begin
+                    equal <= (load_lines[34*row +: 34] == load_lines[34*column +: 34]);
+                end
+
+                assign same_line[32*row + column] = equal;
+                assign same_line[32*column + row] = equal;
+            end
+        end
+    endgenerate
 
     always @(posedge unserved_clk) begin
         if (head_load) begin
@@ -184,7 +211,7 @@ module lsu_coalescer (
     wire head_store = head_fields[7];
     wire [6:0] head_format = head_fields[6:0];
 
-    // leader: lowest unserved lane, as a tree of 2:1 muxes
+    // leader line for the line register: lowest unserved lane, as a tree of 2:1 muxes
     integer i;
     reg [15:0] any_one;
     reg [7:0] any_two;
@@ -217,17 +244,18 @@ module lsu_coalescer (
     wire any_lane = any_four[0] | any_four[1];
     wire [33:0] leader = any_four[0] ? line_four[33:0] : line_four[67:34];
 
-    // lane match
-    reg [31:0] same_line;
+    // lane match, the leader's row of the pair table
+    wire [31:0] first = unserved & (~unserved + 32'd1);
+    reg [31:0] leader_row;
 
     always @(*) begin
         for (i = 0; i < 32; i = i + 1) begin
-            same_line[i] = (lanes[34*i +: 34] == leader);
+            leader_row[i] = |(first & same_line[32*i +: 32]);
         end
     end
 
-    wire [31:0] match = unserved & same_line;
-    assign remaining = unserved & ~same_line;
+    wire [31:0] match = unserved & leader_row;
+    assign remaining = unserved & ~leader_row;
     wire last = (remaining == 32'd0);
 
     // room for every line in flight

@@ -12,11 +12,13 @@ module lsu_column_bounds (
     output reg  [12:0]  y_high
 );
 
+    `include "lsu_compare.vh"
+
     function [12:0] lower;
         input [12:0] first;
         input [12:0] second;
         begin
-            lower = (second < first) ? second : first;
+            lower = less_than(second, first) ? second : first;
         end
     endfunction
 
@@ -24,7 +26,7 @@ module lsu_column_bounds (
         input [12:0] first;
         input [12:0] second;
         begin
-            higher = (second > first) ? second : first;
+            higher = less_than(first, second) ? second : first;
         end
     endfunction
 

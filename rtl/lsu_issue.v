@@ -74,11 +74,13 @@ module lsu_issue (
     // side as all ones and the high side as zero, so it never wins. The pairs take iss_mask
     // beside their lanes' pins rather than the active mask, whose surface-size test comes from
     // the centre of the strip, because a request to an empty surface is never checked.
+    `include "lsu_compare.vh"
+
     function [12:0] lower;
         input [12:0] first;
         input [12:0] second;
         begin
-            lower = (second < first) ? second : first;
+            lower = less_than(second, first) ? second : first;
         end
     endfunction
 
@@ -86,7 +88,7 @@ module lsu_issue (
         input [12:0] first;
         input [12:0] second;
         begin
-            higher = (second > first) ? second : first;
+            higher = less_than(first, second) ? second : first;
         end
     endfunction
 
@@ -136,7 +138,20 @@ module lsu_issue (
         request_pair_y_high <= pair_y_high;
     end
 
-    assign request_empty = (request_mask == 32'd0);
+    // The empty test is made from flags registered beside each column's mask pins and the
+    // surface size, because the 32 mask bits lie along the whole north strip.
+    reg [3:0] column_active;
+    reg empty_surface;
+    integer column;
+
+    always @(posedge issue_clk) begin
+        for (column = 0; column < 4; column = column + 1) begin
+            column_active[column] <= |{iss_mask[4*column+16 +: 4], iss_mask[4*column +: 4]};
+        end
+        empty_surface <= zero_size;
+    end
+
+    assign request_empty = empty_surface | (column_active == 4'd0);
 
     // The credit and the freed ids come from the spine and the south strip, so they are
     // registered here before they count.

@@ -22,11 +22,13 @@ module lsu_rectangle (
         unit_reset <= reset;
     end
 
+    `include "lsu_compare.vh"
+
     function [12:0] lower;
         input [12:0] first;
         input [12:0] second;
         begin
-            lower = (second < first) ? second : first;
+            lower = less_than(second, first) ? second : first;
         end
     endfunction
 
@@ -34,7 +36,7 @@ module lsu_rectangle (
         input [12:0] first;
         input [12:0] second;
         begin
-            higher = (second > first) ? second : first;
+            higher = less_than(first, second) ? second : first;
         end
     endfunction
 

@@ -106,12 +106,39 @@ module lsu_return (
         .gated_clk(release_clk)
     );
 
+    reg release_valid;
+    reg release_last;
+    reg [5:0] release_id;
+    reg [6:0] release_format;
+    reg [31:0] release_match;
+    reg [511:0] release_data;
+
     always @(posedge release_clk) begin
-        rel_last <= head_last;
-        rel_id <= head_id;
-        rel_format <= head_format;
-        rel_match <= head_match;
-        rel_data <= entries[512*read_pointer +: 512];
+        release_last <= head_last;
+        release_id <= head_id;
+        release_format <= head_format;
+        release_match <= head_match;
+        release_data <= entries[512*read_pointer +: 512];
+    end
+
+    // The release is registered once more at the spine centre, from where every slice is less
+    // than half the die away. The east end register above reaches only the east slices within
+    // a cycle.
+    wire centre_clk;
+
+    clock_gate u_centre_gate (
+        .clk(clk),
+        .enable(release_valid),
+        .test_enable(scan_en),
+        .gated_clk(centre_clk)
+    );
+
+    always @(posedge centre_clk) begin
+        rel_last <= release_last;
+        rel_id <= release_id;
+        rel_format <= release_format;
+        rel_match <= release_match;
+        rel_data <= release_data;
     end
 
     // l1_rsp_ready falls with the synchronized reset and rises only after the unit reset
@@ -128,6 +155,7 @@ module lsu_return (
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
             count <= 4'd0;
+            release_valid <= 1'b0;
             rel_valid <= 1'b0;
             store_free <= 1'b0;
             store_free_id <= 6'd0;
@@ -141,7 +169,8 @@ module lsu_return (
                 read_pointer <= read_pointer + 3'd1;
             end
             count <= count_next;
-            rel_valid <= release_load;
+            release_valid <= release_load;
+            rel_valid <= release_valid;
             store_free <= release_line & head_store & head_last;
             store_free_id <= head_id;
             if (release_load & head_last) begin

@@ -35,6 +35,8 @@ module lsu_scoreboard (
 
     localparam ENTRIES = 16;
 
+    `include "lsu_compare.vh"
+
     // {base, layer, format, pitch, tiling, stride, x low, x high, y low, y high}
     function collides;
         input [152:0] entry;
@@ -47,8 +49,8 @@ module lsu_scoreboard (
             same_base = (entry[152:119] == request[152:119]);
             same_shape = (entry[102:52] == request[102:52]);
             same_layer = (entry[118:103] == request[118:103]);
-            overlap = (entry[51:39] <= request[38:26]) & (request[51:39] <= entry[38:26])
-                    & (entry[25:13] <= request[12:0]) & (request[25:13] <= entry[12:0]);
+            overlap = !less_than(request[38:26], entry[51:39]) & !less_than(entry[38:26], request[51:39])
+                    & !less_than(request[12:0], entry[25:13]) & !less_than(entry[12:0], request[25:13]);
             collides = same_base & (!same_shape | (same_layer & overlap));
         end
     endfunction

@@ -100,16 +100,16 @@ module lsu_writeback (
         end
     endgenerate
 
-    // The head is loaded in nine groups, the data of each slice and the control fields. Each
-    // group keeps its own copy of the queue state beside its part of the head, so that no select
-    // and no enable spans the south strip.
+    // The head is loaded in nine groups, the data and mask bits of each slice's lanes, which
+    // leave by that slice's column, and the control fields. Each group keeps its own copy of the
+    // queue state beside its part of the head, so that no select and no enable spans the south
+    // strip.
     generate
-        for (e = 0; e < 9; e = e + 1) begin : head_group
-            localparam BASE = (e == 8) ? 0 : 49 + 128 * e;
-            localparam SIZE = (e == 8) ? 49 : 128;
+        for (e = 0; e < 8; e = e + 1) begin : lane_group
+            wire [131:0] part;
 
             lsu_writeback_group #(
-                .SIZE(SIZE)
+                .SIZE(132)
             ) u_group (
                 .clk(clk),
                 .reset(reset),
@@ -117,12 +117,31 @@ module lsu_writeback (
                 .scan_en(scan_en),
                 .wb_ready(wb_ready),
                 .answer_valid(answer_valid),
-                .arriving(arriving[BASE +: SIZE]),
-                .entries({entries[2*WIDTH + BASE +: SIZE], entries[WIDTH + BASE +: SIZE], entries[BASE +: SIZE]}),
-                .head(head[BASE +: SIZE])
+                .arriving({arriving[49 + 128*e +: 128], arriving[4*e +: 4]}),
+                .entries({entries[2*WIDTH + 49 + 128*e +: 128], entries[2*WIDTH + 4*e +: 4],
+                          entries[WIDTH + 49 + 128*e +: 128], entries[WIDTH + 4*e +: 4],
+                          entries[49 + 128*e +: 128], entries[4*e +: 4]}),
+                .head(part)
             );
+
+            assign head[49 + 128*e +: 128] = part[131:4];
+            assign head[4*e +: 4] = part[3:0];
         end
     endgenerate
+
+    lsu_writeback_group #(
+        .SIZE(17)
+    ) u_control_group (
+        .clk(clk),
+        .reset(reset),
+        .unit_reset(unit_reset),
+        .scan_en(scan_en),
+        .wb_ready(wb_ready),
+        .answer_valid(answer_valid),
+        .arriving(arriving[48:32]),
+        .entries({entries[2*WIDTH + 32 +: 17], entries[WIDTH + 32 +: 17], entries[32 +: 17]}),
+        .head(head[48:32])
+    );
 
     wire [5:0] head_id;
 
