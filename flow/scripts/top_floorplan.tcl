@@ -15,14 +15,18 @@ proc in_units {unit patterns} {
     return 0
 }
 
-# The unit of a cell is its top-level instance, except for the coalescer's entry queue and the
-# core reset synchronizer, which are placed apart from the rest of their instance.
+# The unit of a cell is its top-level instance, except for the coalescer's entry queue, the core
+# reset synchronizer and the release's centre stage, which are placed apart from the rest of
+# their instance.
 proc unit_of {name} {
     if {[string match u_coalescer/u_queue/* $name]} {
         return u_coalescer_queue
     }
     if {[string match u_reset/u_core_clk/* $name]} {
         return u_reset_core
+    }
+    if {[string match {u_return/rel_*} $name] || [string match u_return/u_centre_gate/* $name]} {
+        return u_release_centre
     }
     return [lindex [split $name /] 0]
 }
@@ -54,7 +58,7 @@ set dbu [$block getDbUnitsPerMicron]
 set north_units {u_issue u_column_bounds_*}
 set south_units {u_store_data u_writeback}
 set scoreboard_units {u_request_queue u_scoreboard u_layer_offset u_north_merge_1 u_south_merge_5 u_reset_core}
-set rectangle_units {u_rectangle}
+set rectangle_units {u_rectangle u_release_centre}
 set coalescer_units {u_coalescer}
 set queue_units {u_coalescer_queue u_north_merge_2 u_south_merge_6}
 set centre_units [concat $scoreboard_units $rectangle_units $coalescer_units $queue_units]
@@ -304,6 +308,15 @@ dict for {name box} $region_boxes {
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set unit [unit_of $name]
+    # an inverter on a centre release output follows its flop
+    set input [$inst findITerm A]
+    if {[string match INV* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
+        && [[$input getNet] getFirstOutput] ne "NULL"} {
+        set driver [[[$input getNet] getFirstOutput] getInst]
+        if {[unit_of [$driver getName]] eq "u_release_centre"} {
+            set unit u_release_centre
+        }
+    }
     foreach {region units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
         coalescer_queue $queue_units \
         west $west_units east $east_units \
