@@ -35,6 +35,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export SLICE_PIN_EDGE_BAND = 16
 export SLICE_PIN_EDGE_DENSITY = 50
+export SLICE_PORT_BAND = 8
+export SLICE_PORT_BAND_DENSITY = 40
 export SLICE_STRAP_WIDTH = 0.12
 export SLICE_STRAP_SPACING = 0.072
 export SLICE_STRAP_PITCH = 5.4
@@ -74,6 +76,6 @@ export SETUP_SLACK_MARGIN = 5
 # With it the first route had no overflow, but the 496 buffers and 1,987 resized cells of the repair at
 # global route overflowed the incremental route again, so timing is repaired after the tree only.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64

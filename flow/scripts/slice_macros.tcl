@@ -38,3 +38,17 @@ foreach {x_low x_high} [list [expr {$west + $sram_width + $band_start}] [expr {$
                       [expr {round($x_high * $dbu)}] [$core yMax]]
     $blockage setMaxDensity $band_density
 }
+
+# density along the port edge
+# The detailed router left 7,000 violations in the first 10 um above the ports (pass 7), where the
+# pins' via stacks meet the port registers' own wiring, so cells are kept sparse there as well.
+set port_xs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        lappend port_xs [[$bpin getBBox] xMin] [[$bpin getBBox] xMax]
+    }
+}
+set blockage [odb::dbBlockage_create $block [tcl::mathfunc::min {*}$port_xs] [$core yMin] \
+                  [tcl::mathfunc::max {*}$port_xs] [expr {[$core yMin] + round($::env(SLICE_PORT_BAND) * $dbu)}]]
+$blockage setMaxDensity $::env(SLICE_PORT_BAND_DENSITY)
