@@ -87,6 +87,24 @@ Slack is setup at SS unless named; hold at FF.
      - 734 after the first pass (max 9 H, 5 V a cell)
      - not run
      - 11,093 um2, 86,171 cells after the tree
+   * - `top_place` run 16 (LVT, pipeline changes)
+     - top
+     - detailed placement
+     - -356.6
+     - -27.7
+     - not read
+     - not run
+     - not run
+     - 
+   * - `top_place` run 17
+     - top
+     - detailed placement, failed (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 154,827 cells at synthesis
    * - `top_place` run 13
      - top
      - detailed placement
@@ -150,8 +168,8 @@ The project's own scripts (`flow/checks/`), on the databases named.
      - slice pass 5 `4_cts`
      - 10.8%, PASS (limit 25%)
    * - SLVT share
-     - top run 13 `3_place`
-     - 37.6%, FAIL
+     - top run 16 `3_place`
+     - 0.0%, PASS (run 13: 37.6%)
    * - hold-buffer area
      - slice pass 5 `4_cts`
      - 3.21%, PASS (limit 8%)

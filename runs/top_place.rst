@@ -1,4 +1,4 @@
-Top placement, runs 1 to 13
+Top placement, runs 1 to 17
 ===========================
 
 `cheadle_lsu` placed on slice views written by `make slice-views` (LEF and one Liberty
@@ -133,3 +133,85 @@ measure about 0.7 ps/um on the flow's estimate.
 
 Not run: clock tree, global routing, hold, IR drop, and the flow's own view of timing
 with `scan_en` free on run 13.
+
+Runs 14 to 17: pipeline changes in the top's RTL
+------------------------------------------------
+
+Runs 14 to 17 use the views of run 13 and change the top's own RTL.
+On every commit named below the bench passed 11 of 11 (`issue_to_l1_cycles` 10,
+`passthrough_cycles` 2, `load_interval_cycles` 2.000) and the four-state check passed.
+SLVT share is from `make check-vt-mix` on each `3_place`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change (commits)
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - SLVT
+   * - 14
+     - coalescer head register, writeback select copies, two-stage tile rectangle, core
+       reset registered in each unit, scoreboard compares one cycle ahead, scan outputs
+       below each chain's end (a3d2c96, af407a5)
+     - -821.5
+     - -103.2
+     - 476
+     - 37.2%
+   * - 15
+     - coalescer queue in its own region, writeback groups with their own state, first
+       tile-bounds level before the issue register, frees registered where they arrive,
+       LVT and RVT only (ef5b5ac, 7864cf0, d53db53)
+     - -1,056.5
+     - -656.2
+     - 2,737
+     - 0.0%
+   * - 16
+     - pair bounds from `iss_mask`, registered room answers, LVT logic only (09aa509,
+       f1178e5)
+     - -356.6
+     - -27.7
+     - 373
+     - 0.0%
+   * - 17
+     - lane-pair table for the line loop, column empty flags, writeback groups by slice,
+       tree comparators, release registered at the centre (754ef4d, cd40c84)
+     - detailed placement failed (DPL-0036)
+     - 
+     - 
+     - 
+
+Run 14's worst path was `wb_ready` to the nine writeback select copies, which shared one
+next-state cone across the south strip (-821.5 ps). Run 15 lost ground because the
+surface-size test at the centre of the north edge fed the pair logic of every column, and
+repair buffered long nets with RVT repeaters at about 34 ps a stage.
+Run 16 is the best placement (`images/top_place_16.png`). Its remaining paths, from
+`make top-report TOP_REPORT_STAGE=3_place` with the functional SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+   * - coalescer `unserved` to `unserved` (leader select and 34-bit compares)
+     - -356.6
+   * - issue mask to the request queue's empty flag
+     - -255.3
+   * - writeback control group
+     - -195.0
+   * - request queue candidate to scoreboard compares (ripple comparators)
+     - -177.3
+   * - issue register to the layer offset multiply
+     - -150.1
+   * - outstanding pointer loop, release to slices 0 and 4, surface size to the mask
+       registers
+     - -72 to -52
+
+Run 17 carries the RTL fixes for these paths, but legalization stopped with
+`[ERROR DPL-0036] Detailed placement failed.` after listing repair buffers it could not
+place. The lane-pair table added about 25,000 cells (154,827 top cells at synthesis) and
+the coalescer region grew to 202 by 55 um. Run 17 was not repeated, so the committed RTL
+has no placed timing and the placed timing limit is still missed at -356.6 ps (run 16).
+
+Not run on runs 14 to 17: clock tree, routing, hold, mutants and coverage.
