@@ -76,6 +76,6 @@ export SETUP_SLACK_MARGIN = 5
 # With it the first route had no overflow, but the 496 buffers and 1,987 resized cells of the repair at
 # global route overflowed the incremental route again, so timing is repaired after the tree only.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
