@@ -10,10 +10,11 @@ TOP_RVT_LOGIC = A*_ASAP7_75t_R B*_ASAP7_75t_R CKINV*_ASAP7_75t_R DFF*_ASAP7_75t_
 	N*_ASAP7_75t_R O*_ASAP7_75t_R X*_ASAP7_75t_R
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(TOP_RVT_LOGIC)
 
+TOP_CORES ?= 4
 TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_PROJECT_DIR)/flow/cheadle_lsu/config.mk \
 	WORK_HOME=$(TOP_BUILD_DIR) \
-	NUM_CORES=4 \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
@@ -41,7 +42,7 @@ top-final: top-route
 	$(TOP_MAKE) finish
 
 top-check:
-	openroad -exit -no_splash -threads 4 -python $(TOP_PROJECT_DIR)/flow/scripts/check_top_floorplan.py \
+	openroad -exit -no_splash -threads $(TOP_CORES) -python $(TOP_PROJECT_DIR)/flow/scripts/check_top_floorplan.py \
 		$(TOP_RESULTS)/3_place.odb $(TOP_PROJECT_DIR)/flow/cheadle_lsu/config.mk
 
 top-clean:

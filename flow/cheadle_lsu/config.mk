@@ -43,8 +43,10 @@ export TOP_SPINE_MIN = 20
 export TOP_STRIP_MIN = 6
 # The north strip holds each column's bounds logic in a compact box under the issue registers.
 export TOP_NORTH_MIN = 20
-export TOP_BAND_DENSITY = 0.55
-export TOP_AREA_GROWTH = 1.25
+# Design repair grew the top's cells by 63% in run 17 (the spine's by 100%), and the coalescer's
+# part of the spine was 90% full when legalization gave up.
+export TOP_BAND_DENSITY = 0.5
+export TOP_AREA_GROWTH = 1.65
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
@@ -64,7 +66,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # fifteen times), and routability-driven placement inflated the cells by 58% and stopped at an
 # overflow of 0.22 with cells over the slices. Both are off. Setup repair before legalization stayed
 # at -729 ps for 280 moves on the tile rectangle paths, so timing is left to the clock tree stage.
-export PLACE_DENSITY = 0.55
+# The placer packs each region to this density and leaves the rest of it empty, and repair then
+# adds its buffers on top of the packed cells, so it is kept well under the legal limit.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # The pre-placement hook buffers the ports and spreads the whole design once, and the flow's own
