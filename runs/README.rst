@@ -105,6 +105,15 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - not run
      - 154,827 cells at synthesis
+   * - `top_place` run 18 (bands sized for repair growth)
+     - top
+     - detailed placement
+     - -399.3
+     - -111.8
+     - not read
+     - not run
+     - not run
+     - 253,616 cells, die 1,100.7 by 342.4 um
    * - `top_place` run 13
      - top
      - detailed placement
@@ -168,8 +177,8 @@ The project's own scripts (`flow/checks/`), on the databases named.
      - slice pass 5 `4_cts`
      - 10.8%, PASS (limit 25%)
    * - SLVT share
-     - top run 16 `3_place`
-     - 0.0%, PASS (run 13: 37.6%)
+     - top run 18 `3_place`
+     - 0.0%, PASS (run 16: 0.0%, run 13: 37.6%)
    * - hold-buffer area
      - slice pass 5 `4_cts`
      - 3.21%, PASS (limit 8%)

@@ -1,4 +1,4 @@
-Top placement, runs 1 to 17
+Top placement, runs 1 to 18
 ===========================
 
 `cheadle_lsu` placed on slice views written by `make slice-views` (LEF and one Liberty
@@ -211,7 +211,124 @@ Run 16 is the best placement (`images/top_place_16.png`). Its remaining paths, f
 Run 17 carries the RTL fixes for these paths, but legalization stopped with
 `[ERROR DPL-0036] Detailed placement failed.` after listing repair buffers it could not
 place. The lane-pair table added about 25,000 cells (154,827 top cells at synthesis) and
-the coalescer region grew to 202 by 55 um. Run 17 was not repeated, so the committed RTL
-has no placed timing and the placed timing limit is still missed at -356.6 ps (run 16).
+the coalescer region grew to 202 by 55 um. Run 18 places the same RTL with larger bands.
 
 Not run on runs 14 to 17: clock tree, routing, hold, mutants and coverage.
+
+Run 18: band sizes for the repair growth
+----------------------------------------
+
+.. image:: images/top_place_18.png
+
+Run 18 places the RTL of run 17 (754ef4d, cd40c84) again, with 3 threads.
+Run 17's detailed placer reported::
+
+    Diamond Move Failure:            271
+    Rip-up and replace Failure:      192
+    Total Placement Failures:        365
+    [ERROR DPL-0036] Detailed placement failed.
+
+All 365 cells were repair buffers (139 in `u_coalescer`, 120 in `u_south_merge_6` and 106 at
+the top level), and all lay between x = 554 and 588 um in the lower 15 um of the spine, inside
+the coalescer region.
+Design repair had inserted 91,652 buffers (15,703 um2) on 20,574 nets, which grew the top's
+own cells by 63% and the spine's by 100% (12,771 to 25,563 um2), against the 25% that the
+band sizes allowed.
+The placer had packed the coalescer region to the placement density of 0.55 (the region was
+45% full), and repair added its buffers on top of the packed cells.
+After legalization, 10 um columns of the spine from x = 460 to 610 um were 85% to 93% full,
+which is more than the placer could absorb within its displacement of 27 um.
+
+The fix is in the floorplan settings alone.
+The band growth is now 1.65 (run 17's measured growth of the top's cells) at a band
+density of 0.5, and the placement density is 0.45, so that the regions are about 30% full
+before repair and the packed cells leave room for the buffers.
+The outline grows from 1,086.9 by 313.5 um to 1,100.7 by 342.4 um, mainly in the spine
+(59.1 to 83.7 um) and the south strip (11.6 to 15.9 um).
+Legalization then placed every cell (`Total Placement Failures: 0`), and the densest 10 um
+column of the spine is 79% full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 18
+   * - die (um)
+     - 1,086.9 by 313.5
+     - 1,100.7 by 342.4
+   * - repair buffers
+     - 91,652
+     - 93,189
+   * - densest spine column after legalization
+     - 93%
+     - 79%
+   * - cells not placed
+     - 365
+     - 0
+   * - WNS, TNS at SS
+     - 
+     - -399.3 ps, -111.8 ns
+   * - failing endpoints
+     - 
+     - 724
+   * - SLVT (`make check-vt-mix`)
+     - 
+     - 0.0%
+
+The placed timing is worse than run 16 (-356.6 ps, -27.7 ns, 372 endpoints).
+From `make top-report TOP_REPORT_STAGE=3_place` with the functional SDC, grouped by the
+units at the two ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst slack (ps)
+     - endpoints
+   * - coalescer `next_select` through the queue's read multiplexer to the lane-pair
+       table's `equal` flops
+     - -399.3
+     - 610
+   * - issue register to the layer offset multiply
+     - -323.2
+     - 43
+   * - `iss_mask` ports to the issue unit
+     - -215.3
+     - 2
+   * - issue unit internal
+     - -186.2
+     - 2
+   * - column bounds of column 3 to the tile rectangle
+     - -113.0
+     - 44
+   * - outstanding pointer loop
+     - -84.2
+     - 10
+   * - request queue to scoreboard compares
+     - -66.7
+     - 9
+   * - release to slices 4 and 0
+     - -38.4 and -4.0
+     - 2
+
+The new lane-pair path leaves `next_select` in the coalescer region, reaches the queue's
+read multiplexer in the coalescer queue region east of it (255 ps of repeaters), and
+returns through 345 ps of repeaters to the 34-bit compare trees, so about 600 ps of the
+path is wire between the two regions.
+Placing the queue's read multiplexer with the coalescer, or the two regions one above the
+other, is the next floorplan change.
+The issue to layer offset path lost 173 ps against run 16. The taller spine moves the
+centre region only about 12 um further from the north strip, so most of that loss has
+another cause, which was not traced.
+
+`make top-check` fails 17 of 90 checks, the same region checks as before: 1,617 unit
+cells stand outside their regions after legalization without regions (651 of them from the
+coalescer).
+Band utilization is 13.7% north, 34.6% south, 30.1% spine, 33.9% east and 8.9% west.
+The timing report lists 397 slew and capacitance violators (run 16: 201), the worst 154 ps
+against the 120 ps limit in the coalescer.
+SLVT cells are 0.0% of 253,616 cells.
+
+Not run on run 18: setup repair, clock tree, routing, hold, the bench and `signoff`.
+The RTL is unchanged from run 17.
