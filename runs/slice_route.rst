@@ -1,0 +1,172 @@
+Slice routing: passes 5 to 8
+============================
+
+Routing of the slice on the pass-5 placement and its tree (pass 5), a new tree on that
+placement (pass 7) and a placement with a sparse band along the port edge (pass 8), all
+on the RTL of commit 599ba7c, whose slice units are unchanged since.
+
+Global route on the pass-5 tree
+-------------------------------
+
+The platform derates every routing layer by 25%, and pass 5's first global route left 734
+of overflow along the port edge while M4 and M5 were a third used.
+With the derate set per layer before global routing (M2 and M3 0.15, M4 and M5 0.05,
+`flow/scripts/slice_global_route.tcl`) the first route had no overflow::
+
+    Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+    M2      612551     327258    53.43%      0 / 0 / 0
+    M3      809914     408158    50.40%      0 / 0 / 0
+    M4      704098     177936    25.27%      0 / 0 / 0
+    M5      669715      71913    10.74%      0 / 0 / 0
+
+The repair at global route then added 496 buffers and resized 1,987 cells (setup -44.2 ps
+on the global-route estimate, the pack converter's first stage), and its incremental route
+stopped the step again after 35 minutes::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Timing is now repaired after the tree only (`SKIP_INCREMENTAL_REPAIR = 1`).
+A second route of the pass-5 tree with that setting was stopped in its detailed route,
+because two detailed routes of 20 GB each do not fit the machine beside each other, and
+pass 7 was the better database.
+
+Pass 7: clock port repeater and clock driver sizing
+---------------------------------------------------
+
+Pass 5's tree missed the clock limits in the placement estimate (skew 63.5 ps at the port
+registers against 47, clock transition 84.8 ps against 60).
+The worst transition was on the port's own net, which ran 45 um from the pin to the root,
+and on upper branch nets driven by BUFx8.
+The post-tree hook now puts a repeater beside each clock pin and upsizes each clock driver
+whose load pins exceed 52 ps, in up to three rounds (`flow/scripts/clock_slew.tcl`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (pass-5 placement)
+     - pass 5 tree
+     - pass 7 tree
+   * - setup WNS after the tree and repair (ps)
+     - -28.0
+     - -7.7
+   * - hold at FF (ps), hold buffers
+     - +8.0, 4,887 (3.21%)
+     - +8.0, 4,817 (3.17%)
+   * - clock skew at port registers, SS (ps)
+     - 63.5
+     - 46.3
+   * - worst clock transition, SS (ps)
+     - 84.8 (124 pins over 60)
+     - 62.6 (3 pins over 60)
+   * - SLVT share
+     - 10.8%
+     - 10.0%
+
+Global routing of pass 7 had no overflow (M2 53.6%, M3 50.4%, M4 25.2%, M5 10.8%).
+The detailed route did not converge, and it was stopped in its eighth iteration after
+two hours (6 threads, 23 GB)::
+
+    iteration   0       1       2       3      4      5      6      7
+    violations  48,251  17,803  17,766  9,556  8,319  7,582  7,179  7,078
+
+The report after iteration 5 placed every violation within 17 um of the port edge, most of
+them in the first 9 um between x 80 and 210 um (end-of-line keep-out and shorts on M2 to M4,
+cut spacing on V3).
+The 1,796 ports stand about ten to the micron there, and the cells in the first 8 um above
+them filled 72 to 76% of the band, against 46% for the slice, because the port registers
+are placed at their pins.
+The pins' via stacks and the registers' own wiring then compete for the same tracks.
+
+Lowering the global-route capacity over that band (a region derate of 0.2 to 0.35) left
+overflow that five rounds of the router did not clear, and that run was stopped.
+
+Pass 8: sparse port band
+------------------------
+
+Pass 8 adds a partial placement blockage of 8 um along the port edge, over the span of the
+pins, at 40% density (`SLICE_PORT_BAND`, `SLICE_PORT_BAND_DENSITY`), and rebuilds the slice
+from macro placement with the pass-7 tree hooks.
+The band's fill fell to 25% (0 to 4 um) and 28% (4 to 8 um), against 72 to 76% in pass 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass 7
+     - pass 8
+   * - placed setup WNS at SS (ps), TNS (ns)
+     - -32.4, -1.88 (pass 5 placement)
+     - -33.3, -1.16
+   * - setup WNS after the tree and repair (ps)
+     - -7.7
+     - +3.0
+   * - hold at FF (ps), hold buffers
+     - +8.0, 4,817 (3.17%)
+     - +8.0, 5,025 (3.32%)
+   * - clock skew at port registers, SS (ps)
+     - 46.3
+     - 66.9
+   * - worst clock transition, SS (ps)
+     - 62.6
+     - 78.9 (4 pins over 60)
+   * - SLVT share
+     - 10.0%
+     - 9.3%
+   * - global-route overflow
+     - 0
+     - 0 (M2 52.8%, M3 49.5%, M4 21.2%, M5 7.8%)
+   * - detailed-route violations, iteration 0
+     - 48,251
+     - 37,717
+
+Pass 8's tree came out differently: its root net (`clknet_0_clk_regs`, a BUFx24) drives
+eight BUFx12f over 66 by 43 um, and the driver sizing had made those loads larger, so the
+root's transition rose.
+The sizing rounds do not yet weigh a driver's larger input against its parent's slew.
+
+Pass 8 routed (the slice's current database)
+--------------------------------------------
+
+Global routing had no overflow, and the detailed route, capped at 12 iterations for this
+pass (the configuration keeps 64), converged where pass 7 had not::
+
+    iteration   0       1      2      3    4    5 ... 11
+    violations  37,717  7,447  6,183  642  314  221 ... 60
+
+It ended with 60 violations near x 31 to 35 um, y 4 to 11 um, at the west end of the port
+band, and no antenna violation (73 minutes, 9 threads, 27.7 GB).
+Fill, the final report and the GDS followed (`make do-finish`, `do-gds`).
+
+.. image:: images/slice_route_8.png
+
+`signoff run signoff/lsu_slice.toml`, one group a run, each with its own `--out`
+(`build/signoff/slice_GROUP`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - timing
+     - FAIL: setup func SS -29.5 ps (`sl_valid` to `u_store_path.sc_data[182]`, 452 of
+       20,500 endpoints, TNS -5.27 ns); hold FF -1.9 ps in func and shift (2 endpoints,
+       scan path `sc_data[90]` to `sc_data[93]`); data slew 146 ps at SS (183 pins over
+       120 ps); `scan_out[5]` without a port buffer; sdc, corners, parasitics, clocks,
+       constrained and exceptions pass
+   * - layout
+     - FAIL routing (the router's 60 violations at x 31 to 35 um); placement, macros,
+       grid, power (30.2 mW) and ir pass; antenna not applicable
+   * - logic
+     - FAIL structure: 10 unread inputs (`iss_pitch[3:0]`, `layer_base[5:0]`) not listed;
+       size (72,895 cells), equiv, rtl and crossings pass
+   * - gatesim
+     - PASS, 22 of 22
+   * - decks
+     - drc PASS; lvs FAIL, 8 shorts, at the routing violations
+
+The project's own checks on `6_final` with its SPEF (`build/checks/lsu_slice`):
+utilization 52.1%, SLVT 9.3% and hold buffers 3.32% pass; clock skew at the port registers
+55.5 ps at SS (limit 47) and clock transition 66.0 ps at `clkbuf_3_5_0_clk_regs/A`
+(2 pins over 60) fail.
+Not run on this database: flat timing with the top, scan shift on the final netlist,
+the timing views from `6_final`, and the timing ECO (`make slice-eco`, written, not yet run).

@@ -6,8 +6,8 @@ A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
 The design is not signed off.
-It is in its first full pass: RTL, testbench, mutants and coverage complete, the slice through its clock tree and into global routing, the top through detailed placement.
-Neither level is routed yet, and `signoff` has not run on a layout.
+It is in its first full pass. The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left and `signoff` run on it group by group; the top is placed (run 18, `runs/top_place.rst`) and not routed.
+The figures below that name pass 8 or run 18 come from commit 40c4649's RTL; the others from 599ba7c.
 
 ![lsu_slice](runs/images/slice_place_5.png)
 
@@ -42,7 +42,11 @@ Layout figures of the slice rest on the typical-only SRAM model and are estimate
 | clock skew at port registers, clock transition | 47 ps (5% of the period), 60 ps | slice 63.5 ps and 84.8 ps, missed | `make check-clock`, pass 5 tree |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps | `slice_pass_5` |
 | slice global route overflow | none | 734 after the first pass; the incremental re-route after repair stopped on congestion | `slice_pass_5` |
-| routing, DRC, LVS, antennas, IR drop, power, sign-off timing | as the specification | | not run |
+| slice routed setup / hold (signoff) | at least 0 | -29.5 ps SS / -1.9 ps FF, missed | `slice_route` pass 8 |
+| slice routing, DRC, LVS | clean | 60 router violations; drc pass; lvs 8 shorts | `slice_route` pass 8 |
+| slice IR drop, power | 0.4% | ir pass, 30.2 mW | `slice_route` pass 8 |
+| top placed setup WNS at SS (current RTL) | no worse than -47 ps | -399 ps, missed; SLVT 0.0% | `top_place` run 18 |
+| mutants, top (current RTL) | 85% | 25 of 30, missed | `signoff --only mutants` |
 
 ## Open items
 
