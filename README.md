@@ -7,7 +7,7 @@ It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_l
 
 The design is not signed off.
 It is in its first full pass. The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left and `signoff` run on it group by group; the top is placed (run 18, `runs/top_place.rst`) and not routed.
-The figures below that name pass 8 or run 18 come from commit 40c4649's RTL; the others from 599ba7c.
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); the figures that name top run 18 come from the RTL of commit cd40c84.
 
 ![lsu_slice](runs/images/slice_place_5.png)
 
