@@ -26,6 +26,16 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 # partition budget: the store line gets 55% of the period in the slice, every other
 # boundary path 40%, the rest belongs to the top
+[[allow]]
+what = "unread_input"
+names = ["iss_pitch[0]", "iss_pitch[1]", "iss_pitch[2]", "iss_pitch[3]"]
+reason = "the pitch is a multiple of 16 bytes, so its low four bits are ignored (doc/interface.rst, iss_desc_pitch)"
+
+[[allow]]
+what = "unread_input"
+names = ["layer_base[0]", "layer_base[1]", "layer_base[2]", "layer_base[3]", "layer_base[4]", "layer_base[5]"]
+reason = "the layer base is a 64-byte line address, so its low six bits are taken as zero (doc/interface.rst, iss_desc_base)"
+
 [[timing.port]]
 name = "sl_*"
 modes = ["func"]

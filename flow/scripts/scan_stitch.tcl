@@ -22,22 +22,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order [lmap flop [concat $north $south] { lindex $flop 2 }]
 }
 
-# ties and port buffers left without a load
-proc remove_unused_driver {net} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} return
-        set driver [$iterm getInst]
-    }
-    if {[llength [$net getBTerms]] || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    foreach input $inputs { remove_unused_driver $input }
-}
+source [file join [file dirname [info script]] scan_ports.tcl]
 
 # stitch
 # SDFH has only QN, so every flop inverts the chain.
@@ -52,11 +37,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         connect_pin $previous $scan_input
         set previous [[$flop find_pin QN] net]
     }
-    set scan_output [sta::find_pin "scan_out\[$chain\]"]
-    set old_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    disconnect_pin [sta::find_net [$old_net getName]] $scan_output
-    connect_pin $previous $scan_output
-    remove_unused_driver $old_net
+    # the port keeps the buffer that port buffering gave it
+    chain_end "scan_out\[$chain\]" [$block findNet [get_full_name $previous]]
     puts $report "chain $chain: [llength $flops] flops, [get_full_name [lindex $flops 0]] to [get_full_name [lindex $flops end]]"
 }
 close $report
