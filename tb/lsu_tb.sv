@@ -1357,6 +1357,34 @@ module lsu_tb;
       end
       drain();
     end
+
+    // Limit values go to every lane and both converter slots, each lane at its own texel so
+    // that no lane hides another. UNORM, SNORM and RGB10A2 take every value in every lane
+    // and channel.
+    for (int kind = 0; kind < 7; kind++)
+      for (int size = 0; size < 3; size++)
+        for (int count = 0; count < 3; count++) begin
+          int rounds = (kind <= 1 || kind == 5) ? 16 : 4;
+          format = make_format(kind, size, count);
+          if (format_reserved(format) || (kind >= 5 && (size != 0 || count != 0)))
+            continue;
+          view = new_view(format, 2'd0, 32, rounds, 1);
+          for (int round = 0; round < rounds; round++) begin
+            request_t store = new_request(view, 1, 32'hffffffff);
+            request_t load;
+            for (int lane = 0; lane < 32; lane++) begin
+              set_lane(store, lane, lane, round);
+              for (int b = 0; b < register_count(format); b++)
+                store.data[b][32 * lane +: 32] = limit_register(format, b, lane + round);
+            end
+            plan_bounded(store);
+            load = store;
+            load.store = 0;
+            load.tag = 8'($urandom);
+            plan_bounded(load);
+          end
+        end
+    drain();
   endtask
 
   task automatic register_live_checks();
@@ -1747,6 +1775,29 @@ module lsu_tb;
       core_reset_pulse(round % 2 == 0 ? 50.0 : 50.0 + $urandom_range(0, 150));
       first_access_after_core_reset(traffic_views[round % 5]);
     end
+
+    // reset 0 to 5 cycles after an L1 read return, while its line is released to the slices
+    for (int delay = 0; delay < 6; delay++) begin
+      int wait_count = 0;
+      no_backpressure();
+      l1_latency_min = 10;
+      l1_latency_max = 30;
+      traffic_store_percent = 20;
+      start_traffic();
+      wait_cycles($urandom_range(100, 300));
+      while (!(l1_rsp_valid && l1_rsp_ready && !l1_rsp_write) && wait_count < 2000) begin
+        @(posedge clk);
+        wait_count++;
+      end
+      if (wait_count >= 2000)
+        fail($sformatf("core reset %0d cycles after a read return: no read return came", delay));
+      traffic_on = 0;
+      wait_cycles(delay);
+      #(period_ns * 0.001 * $urandom_range(50, 950));
+      core_reset_pulse(50.0);
+      first_access_after_core_reset(traffic_views[delay % 5]);
+    end
+    traffic_store_percent = 40;
     start_traffic();
     wait_cycles(800);
     traffic_on = 0;

@@ -176,6 +176,43 @@ package lsu_tb_traffic;
     endcase
   endfunction
 
+  // limit and special values of each register type, for clamps and conversion edges
+
+  function automatic bit [31:0] limit_value(bit [6:0] format, int index);
+    /* verilator no_inline_task */
+    bit [15:0] halves[16] = '{16'h3c00, 16'hbc00, 16'h4000, 16'hc000, 16'h7c00, 16'hfc00,
+                              16'h7e00, 16'hfe00, 16'h7bff, 16'hfbff, 16'h3bff, 16'hbbff,
+                              16'h3c01, 16'h0000, 16'h8000, 16'h3800};
+    bit [31:0] singles[16] = '{32'h3f800000, 32'hbf800000, 32'h40000000, 32'hc0000000,
+                               32'h7f800000, 32'hff800000, 32'h7fc00000, 32'hffc00000,
+                               32'h7f7fffff, 32'hff7fffff, 32'h3f7fffff, 32'hbf7fffff,
+                               32'h3f800001, 32'h00000000, 32'h80000000, 32'h477ff000};
+    bit [15:0] shorts[16] = '{16'h00ff, 16'h0100, 16'h007f, 16'h0080, 16'hff80, 16'hff7f,
+                              16'h7fff, 16'h8000, 16'hffff, 16'h0000, 16'h00fe, 16'hfffe,
+                              16'h0101, 16'hff81, 16'h7f00, 16'h0001};
+    bit [31:0] words[16] = '{32'h0000ffff, 32'h00010000, 32'h00007fff, 32'h00008000,
+                             32'hffff8000, 32'hffff7fff, 32'h7fffffff, 32'h80000000,
+                             32'hffffffff, 32'h00000000, 32'h0000fffe, 32'hfffffffe,
+                             32'h00010001, 32'hffff8001, 32'h7fff0000, 32'h00000001};
+    bit [2:0] kind = format[6:4];
+    int position = index % 16;
+    if (small_format(format))
+      return {16'd0, (kind == 3'd2 || kind == 3'd3) ? shorts[position] : halves[position]};
+    if (kind == 3'd2 || kind == 3'd3)
+      return words[position];
+    return singles[position];
+  endfunction
+
+  // register b of a texel whose channel c takes limit value index + c
+  function automatic bit [31:0] limit_register(bit [6:0] format, int b, int index);
+    /* verilator no_inline_task */
+    bit [31:0] low = limit_value(format, index + 2 * b);
+    bit [31:0] high = limit_value(format, index + 2 * b + 1);
+    if (small_format(format))
+      return {high[15:0], low[15:0]};
+    return limit_value(format, index + b);
+  endfunction
+
   // requests
 
   function automatic request_t new_request(view_t view, bit store, bit [31:0] mask);
