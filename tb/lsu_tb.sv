@@ -671,6 +671,21 @@ module lsu_tb;
       fail("iss_ready high while CONTROL.HOLD is set");
   endtask
 
+  // Write and data outputs are zero while nothing waits. They are judged outside a core
+  // reset, and with +idle_in_reset also from the fourth cycle of a core reset, where the
+  // ports already show its assertion.
+  bit idle_in_reset = 0;
+
+  task automatic idle_outputs_check();
+    if (!core_judged || (core_low_edges > 0 && (!idle_in_reset || core_low_edges < 4)))
+      return;
+    if (!l1_req_valid && (l1_req_write || l1_req_data != 0 || l1_req_mask != 0))
+      fail($sformatf("no L1 request waiting, but l1_req_write %b, l1_req_mask %h, l1_req_data %0s",
+                     l1_req_write, l1_req_mask, l1_req_data != 0 ? "nonzero" : "zero"));
+    if (!wb_valid && (wb_tag != 0 || wb_mask != 0))
+      fail($sformatf("no writeback beat waiting, but wb_tag %h, wb_mask %h", wb_tag, wb_mask));
+  endtask
+
   task automatic texture_step();
     bit [527:0] value;
     tex_edges++;
@@ -708,6 +723,7 @@ module lsu_tb;
   always @(posedge clk) begin
     cycle++;
     core_reset_monitor();
+    idle_outputs_check();
     texture_step();
     if (!rst_n) begin
       partners_idle();
@@ -2105,6 +2121,7 @@ module lsu_tb;
       period_ns = 0.943;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("idle_in_reset=%d", idle_in_reset));
     void'($urandom(seed * 7919 + test_name.len()));
     salt = {$urandom, $urandom};
     next_base = 64'($urandom_range(1, 160)) << 32;
