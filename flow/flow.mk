@@ -13,6 +13,7 @@ SLICE_MAKE = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 SLICE_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/base
+SLICE_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check slice-clean
 
@@ -46,8 +47,11 @@ SLICE_ECO_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco
 slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
-	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
-		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8
+	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=10 DETAILED_ROUTE_END_ITERATION=30 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 \
+		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SPLIT=clkbuf_0_clk_regs \
+		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_route_drc.rpt
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-finish
 
 slice-check:

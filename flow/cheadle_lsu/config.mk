@@ -81,3 +81,29 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_restore_regions.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# Port budgets count from the mean clock arrival, so timing is repaired in the post-tree hook once
+# the constraints are read again. The placement regions go before the tree is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_TIMING_SDC = $(FLOW_DIR)/constraints/cheadle_lsu_func.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
+export CLOCK_SLEW_TARGET = 52
+export CTS_BUF_DISTANCE = 60
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+# Setup repair at placement moved the worst paths by little in 280 moves, since they miss by RTL
+# depth and distance. After the tree it works on the worst fifth of the failing endpoints only,
+# and only where TOP_REPAIR_SETUP is 1. Hold repair stops at this share of added buffers.
+export TNS_END_PERCENT = 20
+export TOP_REPAIR_SETUP ?= 0
+export TOP_HOLD_BUFFER_PERCENT = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 64
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

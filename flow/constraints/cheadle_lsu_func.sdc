@@ -20,8 +20,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # scan enable is low in functional operation; the flow leaves it free so that hold repair covers the shift paths
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # scan_en counts from clk, so its paths into the reg_clk gates and flops are bounded like a crossing
-    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_clocks reg_clk]
+    # Scan enable switches only in shift mode, which is signed off at its own 10 ns period. In the flow its
+    # clk paths get ten cycles for setup and keep the hold check at the launch edge, as in the slice.
+    # Timed at 943 ps, its buffer tree over every scan flop (3.4 ns, run 19) took the setup repair.
+    set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+    # scan_en counts from clk, so its paths into the reg_clk gates and flops are bounded like a crossing,
+    # at the shift period
+    set_max_delay -ignore_clock_latency [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks reg_clk]
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 

@@ -1,7 +1,8 @@
 # timing ECO on a routed database
-# Reads the routed database with its extracted parasitics at each corner, repairs setup and then
-# hold, legalizes the new and resized cells with every other cell locked, and reroutes only the
-# nets whose pins moved or changed.
+# Reads the routed database with its extracted parasitics at each corner; splits the clock nets named
+# in ECO_CLOCK_SPLIT, buffers output ports that have none, repairs slew, setup and then hold;
+# legalizes the new and resized cells with every other cell locked, and reroutes the nets whose pins
+# moved or changed and the nets named in the last detailed route's violations (ECO_DRC_REPORT).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -27,6 +28,95 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+set db [ord::get_db]
+
+# nets named in the last detailed route's violations lose their wires and are routed again
+set drc_nets {}
+if {[env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+    set report [open $::env(ECO_DRC_REPORT)]
+    foreach line [split [read $report] "\n"] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} { dict set drc_nets $name $net }
+        }
+    }
+    close $report
+    utl::report "ECO: [dict size $drc_nets] nets named in [file tail $::env(ECO_DRC_REPORT)]"
+}
+
+# clock nets whose far loads pass the transition target are split: a second driver of the same
+# cell, on the same input net, takes the loads on the far side of the first
+proc split_clock_net {block driver_name} {
+    set db [ord::get_db]
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} { utl::error FLW 9 "ECO: no clock driver $driver_name" }
+    set input [[$driver findITerm A] getNet]
+    set output [[$driver findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    # the half of the loads with the larger x goes to the new driver
+    set sorted [lsort -integer -index 0 $loads]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set name [$driver getName]_split
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $net
+    set xs 0; set ys 0
+    foreach pair $far {
+        set iterm [lindex $pair 1]
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x; incr ys $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    # halfway from the first driver to its far loads, so both halves keep about the same wire
+    lassign [$driver getLocation] dx dy
+    $clone setLocation [expr {($dx + $xs / [llength $far]) / 2}] [expr {($dy + $ys / [llength $far]) / 2}]
+    $clone setPlacementStatus PLACED
+    utl::report "ECO: clock net [$output getName] split, [llength $far] of [llength $loads] loads to $name"
+    return [list $input $output $net]
+}
+set clock_split_nets {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_SPLIT]} {
+    foreach driver_name $::env(ECO_CLOCK_SPLIT) {
+        foreach net [split_clock_net $block $driver_name] { dict set clock_split_nets [$net getName] $net }
+    }
+}
+
+# every output port that switches gets a buffer of its own
+set port_master [$db findMaster $::env(ECO_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
+    set name [string map {[ _ ] ""} [$bterm getName]]_port_buffer
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $port_master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xCenter], [$core xMin] + 1000), [$core xMax] - 2000)}] \
+        [expr {min(max([$box yCenter], [$core yMin] + 1000), [$core yMax] - 1000)}]
+    $buffer setPlacementStatus PLACED
+    utl::report "ECO: port [$bterm getName] buffered by $name"
+}
+global_connect
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -67,6 +157,8 @@ foreach name [dict keys $before] {
 }
 utl::report "ECO: $changed cells new, resized or moved, $removed removed, [dict size $changed_nets] nets to reroute"
 
+set changed_nets [dict merge $changed_nets $drc_nets $clock_split_nets]
+utl::report "ECO: [dict size $changed_nets] nets rerouted in all"
 foreach net [dict values $changed_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -55,13 +55,15 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
 # units by band
-set north_units {u_issue u_column_bounds_*}
+set north_units {u_issue u_layer_offset u_column_bounds_*}
 set south_units {u_store_data u_writeback}
-set scoreboard_units {u_request_queue u_scoreboard u_layer_offset u_north_merge_1 u_south_merge_5 u_reset_core}
+set scoreboard_units {u_request_queue u_scoreboard u_north_merge_1 u_south_merge_5 u_reset_core}
 set rectangle_units {u_rectangle u_release_centre}
-set coalescer_units {u_coalescer}
-set queue_units {u_coalescer_queue u_north_merge_2 u_south_merge_6}
-set centre_units [concat $scoreboard_units $rectangle_units $coalescer_units $queue_units]
+# The coalescer's line loop reads the queue's head through its read multiplexer, so the queue
+# shares the coalescer's region. Apart, the wire between them cost 600 ps (run 18).
+set coalescer_units {u_coalescer u_coalescer_queue}
+set merge_centre_units {u_north_merge_2 u_south_merge_6}
+set centre_units [concat $scoreboard_units $rectangle_units $coalescer_units $merge_centre_units]
 set merge_units {u_north_merge_3 u_south_merge_7}
 set east_units {u_l1_request u_outstanding u_return}
 set west_units {u_register_port u_registers u_reset}
@@ -235,7 +237,7 @@ set region_boxes [dict create]
 set centre_left [expr {$centre_x - $centre_half}]
 set centre_area [units_area $centre_units]
 foreach {name units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
-        coalescer_queue $queue_units] {
+        merge_centre $merge_centre_units] {
     set centre_right [expr {$centre_left + 2 * $centre_half * [units_area $units] / $centre_area}]
     dict set region_boxes $name [list $centre_left $spine_low $centre_right $spine_high]
     set centre_left $centre_right
@@ -256,7 +258,7 @@ dict set region_boxes merge_east [list $merge_left $spine_low [expr {$east_left 
 set north_low [expr {[lindex [slice_box u_slice_0] 3] + $halo}]
 set south_high [expr {[lindex [slice_box u_slice_4] 1] - $halo}]
 set north_high [expr {$core_top - $port_margin}]
-set issue_low [expr {$north_high - [snap_up [expr {max(($north_high - $north_low) / 3, $spread * [units_area u_issue] / ($east_left - $core_left))}] $row_height]}]
+set issue_low [expr {$north_high - [snap_up [expr {max(($north_high - $north_low) / 3, $spread * [units_area {u_issue u_layer_offset}] / ($east_left - $core_left))}] $row_height]}]
 dict set region_boxes north [list $core_left $issue_low $east_left $north_high]
 
 # column bounds regions
@@ -318,9 +320,9 @@ foreach inst [$block getInsts] {
         }
     }
     foreach {region units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
-        coalescer_queue $queue_units \
+        merge_centre $merge_centre_units \
         west $west_units east $east_units \
-        north u_issue south $south_units merge_east $merge_units \
+        north {u_issue u_layer_offset} south $south_units merge_east $merge_units \
         column_bounds_0 u_column_bounds_0 column_bounds_1 u_column_bounds_1 \
         column_bounds_2 u_column_bounds_2 column_bounds_3 u_column_bounds_3] {
         if {[in_units $unit $units]} {
