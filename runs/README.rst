@@ -130,7 +130,8 @@ Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`
 Function checks
 ---------------
 
-On the RTL of commit 599ba7c (the RTL of the slice's pass 5, unchanged since), 3 threads.
+On the RTL of commit 599ba7c (the RTL of the slice's pass 5, unchanged since), 3 threads,
+unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +141,22 @@ On the RTL of commit 599ba7c (the RTL of the slice's pass 5, unchanged since), 3
      - result
    * - `signoff --only lock,design,bench,mutants,coverage`
      - top
-     - PASS, 5 groups; bench 15 of 15 items; load_interval_cycles 2, issue_to_l1_cycles 10,
-       passthrough_cycles 2; mutants 26 of 30 and the control draw pass (survivors in
-       `lsu_pack`, `lsu_extract`, `lsu_store_path`, `clock_gate`); coverage 99.6% of
-       lines and branches (earlier run `top_2`)
+     - RTL of 754ef4d, bench of 35e39d3: OPEN, 4 groups pass. Bench 15 of 15 items
+       (load_interval_cycles 2, issue_to_l1_cycles 10, passthrough_cycles 2), coverage
+       99.7% of lines and 99.7% of branches, control draw 17 of 20. Mutants 25 of 30 (26
+       needed), an open item. No survivor changes a port under the inputs that the interface
+       document allows. The `lsu_pack` code limit bit was proved equivalent on the module
+       (Yosys `equiv_induct`). The other four rest on reading, and the bench passes on RTL
+       copies that carry each change: no present channel reads the `lsu_extract` fill byte,
+       the `lsu_store_path` advance select is never used because a store's first step waits
+       a cycle after the previous store's last step, the `lsu_return` `rel_valid` reset is
+       covered by the slices' own reset in the same cycle, and the inverted test enable only
+       keeps the store data register's gate open
    * - `signoff --only lock,design,bench,mutants,coverage`
      - slice
-     - PASS, 5 groups; mutants 29 of 30 (survivor `lsu_pack` `field_zero`); coverage 99.3%
-       of lines and 99.5% of branches
+     - RTL of 754ef4d, bench of 35e39d3: PASS, 5 groups; mutants 29 of 30 (survivor
+       `lsu_pack` `field_zero`), control draw 17 of 20; coverage 99.3% of lines and 99.5% of
+       branches
    * - `signoff --early` on pass 5's `3_place.odb`
      - slice
      - PARTIAL: lock, placement, sdc, constrained, exceptions pass (pass 3 database)
