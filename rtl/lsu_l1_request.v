@@ -146,13 +146,19 @@ module lsu_l1_request (
 
     clock_gate u_head_gate (
         .clk(clk),
-        .enable(head_free),
+        .enable(head_free | reset),
         .test_enable(scan_en),
         .gated_clk(head_clk)
     );
 
+    // The head clears with l1_req_valid, because the buffer's state clears a cycle later and
+    // would otherwise show a stale request on the idle port.
     always @(posedge head_clk) begin
-        head <= buffer_empty ? arriving : entries[WIDTH*read_pointer +: WIDTH];
+        if (reset | unit_reset) begin
+            head <= {WIDTH{1'b0}};
+        end else begin
+            head <= buffer_empty ? arriving : entries[WIDTH*read_pointer +: WIDTH];
+        end
     end
 
     // held lines plus lines in cycles 8 and 9, as seen in the next cycle

@@ -62,13 +62,19 @@ module lsu_writeback_group #(
 
     clock_gate u_head_gate (
         .clk(clk),
-        .enable(hold_free | pop),
+        .enable(hold_free | pop | reset),
         .test_enable(scan_en),
         .gated_clk(head_clk)
     );
 
+    // The head clears with valid, because the buffer's state clears a cycle later and would
+    // otherwise show a stale beat on the idle port.
     always @(posedge head_clk) begin
-        head <= buffer_empty ? arriving : oldest;
+        if (reset | unit_reset) begin
+            head <= {SIZE{1'b0}};
+        end else begin
+            head <= buffer_empty ? arriving : oldest;
+        end
     end
 
 endmodule

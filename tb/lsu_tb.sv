@@ -672,12 +672,9 @@ module lsu_tb;
   endtask
 
   // Write and data outputs are zero while nothing waits. They are judged outside a core
-  // reset, and with +idle_in_reset also from the fourth cycle of a core reset, where the
-  // ports already show its assertion.
-  bit idle_in_reset = 0;
-
+  // reset and from the fourth cycle of one, where the ports already show its assertion.
   task automatic idle_outputs_check();
-    if (!core_judged || (core_low_edges > 0 && (!idle_in_reset || core_low_edges < 4)))
+    if (!core_judged || (core_low_edges > 0 && core_low_edges < 4))
       return;
     if (!l1_req_valid && (l1_req_write || l1_req_data != 0 || l1_req_mask != 0))
       fail($sformatf("no L1 request waiting, but l1_req_write %b, l1_req_mask %h, l1_req_data %0s",
@@ -2121,7 +2118,6 @@ module lsu_tb;
       period_ns = 0.943;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("idle_in_reset=%d", idle_in_reset));
     void'($urandom(seed * 7919 + test_name.len()));
     salt = {$urandom, $urandom};
     next_base = 64'($urandom_range(1, 160)) << 32;
