@@ -47,11 +47,10 @@ SLICE_ECO_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco
 slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
-	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=10 DETAILED_ROUTE_END_ITERATION=30 run \
+	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=10 DETAILED_ROUTE_END_ITERATION=20 run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
-		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 \
-		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SPLIT=clkbuf_0_clk_regs \
-		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_route_drc.rpt
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2 \
+		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SPLIT=clkbuf_0_clk_regs
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-finish
 
 slice-check:
@@ -61,3 +60,15 @@ slice-check:
 
 slice-clean:
 	rm -rf $(BUILD_DIR)/lsu_slice
+
+# scan order of each level's final database, kept in runs/scan for the B0 freeze
+SCAN_ORDER_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_ORDER_TOP_DB ?= $(BUILD_DIR)/cheadle_lsu/results/asap7/cheadle_lsu/base/6_final.odb
+
+.PHONY: scan-order
+scan-order:
+	mkdir -p $(PROJECT_DIR)/runs/scan
+	SCAN_ORDER_DB=$(SCAN_ORDER_SLICE_DB) SCAN_ORDER_FILE=$(PROJECT_DIR)/runs/scan/lsu_slice.txt \
+		openroad -exit -no_splash -threads 1 $(PROJECT_DIR)/flow/scripts/write_scan_order.tcl
+	SCAN_ORDER_DB=$(SCAN_ORDER_TOP_DB) SCAN_ORDER_FILE=$(PROJECT_DIR)/runs/scan/cheadle_lsu.txt \
+		openroad -exit -no_splash -threads 1 $(PROJECT_DIR)/flow/scripts/write_scan_order.tcl

@@ -10,6 +10,8 @@ export SLICE_VIEWS ?= $(PROJECT_DIR)/build/views
 export SLICE_LEF = $(SLICE_VIEWS)/lsu_slice.lef
 export SLICE_SLOW_LIB = $(SLICE_VIEWS)/lsu_slice_slow.lib
 export SLICE_FAST_LIB = $(SLICE_VIEWS)/lsu_slice_fast.lib
+export SLICE_GDS ?= $(PROJECT_DIR)/build/flow/lsu_slice/results/asap7/lsu_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # synthesis
 export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v)
@@ -96,10 +98,9 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 # Setup repair at placement moved the worst paths by little in 280 moves, since they miss by RTL
 # depth and distance. After the tree it works on the worst fifth of the failing endpoints only,
-# and only where TOP_REPAIR_SETUP is 1. Hold repair stops at this share of added buffers.
+# and only where TOP_REPAIR_TIMING is 1.
 export TNS_END_PERCENT = 20
-export TOP_REPAIR_SETUP ?= 0
-export TOP_HOLD_BUFFER_PERCENT = 5
+export TOP_REPAIR_TIMING ?= 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl

@@ -165,6 +165,7 @@ foreach net [dict values $changed_nets] {
     }
 }
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco_repaired.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

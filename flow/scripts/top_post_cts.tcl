@@ -12,14 +12,12 @@ report_worst_slack -min
 report_tns
 
 # timing repair
-# After the tree the top missed setup by 1.25 ns and hold at 24,886 endpoints (run 19), mostly
-# from the tree's latency and its spread at FF, which repair can't mend. This pass repairs hold
-# alone, up to a buffer budget, and leaves setup for the redesigned tree.
-if {[env_var_equals TOP_REPAIR_SETUP 1]} {
+# After the tree the top missed setup by 1.24 ns and hold by 225 ps at FF (run 19), mostly from
+# the tree's 1.2 ns latency and its spread, which repair can't mend: hold repair stopped at its
+# buffer limit (RSZ-0060) after 14,291 buffers with hold still at -204 ps. Repair waits for the
+# redesigned tree, and this pass routes the design as the tree leaves it.
+if {[env_var_equals TOP_REPAIR_TIMING 1]} {
     repair_timing_helper
-} else {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
-        -allow_setup_violations -verbose
 }
 detailed_placement
 check_placement -verbose

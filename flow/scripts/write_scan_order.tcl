@@ -6,7 +6,7 @@ read_db $::env(SCAN_ORDER_DB)
 set block [ord::get_db_block]
 set out [open $::env(SCAN_ORDER_FILE) w]
 puts $out "# scan order of [file tail $::env(SCAN_ORDER_DB)] ([$block getName]), written by flow/scripts/write_scan_order.tcl"
-puts $out "# chain position flop"
+puts $out "# chain position flop (or block and its chain)"
 
 proc next_stops {net} {
     set stops {}
@@ -17,6 +17,8 @@ proc next_stops {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
             lappend stops [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+            lappend stops [list block [list $inst $index]]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} { lappend stops {*}[next_stops $output] }
@@ -32,6 +34,7 @@ proc next_stops {net} {
 
 set chains 0
 set flops 0
+set block_chains 0
 set inputs {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} { lappend inputs [list $chain $bterm] }
@@ -52,12 +55,20 @@ foreach entry [lsort -integer -index 0 $inputs] {
             }
             break
         }
-        puts $out "$chain $position [$object getName]"
+        if {$kind eq "block"} {
+            # a hardened block's own chain, listed in the block's scan order
+            lassign $object macro index
+            incr block_chains
+            puts $out "$chain $position [$macro getName] chain $index"
+            set net [[$macro findITerm "scan_out\[$index\]"] getNet]
+        } else {
+            puts $out "$chain $position [$object getName]"
+            set net [[$object findITerm QN] getNet]
+        }
         incr position
-        set net [[$object findITerm QN] getNet]
     }
     incr chains
     incr flops $position
 }
 close $out
-utl::report "scan order: $chains chains, $flops flops"
+utl::report "scan order: $chains chains, [expr {$flops - $block_chains}] flops and $block_chains block chains"
