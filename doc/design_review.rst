@@ -48,8 +48,9 @@ the README, or says that it has not run yet.
        the north strip, a register stage from the spare latency where placed timing
        needs one.
      - top placement run record
-     - top placed (runs 1 to 13): WNS -623 ps; repeaters measure about 0.7 ps/um, not
-       0.45; open
+     - top placed (runs 1 to 19): WNS -399.3 ps in run 18; run 19's worst path inside the
+       coalescer carries about 300 ps of repeaters inside one region; repeaters measure about
+       0.7 ps/um, not 0.45; open
    * - R5
      - A request with no active lane never completed and held a scoreboard entry.
      - medium
@@ -85,14 +86,17 @@ the README, or says that it has not run yet.
        in a band along the spine edge.
      - slice global route, congestion map in the run record
      - slice passes 2 to 4 overflowed (offset table clock trees, pins under the SRAM
-       columns), not at the SRAM pin edges; pass 5 in the slice records
+       columns), not at the SRAM pin edges; pass 8 routed with no global-route overflow and
+       60 detailed-route violations at the west end of the port band, none at the SRAM pin
+       edges (`runs/slice_route.rst`)
    * - R10
      - A texel SRAM accessed every cycle drew about 3.9 mW, over the 3.5 mW budget.
      - medium
      - SRAM clocks gated by the access enable, load results bypass the SRAMs when
        writeback is free.
      - power report of the workload at both levels
-     - not run
+     - slice 30.2 mW under the workload with each SRAM charged its 3.5 mW budget (pass 8
+       `signoff` layout group); the SRAMs' own activity is not reported apart; top not run
    * - R11
      - Converter collision: with `CONVERTERS` = 2, load A (lanes 0 to 15 in its first
        line, 16 to 31 in its second) and load B (even lanes first, odd second) released

@@ -87,6 +87,33 @@ Slack is setup at SS unless named; hold at FF.
      - 734 after the first pass (max 9 H, 5 V a cell)
      - not run
      - 11,093 um2, 86,171 cells after the tree
+   * - `slice_route` pass 7 (new tree on pass 5's placement)
+     - slice
+     - detailed route, stopped at about 7,000 violations
+     - -7.7 after the tree
+     - 
+     - +8.0
+     - 0
+     - about 7,000 (stopped)
+     - 4,817 hold buffers (3.17%)
+   * - `slice_route` pass 8 (sparse port band)
+     - slice
+     - GDS, `signoff` by group
+     - -29.5 (signoff)
+     - -5.27
+     - -1.9 (signoff, 2 scan paths)
+     - 0
+     - 60 router violations, lvs 8 shorts
+     - 52.1% utilization, 5,025 hold buffers (3.32%)
+   * - `slice_route` ECO 1 and 2 on pass 8
+     - slice
+     - detailed route, stopped (899 and 1,001 violations)
+     - +5.0 in the ECO's estimate
+     - 
+     - +8.0 and +2.0 in the estimate
+     - 
+     - not converged, no database kept
+     - 615 and 321 cells added
    * - `top_place` run 16 (LVT, pipeline changes)
      - top
      - detailed placement
@@ -114,6 +141,15 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 253,616 cells, die 1,100.7 by 342.4 um
+   * - `top_place` run 19 (queue with the coalescer, layer offset north)
+     - top
+     - see the route record
+     - -621.7 placed (slice insertion not offset), -1,238.6 after the tree
+     - -390.5 placed, -708.6 after the tree
+     - -225.2 after the tree, not repaired
+     - 
+     - 
+     - 953 cells outside their regions
    * - `top_place` run 13
      - top
      - detailed placement

@@ -170,3 +170,50 @@ utilization 52.1%, SLVT 9.3% and hold buffers 3.32% pass; clock skew at the port
 (2 pins over 60) fail.
 Not run on this database: flat timing with the top, scan shift on the final netlist,
 the timing views from `6_final`, and the timing ECO (`make slice-eco`, written, not yet run).
+
+Timing ECO on pass 8 (stopped)
+------------------------------
+
+`make slice-eco` (`flow/scripts/route_eco.tcl`) reads pass 8's `5_route.odb` with its SPEF at
+both corners and, with every unchanged cell locked, splits the clock root net, buffers
+`scan_out[5]`, repairs slew, setup and hold, legalizes the changed cells and reroutes their
+nets.
+Its own view at the start read setup -24.2 ps and hold -1.9 ps.
+
+The first attempt (10 threads, hold margin 8 ps, and also rerouting the 43 nets named in
+pass 8's violations) made these changes::
+
+    ECO: clock net clknet_0_clk_regs split, 4 of 8 loads to clkbuf_0_clk_regs_split
+    ECO: port scan_out[5] buffered by scan_out_5_port_buffer
+    [INFO RSZ-0038] Inserted 192 buffers in 129 nets.      (slew, 132 violations)
+    [INFO RSZ-0051] Resized 372 instances: 361 up, 0 up match, 0 down, 11 VT
+    [INFO RSZ-0032] Inserted 421 hold buffers.
+    ECO: 1965 nets rerouted in all
+
+Setup in its estimate ended at +5.0 ps and hold at +8.0 ps, but the detailed route of the
+1,965 nets did not converge::
+
+    iteration   0      1      2      3      4 ... 7    8    9    10
+    violations  9,421  2,177  1,894  1,173  1,115 ... 922  903  899  899
+
+From iteration 8 on a single worker ran (CPU time equal to elapsed time), about 10 minutes
+an iteration, so the violations sat in one small area.
+The run was stopped at iteration 10, and it wrote no database, since the script saved
+nothing before its route.
+The script now writes `5_4_route_eco_repaired.odb` before routing.
+
+The second attempt left out the 43 nets of pass 8's violations and used a hold margin of
+2 ps, so that it added 127 hold buffers instead of 421 and rerouted 1,351 nets.
+Its route followed the first one's course (9,681, 2,201, 1,791, 1,053 and 1,001 violations
+in iterations 0 to 4) and was stopped there, to give the machine to the top's route; its
+repaired database (`eco/5_4_route_eco_repaired.odb`) is kept in the build folder.
+Since both attempts stalled alike, neither the 43 old nets nor the extra hold buffers
+decide it. Where the remaining violations lay was not seen, because neither route ran to
+its report; a capped route of the saved database with its violation report is the next step.
+Pass 8 stays the slice's database, with its timing misses listed in `signoff/pending`.
+
+On pass 8's `6_final`, after the `[[allow]]` entries for the ignored low bits of the pitch
+and layer base, `signoff run --only structure` passes (8 of 8 items), and the scan shift
+simulation passes: 9,703 of 9,703 scan flops through 12 chains of 808 or 809, 1,682
+cycles, every cell simulated (`make check-scan-shift`).
+The scan order is written to `runs/scan/lsu_slice.txt` (`make scan-order`).

@@ -332,3 +332,70 @@ SLVT cells are 0.0% of 253,616 cells.
 
 Not run on run 18: setup repair, clock tree, routing, hold, the bench and `signoff`.
 The RTL is unchanged from run 17.
+
+Run 19: queue with the coalescer, layer offset with the issue registers
+-----------------------------------------------------------------------
+
+.. image:: images/top_place_19.png
+
+Run 19 places the RTL of commit 754ef4d (the RTL of run 18) with two region changes that
+run 18's paths called for.
+The coalescer's entry queue now shares the coalescer's region, so that the line loop's read
+of the queue head no longer crosses between two regions, and the layer offset unit moves
+from the centre region to the north strip beside the issue registers that feed its
+multiplier.
+The slice views are now those of the routed slice (pass 8 `6_final`, one corner a session),
+whose arcs carry the slice's own clock insertion (352 ps rise at SS).
+At placement the top's clocks are still ideal, so paths that leave a slice read about
+350 ps worse than they will once the top's tree puts the slice pins early.
+
+The placed report with the functional SDC (`make top-report TOP_REPORT_STAGE=3_place`,
+`SIGNOFF_MODE=func`) gives WNS -621.7 ps and TNS -390.5 ns at SS over 2,079 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - run 18 (ps)
+     - run 19 (ps)
+     - endpoints
+   * - slice 0 to writeback, slice 0 and 4 to coalescer, slices 0 and 4 to L1 request
+       (slice insertion not yet offset)
+     - not among the worst
+     - -621.7 to -223.3
+     - 1,315
+   * - coalescer internal (waiting flags through the lane select to the lane-pair compares)
+     - -399.3
+     - -451.7
+     - 683
+   * - issue register to the layer offset multiply
+     - -323.2
+     - -146.2
+     - 28
+   * - `iss_mask` port to the issue unit
+     - -215.3
+     - -106.3
+     - 1
+   * - column bounds of column 3 to the tile rectangle
+     - -113.0
+     - -92.7
+     - 34
+   * - request queue to scoreboard compares
+     - -66.7
+     - -57.6
+     - 9
+
+Moving the layer offset gained 177 ps.
+Merging the two coalescer regions did not help its paths: the worst now runs from the
+`waiting` flags through an OR3 and a fanout tree to the lane select, then through ten
+repeaters (about 300 ps) across the region to the compare's AND4 chain, so the lane-pair
+compare needs a register stage or a smaller region in the RTL's terms.
+Legalization left 953 unit cells outside their regions (run 18: 1,617), and `make top-check`
+fails 15 of 90 checks, all of them region holds.
+
+A first report without `SIGNOFF_MODE` read -3,421 ps on `scan_en`: design repair had built
+its net to every scan flop as a chain of about 100 buffers (3.4 ns), and the flow's SDC
+timed it at 943 ps.
+The flow's SDC now gives `scan_en` ten cycles for setup on `clk`, as the slice's does, and
+bounds its paths to `reg_clk` by the shift period; sign-off holds it at 0 in `func` and
+times it at 10 ns in `shift`, so neither exception reaches sign-off.

@@ -104,7 +104,9 @@ export TOP_REPAIR_TIMING ?= 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
+# The first route keeps its overflow (run 19), so that the detailed router shows where it lies.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 64
+# a first pass of the router only, since the tree and timing are not yet repaired (run 19)
+export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
