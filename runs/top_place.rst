@@ -399,3 +399,61 @@ timed it at 943 ps.
 The flow's SDC now gives `scan_en` ten cycles for setup on `clk`, as the slice's does, and
 bounds its paths to `reg_clk` by the shift period; sign-off holds it at 0 in `func` and
 times it at 10 ns in `shift`, so neither exception reaches sign-off.
+
+Run 19: clock tree
+------------------
+
+The top's tree step now reads the functional SDC again after the tree (port budgets from
+the mean arrival), puts a repeater at each clock pin and sizes the clock drivers
+(`clock_slew.tcl`, shared with the slice), brings early gated branches to the register
+mean (`slice_gate_balance.tcl`), and gives each slice pin buffers up to the register mean
+less the slice's insertion delay from its slow view (`top_clock_balance.tcl`).
+
+The stock tree builder balanced the register tree against the slices' insertion and the
+gated branches by a chain of 28 BUFx8 delay buffers at the root of the register tree
+(about 700 ps), ahead of an H-tree of 15 levels across the spine:
+
+    clk (in)                         112.1 ps   slew 311 ps before the port repeater
+    delaybuf_390_clk ... delaybuf_417_clk   28 stages, 25 ps each
+    clkbuf_regs_0_clk, clkbuf_0_clk_regs    895.9 to 935.6 ps
+    clkbuf_leaf_75_clk_regs                 1,348.6 ps
+
+After the balance steps the registers on `clk` are clocked late and within a narrow band,
+and the slices' pins lead them by about their own insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - value
+   * - register arrival: min, 5%, mean, 95%, max
+     - 1,100.6, 1,194.5, 1,221.1, 1,259.1, 1,348.2 ps (35,615 registers)
+   * - slice pins
+     - 811.8 to 911.6 ps, so slice registers at 1,163 to 1,263 ps
+   * - buffers added by the balance
+     - 20 ahead of 17 clock gates, 12 ahead of slice pins
+   * - setup WNS, TNS
+     - -1,238.6 ps, -708.6 ns
+   * - hold WNS (FF)
+     - -225.2 ps
+
+The worst setup paths are port paths, whose budgets count from the mean arrival: the
+`rst_n` bound to the `reg_clk` reset synchronizer, which counts from the `clk` mean
+(1.2 ns) to a `reg_clk` register clocked at 0.14 ns, reads -1.17 ns, and `wb_ready` reads
+-1.25 ns.
+Hold fails at 24,886 endpoints at FF, across the port inputs (`l1_rsp_data` to the return
+buffer, -164.6 ps), inside the return buffer and writeback (-162.7 and -196.5 ps) and on
+scan paths.
+A hold repair capped at 5% added buffers stopped the step::
+
+    [INFO RSZ-0032] Inserted 14291 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+with hold still at -203.9 ps, so this pass builds the tree, balances it and routes without
+timing repair.
+The cause lies in the tree: its latency of 1.2 ns makes every port budget and crossing
+bound count from a point far from the pins. Hold at FF fails by up to 225 ps inside units,
+which the SS arrival band (most registers within 65 ps) does not explain; the FF arrivals
+were not measured.
+The next tree is the planned trunk from the `clk` pin down the centre channel and along
+the spine, with the slices on their own early taps and the registers on short leaves.
