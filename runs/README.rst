@@ -143,13 +143,13 @@ Slack is setup at SS unless named; hold at FF.
      - 253,616 cells, die 1,100.7 by 342.4 um
    * - `top_place` run 19 (queue with the coalescer, layer offset north)
      - top
-     - see the route record
+     - clock tree; global route stopped with overflow after three rounds of iterations
      - -621.7 placed (slice insertion not offset), -1,238.6 after the tree
      - -390.5 placed, -708.6 after the tree
      - -225.2 after the tree, not repaired
-     - 
-     - 
-     - 953 cells outside their regions
+     - not cleared in 30 extra iterations (no figure printed)
+     - not run
+     - 266,398 cells after the tree, 953 outside their regions
    * - `top_place` run 13
      - top
      - detailed placement
@@ -175,6 +175,12 @@ unless a row names another.
    * - check
      - level
      - result
+   * - `signoff --only lock,design,bench,mutants,coverage`
+     - top
+     - RTL and bench of b0e874d (heads clear under a core reset; the bench judges the
+       idle-zero rule from the fourth cycle of a core reset): OPEN, 4 groups pass, bench
+       15 of 15 items, mutants 25 of 30 (`build/signoff-fn3`). `make bench` 11 of 11 and the
+       four-state check pass on the same RTL.
    * - `signoff --only lock,design,bench,mutants,coverage`
      - top
      - RTL of 754ef4d, bench of 35e39d3: OPEN, 4 groups pass. Bench 15 of 15 items

@@ -457,3 +457,34 @@ which the SS arrival band (most registers within 65 ps) does not explain; the FF
 were not measured.
 The next tree is the planned trunk from the `clk` pin down the centre channel and along
 the spine, with the slices on their own early taps and the registers on short leaves.
+
+Run 19: global route (stopped)
+------------------------------
+
+Global routing of the tree database ran from 16:53 to 19:40 with 4 threads, in the
+flow's own steps (`do-grt`), with the layer derates of `top_global_route.tcl`
+(M2 and M3 0.15, M4 and M5 0.10, M6 and M7 0.05)::
+
+    Layer   Resources   Derated    Reduction
+    M2      5,616,812   4,659,202  17.05%
+    M3      7,143,571   5,797,647  18.84%
+    M4      5,495,354   4,592,273  16.43%
+    M5      5,278,519   4,411,117  16.43%
+    M6      6,796,618   5,666,510  16.63%
+    M7     10,217,497   9,068,552  11.24%
+
+Pin access took 25 minutes.
+The first route left overflow, and the router then ran its ten extra iterations, took the
+non-default rules off 12 clock nets (GRT-0273) and ran ten more, twice, without clearing it.
+This router version prints no overflow figure per iteration, so the size and place of the
+overflow were not read.
+A second run of the same database that keeps its overflow (`-allow_congestion`, now in the
+configuration) was at the same stage when both were stopped, so that this pass could land
+between runs; neither wrote a database.
+Not run on run 19: detailed routing, fill, GDS, `signoff` on a layout, flat timing and the
+scan shift of the top's final netlist.
+
+The top's own checks on the tree database (`4_cts.odb`): SLVT 0.0% of 266,398 cells, and
+utilization 28.9% (43,656.2 um2 of cells over 151,856.6 um2 of core outside the slices), so
+that 52% would need 83,954 um2 outside the slices, against the present core of 1,100.304 by
+339.12 um (die 1,101.168 by 340.2 um).

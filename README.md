@@ -6,7 +6,7 @@ A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
 The design is not signed off.
-It is in its first full pass. The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left, and `signoff` has run on it group by group in both modes; a timing ECO on it did not route and pass 8 stands. The top is placed on the routed slice's views and has its clock tree (run 19, `runs/top_place.rst`); its route is the next step of this pass and is recorded in `runs/top_place.rst` as far as it ran.
+It is in its first full pass. The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left, and `signoff` has run on it group by group in both modes; a timing ECO on it did not route and pass 8 stands. The top is placed on the routed slice's views and has its clock tree (run 19, `runs/top_place.rst`); its global route did not clear its overflow in 30 extra iterations and was stopped (`runs/top_place.rst`), so the top has no routed database yet.
 The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since). Top run 19 comes from the RTL of commit 754ef4d; commit b0e874d later changed two top units (the L1 request and writeback heads clear under a core reset), and the function figures of the top come from that RTL.
 RTL freeze is not declared (see Open items).
 
@@ -44,15 +44,17 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | slice gate-level simulation | all pass | 22 of 22 | `signoff` gatesim, pass 8 |
 | scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 40 of 805 or 806 and one of 43 | `make check-scan-shift` |
 | scan shift, slice final netlist | every flop | 9,703 of 9,703 through 12 chains | `make check-scan-shift`, pass 8 `6_final` |
-| SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, pass 8, top run 18 |
+| SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, pass 8, top run 19 `4_cts` |
 | hold-buffer area | under 8% | slice 3.32% | `make check-hold-buffers`, pass 8 |
 | top placed setup WNS at SS | no worse than -47 ps | -621.7 ps (1,315 of 2,079 endpoints leave a slice with its 352 ps insertion unoffset), missed; run 18 -399.3 ps | `top_place` run 19 |
 | top clock tree | 60 ps transition, 47 ps skew | register arrival 1,100.6 to 1,348.2 ps (mean 1,221.1) at SS, missed | `top_place` run 19 |
-| top routing, GDS, `signoff` | clean, pass | not reached at the commit of these figures | `top_place` run 19 |
+| top global route | no overflow | overflow left after 30 extra iterations, stopped | `top_place` run 19 |
+| top routing, GDS, `signoff` on a layout | clean, pass | not reached | `top_place` run 19 |
+| top utilization outside the slices | 52% | 28.9% after the tree | `make check-utilization`, run 19 `4_cts` |
 ## Open items
 
 - The top misses timing by far. Placed, its worst internal path is the coalescer's lane-pair compare (-451.7 ps, a register stage is needed in the RTL), and slice-to-top paths read 350 ps worse until a tree offsets the slices' insertion. After the stock tree the top's registers are clocked 1.1 to 1.35 ns after the pin, 28 delay buffers deep at the root, and setup reads -1.24 ns and hold -225 ps at FF; hold repair ran out of buffers (RSZ-0060 after 14,291), so this pass routes without repair. The top needs its own trunk along the spine, as the specification plans.
-- The top has no routed database, GDS or `signoff` run on a layout yet; the slice's views that the top reads come from pass 8's `6_final`.
+- The top has no routed database, GDS or `signoff` run on a layout: its global route (run 19) kept overflow through 30 extra iterations and was stopped after 2 h 45 min. With the tree's 1.2 ns latency and no timing repair, the next top pass starts from the new trunk and the coalescer compare stage. The slice's views that the top reads come from pass 8's `6_final`.
 - The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them. The timing ECO on the routed database (`make slice-eco`) ran twice and its reroute did not converge (899 and 1,001 violations when stopped).
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 25 of 30 (limit 85%); none of the five survivors changes a port under allowed inputs, one is proved equivalent by Yosys on its module, and one marks dead store-path logic.
