@@ -482,7 +482,7 @@ Between surfaces with different bases, L1 requests still leave in issue order.
 Throughput and latency
 ----------------------
 
-Without contention, `l1_req_valid` rises 10 cycles after the issue handshake for a load.
+Without contention, `l1_req_valid` rises 11 cycles after the issue handshake for a load.
 For a store whose first data beat is transferred with its issue and whose other beats
 follow in the next cycles, it rises at most 11 cycles after the handshake for a one-beat
 format, and at most one cycle later for each further beat.

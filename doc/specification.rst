@@ -101,23 +101,26 @@ The stage table gives the cycle in which a request is in each register.
      - request queue head, scoreboard check and allocate
      - pitch multiply, second stage, with the base add; line address output register
    * - 6
-     - coalescer head register (spine centre)
+     - coalescer candidate register (spine centre)
      - store: packed texels ready at the earliest
    * - 7
+     - coalescer head register with its lane pair table
+     - 
+   * - 8
      - leader select and lane match; line register to the slices
      - store: align, lane select and merge into the slice output register
-   * - 8
+   * - 9
      - 
      - slice store contribution register
-   * - 9
+   * - 10
      - row merge register at the east end (north row 0 to 3, south row 4 to 7)
      - 
-   * - 10
+   * - 11
      - final merge, south over north, into the L1 request queue head
      - 
 
 Load lines follow the same three stages after lane match as store lines, so the L1
-request queue receives lines in coalescing order and `l1_req_valid` rises in cycle 10
+request queue receives lines in coalescing order and `l1_req_valid` rises in cycle 11
 for both.
 The limit is 11.
 The row merge chain replaces a single eight-way merge at the east end, which would need
@@ -162,7 +165,7 @@ stalls and a freed entry is masked by its valid bit.
 The loop is then the 16 registered results masked by the valid bits, an OR, the stall,
 the priority encoder and the entry write, and it checks exactly the same values as a
 comparison made in the cycle of the check.
-The check of a request ends in cycle 5, one cycle before its lane lines reach the
+The check of a request ends in cycle 5, two cycles before its lane lines reach the
 coalescer head, and the coalescer may start a request in the cycle after its check.
 
 Coalescer
@@ -171,13 +174,19 @@ Coalescer
 The coalescer input queue holds, for each request, the 32 lane line addresses from the
 slices and the active mask.
 Every request is written into one of six entries of the queue in arrival order, as the
-six issue credits allow, and the oldest request not yet started is loaded into a head
-register with its own copy of the lane lines and mask.
-The head loads the next entry, or the arriving request straight from the slices when no
-entry waits, in the cycle after the previous request's last line.
-The line loop (leader, lane compare, unserved mask and the head load) therefore reads
-only the head register and drives no entry write, and the queue is placed in its own
-region beside the coalescer's.
+six issue credits allow.
+The oldest request not yet taken is loaded into a candidate register with its own copy
+of the lane lines and mask, from the next entry, or straight from the slices when no
+entry waits.
+The head register loads the candidate in the cycle after the previous request's last
+line, and the candidate loads its successor in the same cycle.
+As the head loads, each pair of the candidate's lanes is compared and the results are
+registered in the head's lane pair table (496 bits), so the lane compare reads only the
+candidate register, and neither the source select nor the slices' late lane lines share
+a cycle with the 34-bit compares.
+The line loop (leader, leader's row of the pair table, unserved mask and the head load)
+reads only the head register and drives no entry write, and the queue is placed in its
+own region beside the coalescer's.
 A request leaves the request queue head when its check passes, and the coalescer may
 start it after that.
 A store also waits until the slices report its packed data ready in their store staging
@@ -372,11 +381,11 @@ Every output is driven from a register.
    * - `sl_valid`, `sl_last`, `sl_match`
      - in
      - 1, 1, 4
-     - cycle 7: store line of the staging store, combinational to the output register
+     - cycle 8: store line of the staging store, combinational to the output register
    * - `sc_data`, `sc_mask`
      - out
      - 512, 64
-     - cycle 8: the slice's store contribution, zero when no lane matched
+     - cycle 9: the slice's store contribution, zero when no lane matched
 
 Register port
 -------------

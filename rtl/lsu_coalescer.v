@@ -116,10 +116,14 @@ module lsu_coalescer (
         info_five <= info_four;
     end
 
-    // head register
-    // Every request also enters the queue unit, and the head loads the queue's next entry, or the
-    // arriving request when nothing waits, so the line loop reads no queue entry and drives no
-    // queue select.
+    // candidate and head registers
+    // Every request also enters the queue unit, and the candidate loads the queue's next entry, or
+    // the arriving request when nothing waits. The head loads only from the candidate, and the lane
+    // pair table is compared from the candidate's lines, so neither the source select nor the
+    // late slice lines meet a pair compare in one cycle.
+    reg candidate_valid;
+    reg [LINES-1:0] candidate_lines;
+    reg [INFO-1:0] candidate_info;
     reg head_valid;
     reg [31:0] unserved;
     reg [LINES-1:0] lanes;
@@ -135,8 +139,10 @@ module lsu_coalescer (
     wire [31:0] remaining;
 
     wire head_free = !head_valid | done;
+    wire head_load = head_free & candidate_valid;
+    wire candidate_free = !candidate_valid | head_load;
     wire nothing_waits = (waiting == 3'd0);
-    wire head_load = head_free & (valid_five | !nothing_waits);
+    wire candidate_load = candidate_free & (valid_five | !nothing_waits);
 
     lsu_coalescer_queue u_queue (
         .clk(clk),
@@ -150,8 +156,16 @@ module lsu_coalescer (
         .next_lines(next_lines)
     );
 
+    wire candidate_clk;
     wire head_clk;
     wire unserved_clk;
+
+    clock_gate u_candidate_gate (
+        .clk(clk),
+        .enable(candidate_load),
+        .test_enable(scan_en),
+        .gated_clk(candidate_clk)
+    );
 
     clock_gate u_head_gate (
         .clk(clk),
@@ -167,17 +181,20 @@ module lsu_coalescer (
         .gated_clk(unserved_clk)
     );
 
-    wire [LINES-1:0] load_lines = nothing_waits ? lane_lines : next_lines;
+    always @(posedge candidate_clk) begin
+        candidate_lines <= nothing_waits ? lane_lines : next_lines;
+        candidate_info <= nothing_waits ? info_five : next_info;
+    end
 
     always @(posedge head_clk) begin
-        lanes <= load_lines;
-        head_fields <= nothing_waits ? info_five[INFO-1:32] : next_info[INFO-1:32];
+        lanes <= candidate_lines;
+        head_fields <= candidate_info[INFO-1:32];
     end
 
     // lane pairs on one line
-    // Every pair of lanes is compared as the head loads, and bit 32*i+j of same_line tells
-    // whether lanes i and j share a line. The line loop then selects the leader's row of this
-    // table, so no 34-bit comparison is made in the loop.
+    // Every pair of the candidate's lanes is compared as the head loads, and bit 32*i+j of
+    // same_line tells whether lanes i and j share a line. The line loop then selects the
+    // leader's row of this table, so no 34-bit comparison is made in the loop.
     wire [1023:0] same_line;
     genvar row;
     genvar column;
@@ -190,7 +207,7 @@ module lsu_coalescer (
                 reg equal;
 
                 always @(posedge head_clk) begin
-                    equal <= (load_lines[34*row +: 34] == load_lines[34*column +: 34]);
+                    equal <= (candidate_lines[34*row +: 34] == candidate_lines[34*column +: 34]);
                 end
 
                 assign same_line[32*row + column] = equal;
@@ -201,7 +218,7 @@ module lsu_coalescer (
 
     always @(posedge unserved_clk) begin
         if (head_load) begin
-            unserved <= nothing_waits ? info_five[31:0] : next_info[31:0];
+            unserved <= candidate_info[31:0];
         end else begin
             unserved <= remaining;
         end
@@ -265,7 +282,8 @@ module lsu_coalescer (
     wire outstanding_room = line_to_outstanding ? outstanding_room_with_line : outstanding_room_without_line;
     wire store_ready = stg_ready & (stg_id == head_id);
 
-    // The check is one cycle behind the lane lines, so a request checked in this cycle may start.
+    // A check that stalled can pass after the head has loaded its request, so passed counts in its
+    // own cycle.
     wire checked = (passed_count != 3'd0) | passed;
 
     assign emit = head_valid & checked & (!head_store | store_ready) & l1_room & outstanding_room;
@@ -273,23 +291,27 @@ module lsu_coalescer (
 
     always @(posedge clk) begin
         if (unit_reset) begin
+            candidate_valid <= 1'b0;
             head_valid <= 1'b0;
             next_select <= 6'd1;
             waiting <= 3'd0;
             passed_count <= 3'd0;
         end else begin
-            if (head_free) begin
-                head_valid <= valid_five | !nothing_waits;
+            if (candidate_free) begin
+                candidate_valid <= valid_five | !nothing_waits;
             end
-            if (head_load) begin
+            if (head_free) begin
+                head_valid <= candidate_valid;
+            end
+            if (candidate_load) begin
                 next_select <= {next_select[4:0], next_select[5]};
             end
-            waiting <= waiting + {2'd0, valid_five} - {2'd0, head_load};
+            waiting <= waiting + {2'd0, valid_five} - {2'd0, candidate_load};
             passed_count <= passed_count + {2'd0, passed} - {2'd0, done};
         end
     end
 
-    // line register, cycle 7
+    // line register, cycle 8
     wire line_clk;
 
     clock_gate u_line_gate (

@@ -1162,8 +1162,8 @@ module lsu_tb;
              request.surface.format, request.surface.tiling, request.mask, latency,
              request.store ? $sformatf(", last data beat %0d cycles after the issue",
                                        last_beat_cycle - last_issue_cycle) : "");
-    // a store may take one cycle more than a load, and one more for each beat after the first
-    limit = request.store ? 10 + register_count(request.surface.format) : 10;
+    // a store may take one cycle more for each beat after the first
+    limit = request.store ? 10 + register_count(request.surface.format) : 11;
     if (request.store ? latency > limit : latency != limit)
       fail($sformatf("%s format %h: l1_req_valid rose %0d cycles after the issue handshake, the specification gives %s%0d",
                      request.store ? "store" : "load", request.surface.format, latency,
