@@ -41,7 +41,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/top_wire_rc.tcl
 # floorplan
 # The outline is derived in the floorplan script from the slice abstract and the synthesized area.
 export TOP_CHANNEL = 10
-export TOP_SPINE_MIN = 20
+# The global route of run 19's tree database kept an overflow of 810,861 after five extra
+# iterations, nearly all of it on the horizontal layers over the coalescer and the centre merges
+# (x 500 to 700 um), which the 81 um spine packed into a strip 353 um long. A taller spine gives
+# the centre regions a squarer shape and more horizontal tracks.
+export TOP_SPINE_MIN = 160
 export TOP_STRIP_MIN = 6
 # The north strip holds each column's bounds logic in a compact box under the issue registers.
 export TOP_NORTH_MIN = 20
@@ -105,7 +109,7 @@ export TOP_REPAIR_TIMING ?= 0
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 # The first route keeps its overflow (run 19), so that the detailed router shows where it lies.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # a first pass of the router only, since the tree and timing are not yet repaired (run 19)
 export DETAILED_ROUTE_END_ITERATION = 2

@@ -2,14 +2,44 @@
 source [file join [file dirname [info script]] slice_gate_balance.tcl]
 
 # slice clock pins
-# The tree builder pads the register tree for the slices' insertion delay, and in run 19 it left
-# the slice pins more than 200 ps earlier than that delay needs. Each pin takes buffers up to the
-# register mean less the slice's own insertion delay from its slow view.
+# Each slice's registers should be clocked at the register mean, so its pin at the mean less the
+# slice's own insertion delay from its slow view. Where the latest pin on the trunk is later than
+# that, the register tree's root takes delay buffers first, and then each early pin takes buffers
+# up to its own mark.
 set view [open $::env(SLICE_SLOW_LIB)]
 regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} [read $view] -> slice_insertion
 close $view
 set slice_insertion [expr {$slice_insertion * 1e-12}]
+sta::worst_slack_cmd max
 set mean [expr {[mean_clock_arrival clk slow] * 1e-12}]
+set latest 0
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [$inst getName]/clk]
+    lappend slice_pins $pin
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set latest [expr {max($latest, $arrival)}]
+}
+set root_steps [expr {int(ceil(($latest + $slice_insertion - $mean) / $step_delay))}]
+set root_loads {}
+foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match slice_* [[$iterm getInst] getName]]} {
+        lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set first_load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+}
+for {set step 0} {$step < $root_steps} {incr step} {
+    insert_buffer -buffer_cell $step_master -load_pins $root_loads \
+        -buffer_name register_delay_$step -net_name register_delay_${step}_net
+    set delay [driver_of {*}$first_load]
+    set root_loads [get_pins [$delay getName]/A]
+    set first_load [list [$delay getName] A]
+}
+estimate_parasitics -placement
+set mean [expr {[mean_clock_arrival clk slow] * 1e-12}]
+puts [format "slice balance: latest slice pin %.1f ps, %d delay buffers at the register root, register mean %.1f ps" \
+    [expr {$latest * 1e12}] [expr {max($root_steps, 0)}] [expr {$mean * 1e12}]]
 set slice_added 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -6,3 +6,16 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+
+# clock root rules
+# The tree builder gives each clock root net double width and spacing. Under congestion the
+# router drops these rules a few nets at a time and starts its extra iterations again, which kept
+# run 19's route going for hours, so the rules are removed before the route.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::report "Clock root rules removed from $cleared nets"

@@ -4,6 +4,7 @@ read_sdc $::env(TOP_TIMING_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_slew.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] top_slice_trunk.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] top_clock_balance.tcl]
 report_clock_skew -setup
 report_clock_skew -hold
