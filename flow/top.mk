@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-report top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-report top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -35,7 +35,10 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_MAKE) cts
 
-top-route: top-cts
+top-grt: top-cts
+	$(TOP_MAKE) grt
+
+top-route: top-grt
 	$(TOP_MAKE) route
 
 top-final: top-route
@@ -56,3 +59,8 @@ top-report:
 		RUN_LOG_NAME_STEM=top_report_$(TOP_REPORT_STAGE) TOP_REPORT_STAGE=$(TOP_REPORT_STAGE) \
 		TOP_REPORT_DIR=$(TOP_REPORT_DIR) \
 		TOP_REPORT_SDC=$(TOP_PROJECT_DIR)/flow/constraints/cheadle_lsu_func.sdc
+
+# supply bumps for sign-off's drop analysis, from the top's power grid
+top-bumps:
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_PROJECT_DIR)/signoff/cheadle_lsu.bumps.toml \
+		openroad -exit -no_splash $(TOP_PROJECT_DIR)/flow/scripts/write_bump_sources.tcl

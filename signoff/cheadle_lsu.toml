@@ -1,4 +1,4 @@
-include = "signoff/cheadle_lsu.limits.toml"
+include = ["signoff/cheadle_lsu.limits.toml", "signoff/cheadle_lsu.bumps.toml"]
 design = "designs/cheadle_lsu.json"
 patience = 4
 
