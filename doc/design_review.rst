@@ -23,9 +23,10 @@ the README, or says that it has not run yet.
      - high
      - Clamp merged with the tiling index, base and layer add folded into the multiplier's
        final adder, texels packed before the coalescer picks the first line, only align
-       and merge after it. Load and store lines both reach the L1 in cycle 10.
+       and merge after it. Load and store lines both reached the L1 in cycle 10, and in
+       cycle 11 since the coalescer's candidate register (commit 6db0c65).
      - bench `test=latency` (`issue_to_l1_cycles`); placed timing of the store merge
-     - bench passes (10 cycles); top placed (run 13), store merge not among its worst
+     - bench passes (11 cycles, commit 6db0c65); top placed (run 13), store merge not among its worst
        paths, top not within the timing limit
    * - R2
      - Back-to-back one-line RGBA8 loads overran the converters, because lines arrived

@@ -141,6 +141,15 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 253,616 cells, die 1,100.7 by 342.4 um
+   * - `top_place` run 20 (spine 160 um, coalescer candidate stage, slice trunk)
+     - top
+     - global route
+     - -746.0 placed (slice insertion not offset), -1,163.5 after the tree
+     - -364.0 placed, -904.3 after the tree
+     - -258.3 after the tree, not repaired
+     - 1,199 after 5 extra iterations, 310 after 10
+     - not run
+     - 265,482 cells and 25,592 taps after the tree (44,292 um2), die 1,090.8 by 418.5 um
    * - `top_place` run 19 (queue with the coalescer, layer offset north)
      - top
      - clock tree; global route stopped with overflow after three rounds of iterations
@@ -175,6 +184,13 @@ unless a row names another.
    * - check
      - level
      - result
+   * - `signoff --only lock,design,bench,mutants,coverage`
+     - top
+     - RTL and bench of 6db0c65 (coalescer candidate register; the bench expects a load to
+       reach the L1 in 11 cycles): OPEN, 4 groups pass, bench 15 of 15 items
+       (load_interval_cycles 2, issue_to_l1_cycles 11, passthrough_cycles 2), coverage 99.7%
+       of lines and 99.7% of branches, mutants 25 of 30 with the same five survivors, control
+       draw 17 of 20 (`build/signoff-fn4`)
    * - `signoff --only lock,design,bench,mutants,coverage`
      - top
      - RTL and bench of b0e874d (heads clear under a core reset; the bench judges the

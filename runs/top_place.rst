@@ -488,3 +488,122 @@ The top's own checks on the tree database (`4_cts.odb`): SLVT 0.0% of 266,398 ce
 utilization 28.9% (43,656.2 um2 of cells over 151,856.6 um2 of core outside the slices), so
 that 52% would need 83,954 um2 outside the slices, against the present core of 1,100.304 by
 339.12 um (die 1,101.168 by 340.2 um).
+
+Congestion of run 19 read by probe
+----------------------------------
+
+To find where run 19's route overflowed, its tree database was routed again outside the flow
+(`build/scratch/grt`, 8 threads) with the same layer derates, five extra iterations and the
+clock root rules taken off first::
+
+    Layer   Resource    Demand     Usage   Max H / Max V / Total overflow
+    M2      4,659,202   2,648,591  56.85%  18 /  1 / 152,218
+    M4      4,592,273   2,539,611  55.30%  16 /  1 / 126,134
+    M6      5,666,510   1,933,412  34.12%  62 /  1 / 348,703
+    Total  34,195,301  12,729,837  37.23%  102 / 44 / 810,861
+
+Nearly all of the overflow lay on the horizontal layers between x 500 and 700 um, over the
+coalescer and the centre merges and over the slices north and south of them, and the nets
+named in the report were the coalescer's, `u_south_merge_6` and `u_north_merge_2` and repair
+buffers. The 81.5 um spine held the coalescer's 53,895 cells in a strip 353 um long, so its
+lane-pair compares drew their nets along the spine. A second probe with the CUGR router
+ended with 171,945 nets over capacity.
+The router also takes a clock root's non-default rule off a few nets at a time under
+congestion (GRT-0273) and starts its extra iterations again, which is what kept run 19's
+route going for hours.
+
+Run 20: taller spine, candidate stage, slice trunk
+--------------------------------------------------
+
+.. image:: images/top_place_20.png
+
+Run 20 places the RTL of commit 6db0c65, in which the coalescer loads the next request into a
+candidate register and compares the lane pairs from it, with the flow of commit ec6bbba.
+The spine is at least 160 um tall (`TOP_SPINE_MIN`), and the centre regions take a squarer
+shape in it: the die grows from 1,101.168 by 340.2 um to 1,090.8 by 418.5 um, with a spine
+of 160.11 um, a north strip of 20.25 um, a south strip of 15.66 um and an east strip of
+50.11 um.
+The clock root rules are removed before the global route (`top_global_route.tcl`).
+
+Placed with ideal clocks (`make top-report TOP_REPORT_STAGE=3_place`, `SIGNOFF_MODE=func`),
+setup at SS reads WNS -746.0 ps and TNS -364.0 ns. The coalescer's own paths are gone from
+the failing list (run 19: -451.7 ps over 683 endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - run 19 (ps)
+     - run 20 (ps)
+     - endpoints
+   * - slice 0 to writeback (slice insertion not offset)
+     - -621.7
+     - -746.0
+     - 171
+   * - `iss_desc_width` port to the issue unit
+     - not among the worst
+     - -346.8
+     - 24
+   * - slices 4 and 0 to the L1 request (slice insertion not offset)
+     - -621.7 to -223.3
+     - -294.8 and -263.9
+     - 1,024
+   * - slice 0 to the coalescer (slice insertion not offset)
+     - in the first row
+     - -254.3
+     - 82
+   * - core reset register to writeback and L1 request
+     - not among the worst
+     - -219.6 and -102.9
+     - 1,061
+   * - issue register to the layer offset multiply
+     - -146.2
+     - -196.6
+     - 38
+   * - coalescer internal
+     - -451.7
+     - none failing
+     - 0
+
+The taller spine lengthens the paths between the strips and the spine, which is where the
+port, reset and layer offset paths lost.
+
+The tree step (`make top-cts`) now takes the slices' clock pins off the clock net before the
+tree builder runs and puts them back on a trunk of their own afterwards
+(`top_slice_trunk.tcl`): thirteen BUFx12f repeaters 70 um apart from the port buffer down the
+centre channel to the middle of the spine and along it, and a tap under each column that
+drives the column's north and south pins.
+The tree builder still treats the 183 clock gates as a macro tree and pads the register tree
+against their branches, so the registers are clocked late even without the slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - run 19
+     - run 20
+   * - slice pins on the trunk
+     - (on the stock tree)
+     - 248.3 ps (inner columns) to 381.3 ps (outer columns)
+   * - buffers added ahead of clock gates
+     - 20 ahead of 17
+     - 62 ahead of 34
+   * - register arrival: min, 5%, mean, 95%, max
+     - 1,100.6, 1,194.5, 1,221.1, 1,259.1, 1,348.2 ps
+     - 995.6, 1,016.7, 1,045.4, 1,077.4, 1,196.5 ps
+   * - buffers ahead of each slice pin, to the register mean less 352 ps
+     - 12 in all
+     - 17 (outer columns) to 25 (inner columns)
+   * - setup WNS, TNS
+     - -1,238.6 ps, -708.6 ns
+     - -1,163.5 ps, -904.3 ns
+   * - hold WNS (tree step's report, both corners)
+     - -225.2 ps
+     - -258.3 ps
+
+The slices' pins could be clocked 300 ps earlier than the registers need, so the padding
+ahead of them is now the cost of the late register tree, not of the trunk. The clock gates'
+own pins stand at about 660 ps against registers at 1,195 ps, which is the 530 ps setup skew
+that the tree step reports on the gate enables.
+The register tree's latency comes from the tree builder's balancing against the gated
+branches, which this pass leaves as it is; no timing repair runs after the tree.
