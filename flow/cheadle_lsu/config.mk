@@ -108,8 +108,10 @@ export TOP_REPAIR_TIMING ?= 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
-# The first route keeps its overflow (run 19), so that the detailed router shows where it lies.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Run 20's route left an overflow of 1,199 after five extra iterations, 310 after ten and 135
+# after twenty, at 3 to 5 minutes an iteration, so the route stops at five and keeps its overflow
+# for the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # a first pass of the router only, since the tree and timing are not yet repaired (run 19)
 export DETAILED_ROUTE_END_ITERATION = 2

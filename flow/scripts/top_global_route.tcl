@@ -19,3 +19,17 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::report "Clock root rules removed from $cleared nets"
+
+# incremental routes
+# After the route the flow always runs an incremental route for power recovery, without
+# -allow_congestion, and that stopped run 20 with GRT-0116 on the overflow that the first route
+# had kept on purpose. Every route of this step keeps its overflow.
+if {![llength [info commands global_route_stock]]} {
+    rename global_route global_route_stock
+    proc global_route {args} {
+        if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        global_route_stock {*}$args
+    }
+}
