@@ -113,6 +113,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 # for the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7 has no antenna rules, and the repair after the route found nothing in run 20.
+export SKIP_ANTENNA_REPAIR = 1
 # a first pass of the router only, since the tree and timing are not yet repaired (run 19)
 export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

@@ -21,14 +21,18 @@ foreach net [[ord::get_db_block] getNets] {
 utl::report "Clock root rules removed from $cleared nets"
 
 # incremental routes
-# After the route the flow always runs an incremental route for power recovery, without
-# -allow_congestion, and that stopped run 20 with GRT-0116 on the overflow that the first route
-# had kept on purpose. Every route of this step keeps its overflow.
+# After the route the flow always runs an incremental route for power recovery. Without
+# -allow_congestion it stopped run 20 with GRT-0116 on the overflow that the first route keeps
+# on purpose, and with it the routes were lost for the parasitics estimate after it (EST-0005).
+# Here nothing changes the netlist between the route and the end of the step (no incremental
+# repair, no power recovery), so the incremental routes are left out.
 if {![llength [info commands global_route_stock]]} {
     rename global_route global_route_stock
     proc global_route {args} {
-        if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
+        if {("-start_incremental" in $args || "-end_incremental" in $args)
+            && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
+            utl::report "Incremental route left out: $args"
+            return
         }
         global_route_stock {*}$args
     }
