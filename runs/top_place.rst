@@ -607,3 +607,43 @@ own pins stand at about 660 ps against registers at 1,195 ps, which is the 530 p
 that the tree step reports on the gate enables.
 The register tree's latency comes from the tree builder's balancing against the gated
 branches, which this pass leaves as it is; no timing repair runs after the tree.
+
+Run 20: global route
+--------------------
+
+The route of run 20's tree database (10 threads, clock root rules removed, layer derates as
+in run 19) took 6.6 minutes of pin access and then 71 minutes of routing with twenty extra
+iterations. The overflow fell from 1,199 after five iterations to 310 after ten, and ended at
+135, all of it single tracks on gcells over the coalescer and the south centre merge::
+
+    Layer   Resource    Demand      Usage   Max H / Max V / Total overflow
+    M2      7,262,582   2,971,031   40.91%  1 / 0 /   1
+    M4      7,037,668   2,468,403   35.07%  2 / 0 /  58
+    M6      7,619,910   1,232,735   16.18%  2 / 0 /  72
+    Total  48,679,613  12,085,531   24.83%  7 / 0 / 135
+    Total wirelength: 7,503,445 um
+
+Run 19's probe read 810,861 on the same derates with five iterations, and 12.7 million
+gcell tracks of demand against 12.1 million here on 48.7 million of resource (34.2 million
+in run 19), so the taller spine both added tracks and shortened the nets.
+The flow's incremental route for power recovery then stopped the step::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+since it routes without `-allow_congestion`, and no database was written.
+A second attempt that gave every route of the step `-allow_congestion` passed the incremental
+route, and then the parasitics estimate that follows found no routes (EST-0005), again with no
+database.
+Nothing changes the netlist between the route and the end of the step in this flow
+(no incremental repair, no power recovery, and ASAP7 has no antenna rules), so the step now
+leaves the incremental routes out (`top_global_route.tcl`, which says so in the log) and stops
+after five extra iterations, which the detailed router is left to clear.
+The third attempt wrote the database in 23 minutes (6.6 of them pin access)::
+
+    Layer   Resource    Demand      Usage   Max H / Max V / Total overflow
+    M2      7,262,582   2,947,504   40.58%  3 / 0 / 243
+    M4      7,037,668   2,448,316   34.79%  5 / 0 / 304
+    M5      6,779,884   1,365,204   20.14%  0 / 1 /   1
+    M6      7,619,910   1,270,491   16.67%  3 / 0 / 539
+    Total  48,679,613  11,899,954   24.45%  11 / 1 / 1,087
+    Total wirelength: 7,348,988 um

@@ -6,8 +6,9 @@
 # then along the spine to a tap between each column's two pin edges.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master BUFx12f_ASAP7_75t_L
-set trunk_step 70.0
+set ::trunk_master BUFx12f_ASAP7_75t_L
+set ::trunk_step 70.0
+set ::trunk_repeaters 0
 
 proc micron_box {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -55,7 +56,7 @@ for {set column 0} {$column < 4} {incr column} {
     set south [$block findInst u_slice_[expr {$column + 4}]]
     set pin_box [[$north findITerm clk] getBBox]
     set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
-    insert_buffer -buffer_cell $trunk_master -location [list $pin_x $spine_y] \
+    insert_buffer -buffer_cell $::trunk_master -location [list $pin_x $spine_y] \
         -load_pins [list [get_pins u_slice_$column/clk] [get_pins u_slice_[expr {$column + 4}]/clk]] \
         -buffer_name slice_tap_$column -net_name slice_tap_${column}_net
     set tap [driver_of u_slice_$column clk]
@@ -63,18 +64,16 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # repeaters from the root towards a set of taps, one every trunk_step along a straight run
-set repeaters 0
 proc run_repeaters {loads x1 y1 x2 y2} {
-    global trunk_master trunk_step repeaters
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set count [expr {int(floor($length / $trunk_step))}]
+    set count [expr {int(floor($length / $::trunk_step))}]
     for {set step 1} {$step <= $count} {incr step} {
-        set fraction [expr {$step * $trunk_step / $length}]
+        set fraction [expr {$step * $::trunk_step / $length}]
         set x [expr {$x1 + ($x2 - $x1) * $fraction}]
         set y [expr {$y1 + ($y2 - $y1) * $fraction}]
-        insert_buffer -buffer_cell $trunk_master -location [list $x $y] -load_pins $loads \
-            -buffer_name slice_trunk_$repeaters -net_name slice_trunk_${repeaters}_net
-        incr repeaters
+        insert_buffer -buffer_cell $::trunk_master -location [list $x $y] -load_pins $loads \
+            -buffer_name slice_trunk_$::trunk_repeaters -net_name slice_trunk_${::trunk_repeaters}_net
+        incr ::trunk_repeaters
     }
 }
 
@@ -88,12 +87,12 @@ foreach {inner outer} {1 0 2 3} {
     lassign [dict get $taps $outer] outer_load outer_x
     set side [expr {$inner_x < $channel_x ? -1 : 1}]
     run_repeaters [list $inner_load $outer_load] $channel_x $spine_y \
-        [expr {$inner_x - $side * $trunk_step / 2}] $spine_y
-    run_repeaters [list $outer_load] [expr {$inner_x - $side * $trunk_step / 2}] $spine_y $outer_x $spine_y
+        [expr {$inner_x - $side * $::trunk_step / 2}] $spine_y
+    run_repeaters [list $outer_load] [expr {$inner_x - $side * $::trunk_step / 2}] $spine_y $outer_x $spine_y
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-utl::report "Slice trunk: [llength $slices] slice pins, 4 taps and $repeaters repeaters from ([format %.1f $root_x], [format %.1f $root_y])"
+utl::report "Slice trunk: [llength $slices] slice pins, 4 taps and $::trunk_repeaters repeaters from ([format %.1f $root_x], [format %.1f $root_y])"
 foreach slice $slices {
     set pin [get_pins [$slice getName]/clk]
     set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
