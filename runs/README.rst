@@ -143,12 +143,12 @@ Slack is setup at SS unless named; hold at FF.
      - 253,616 cells, die 1,100.7 by 342.4 um
    * - `top_place` run 20 (spine 160 um, coalescer candidate stage, slice trunk)
      - top
-     - global route
+     - global route; detailed route stopped at 60% of its first pass (DRT-0255 on the clock port's net)
      - -746.0 placed (slice insertion not offset), -1,163.5 after the tree
      - -364.0 placed, -904.3 after the tree
      - -258.3 after the tree, not repaired
-     - 1,199 after 5 extra iterations, 310 after 10
-     - not run
+     - 1,087 after 5 extra iterations (kept); 135 after 20 in the first attempt
+     - 107,310 at 60% of the first pass
      - 265,482 cells and 25,592 taps after the tree (44,292 um2), die 1,090.8 by 418.5 um
    * - `top_place` run 19 (queue with the coalescer, layer offset north)
      - top

@@ -647,3 +647,35 @@ The third attempt wrote the database in 23 minutes (6.6 of them pin access)::
     M6      7,619,910   1,270,491   16.67%  3 / 0 / 539
     Total  48,679,613  11,899,954   24.45%  11 / 1 / 1,087
     Total wirelength: 7,348,988 um
+
+Run 20: detailed route (stopped by the router)
+----------------------------------------------
+
+The detailed route of the global-route database started at 23:39 with 12 threads and the
+router's first pass only (`DETAILED_ROUTE_END_ITERATION=0`), so that fill, GDS and sign-off
+could follow in this pass. It stopped 50 minutes in, at 60% of that pass::
+
+    Completing 50% with 101977 violations.
+    Completing 60% with 107310 violations.
+    Failed to find a path between pin clk_port_buffer100684/A and source aps:
+    ( 523368 418036 ) ... ( 523368 418436 )
+    [ERROR DRT-0255] Maze Route cannot find path of net clk in worker of routeBox
+    ( 522690 414960 ) ( 526680 418500 ).
+    Peak memory: 42335188KB.
+
+The net is the one from the `clk` port to its repeater. The port is an M7 pin in the half
+micron between the core's top edge and the die's (x 523.352 to 523.384 um, y 418.0 to
+418.5 um), and the slew step put its BUFx12f repeater in the top row directly under it
+(523.368, 416.880 um), among the issue unit's registers. No supply strap covers the pin or
+its track: the nearest M5 straps and their M6 landings stand at x 519.3 and 524.7 um, and
+the M8 strap at y 414.7 to 416.3 um is above the routing layers. The access points lie on
+the M7 track above the core, and the clock net may use M4 to M7 only, so the router had to
+come down from M7 to the repeater's M1 pin within that corner of crowded top rows; why no
+path was found there was not settled in this pass.
+The router's memory peaked at 42.3 GB of the machine's 47 GB at 12 threads.
+
+No database, fill, GDS, `signoff` run on the top's layout, flat timing or top scan shift
+came from run 20. The global-route database (`5_1_grt.odb`) is kept, so the next attempt
+starts at the detailed route. Planned for it: the clock port's repeater a few rows into the
+core, away from the edge rows that the port buffers fill, a check of that net's pin access
+before the full route, and at most 10 router threads for memory.

@@ -7,7 +7,7 @@ It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_l
 
 The design is not signed off.
 It is in its first full pass. The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left, and `signoff` has run on it group by group in both modes; a timing ECO on it did not route and pass 8 stands.
-The top (run 20, `runs/top_place.rst`) is placed on a 160 um spine, has its clock tree with the slices on their own trunk, and is globally routed with an overflow of 1,087 that it keeps on purpose; TOP_ROUTE_STATUS
+The top (run 20, `runs/top_place.rst`) is placed on a 160 um spine, has its clock tree with the slices on their own trunk, and is globally routed with an overflow of 1,087 that it keeps on purpose. Its detailed route stopped at 60% of the router's first pass (DRT-0255, no path for the net from the `clk` port to its repeater), so the top still has no routed database, GDS or `signoff` run on a layout.
 The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since). Top run 20 and the function figures of the top come from the RTL of commit 6db0c65, which adds the coalescer's candidate register.
 RTL freeze is not declared (see Open items).
 
@@ -50,12 +50,12 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top placed setup WNS at SS | no worse than -47 ps | -746.0 ps, missed; the worst paths leave a slice with its 352 ps insertion unoffset, and the coalescer's compare no longer fails (run 19: -451.7 ps) | `top_place` run 20 |
 | top clock tree | 60 ps transition, 47 ps skew | register arrival 995.6 to 1,196.5 ps (mean 1,045.4) at SS, missed; slice pins on their trunk at 248.3 to 381.3 ps before balancing | `top_place` run 20 |
 | top global route | no overflow | 1,087 after 5 extra iterations, kept for the detailed router (135 after 20 in a run that stopped later) | `top_place` run 20 |
-| top routing, GDS, `signoff` on a layout | clean, pass | not reached | `top_place` run 19 |
+| top routing, GDS, `signoff` on a layout | clean, pass | not reached; detailed route stopped at 60% of its first pass (107,310 violations open) | `top_place` run 20 |
 | top utilization outside the slices | 52% | 19.0% after the tree (44,292 um2 of cells over 232,683 um2) | `make check-utilization`, run 20 `4_cts` |
 ## Open items
 
 - The top misses timing by far. Placed (run 20), the worst paths leave a slice and read 352 ps worse until the tree offsets the slices' insertion, and inside the top the issue ports, the core reset fanout and the layer offset multiply miss by 197 to 347 ps. The tree builder puts the 183 clock gates on a macro tree and pads the register tree against their branches, so the registers are clocked about 1.05 ns after the pin; after the tree setup reads -1.16 ns and hold -258 ps, and no timing repair runs in this pass.
-- TOP_ROUTE_OPEN
+- The top has no routed database, GDS or `signoff` run on a layout, and so no flat timing or scan shift of its final netlist. Run 20's detailed route stopped at 60% of its first pass with 107,310 violations open, on DRT-0255 for the net from the `clk` port (an M7 pin at the die's top edge) to its repeater in the top row; the global-route database is kept, and the next attempt moves that repeater into the core and checks the net's pin access first. The router peaked at 42.3 GB of the machine's 47 GB at 12 threads.
 - The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them. The timing ECO on the routed database (`make slice-eco`) ran twice and its reroute did not converge (899 and 1,001 violations when stopped).
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 25 of 30 (limit 85%); none of the five survivors changes a port under allowed inputs, one is proved equivalent by Yosys on its module, and one marks dead store-path logic.
@@ -87,6 +87,6 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff lock`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
-`make ci` passed in CI with an empty HOME at commit cfef9ad, in 23 minutes.
-Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
+`make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes.
+Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
 `build/` holds every result and is rebuilt from the committed files.
