@@ -51,7 +51,10 @@ the README, or says that it has not run yet.
      - top placement run record
      - top placed (runs 1 to 19): WNS -399.3 ps in run 18; run 19's worst path inside the
        coalescer carries about 300 ps of repeaters inside one region; repeaters measure about
-       0.7 ps/um, not 0.45; open
+       0.7 ps/um, not 0.45. Run 20 adds the coalescer's candidate register (the spare cycle
+       of the load path, which now reaches the L1 in 11 cycles) and no coalescer path fails;
+       its worst placed paths (-746.0 ps) leave the slices before the tree offsets their
+       insertion, and the issue ports and layer offset miss by up to 347 ps; open
    * - R5
      - A request with no active lane never completed and held a scoreboard entry.
      - medium
