@@ -87,6 +87,6 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff lock`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
-`make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes.
+`make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes, and in a fresh clone of commit d8f1478 on this machine with an empty environment, in about 22 minutes.
 Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
 `build/` holds every result and is rebuilt from the committed files.
