@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
+.PHONY: top-route-lean top-route-passes top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -38,12 +38,21 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_MAKE) grt
 
-# The router's first pass at 10 threads grew to 41.5 GB and was stopped by the kernel's
-# out-of-memory killer at about 65% (run 21, first attempt), so the route runs at fewer threads.
-# Capping glibc's arenas (MALLOC_ARENA_MAX=2) slowed pin access about fourfold and was dropped.
+# The flow's route step, with Liberty and the timing graph loaded, grew to 42.3 GB in the router's
+# first pass and was stopped by the kernel's out-of-memory killer (run 21, at 10 and 8 threads), so
+# the router runs alone (top-route-lean below): the first pass in one run, then further iterations
+# from its wires in a second, each writing its database. Capping glibc's arenas (MALLOC_ARENA_MAX=2)
+# slowed pin access about fourfold and was dropped.
 TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_MORE_ITER ?= 4
 top-route: top-grt
-	$(TOP_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) route
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-passes
+
+top-route-passes:
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-lean TOP_ROUTE_ITER=1
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-lean TOP_ROUTE_IN=$(TOP_VARIANT_RESULTS)/5_2_route_iter1.odb \
+		TOP_ROUTE_ITER=$(TOP_ROUTE_MORE_ITER) TOP_ROUTE_OUT=$(TOP_VARIANT_RESULTS)/5_2_route.odb
+	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(TOP_MAKE) finish
@@ -56,8 +65,25 @@ top-cts-from-place:
 top-grt-from-cts:
 	$(TOP_MAKE) do-5_1_grt
 
-top-route-from-grt:
-	$(TOP_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+top-route-from-grt: top-route-passes
+
+# The router alone, without the flow's Liberty and timing graph (flow/scripts/top_route.tcl).
+# TOP_ROUTE_IN names the database to read (the global route by default, or a routed database from
+# an earlier run of this target to route further), TOP_ROUTE_ITER the last iteration of this run.
+TOP_VARIANT = $(if $(FLOW_VARIANT),$(FLOW_VARIANT),base)
+TOP_VARIANT_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/$(TOP_VARIANT)
+TOP_VARIANT_REPORTS = $(TOP_BUILD_DIR)/reports/asap7/cheadle_lsu/$(TOP_VARIANT)
+TOP_VARIANT_LOGS = $(TOP_BUILD_DIR)/logs/asap7/cheadle_lsu/$(TOP_VARIANT)
+TOP_ROUTE_IN ?= $(TOP_VARIANT_RESULTS)/5_1_grt.odb
+TOP_ROUTE_ITER ?= 1
+TOP_ROUTE_OUT ?= $(TOP_VARIANT_RESULTS)/5_2_route_iter$(TOP_ROUTE_ITER).odb
+top-route-lean:
+	mkdir -p $(TOP_VARIANT_REPORTS) $(TOP_VARIANT_LOGS)
+	TOP_ROUTE_IN=$(TOP_ROUTE_IN) TOP_ROUTE_OUT=$(TOP_ROUTE_OUT) TOP_ROUTE_ITER=$(TOP_ROUTE_ITER) \
+	TOP_ROUTE_DRC=$(TOP_VARIANT_REPORTS)/5_route_drc_iter$(TOP_ROUTE_ITER).rpt \
+		openroad -exit -no_splash -threads $(TOP_ROUTE_CORES) \
+		-log $(TOP_VARIANT_LOGS)/5_2_route_lean_iter$(TOP_ROUTE_ITER).log \
+		$(TOP_PROJECT_DIR)/flow/scripts/top_route.tcl
 
 top-final-from-route:
 	$(TOP_MAKE) do-finish do-gds
