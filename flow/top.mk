@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-route-lean top-route-passes top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
+.PHONY: top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -40,18 +40,18 @@ top-grt: top-cts
 
 # The flow's route step, with Liberty and the timing graph loaded, grew to 42.3 GB in the router's
 # first pass and was stopped by the kernel's out-of-memory killer (run 21, at 10 and 8 threads), so
-# the router runs alone (top-route-lean below): the first pass in one run, then further iterations
-# from its wires in a second, each writing its database. Capping glibc's arenas (MALLOC_ARENA_MAX=2)
-# slowed pin access about fourfold and was dropped.
+# the router runs alone (top-route-lean below). Alone it peaked at 41.6 GB in the first pass (run 24),
+# with 47 GB in the machine, so nothing else may run beside it. Capping glibc's arenas
+# (MALLOC_ARENA_MAX=2) slowed pin access about fourfold and was dropped.
 TOP_ROUTE_CORES ?= 8
-TOP_ROUTE_MORE_ITER ?= 4
 top-route: top-grt
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-passes
 
 top-route-passes:
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-lean TOP_ROUTE_ITER=1
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-lean TOP_ROUTE_IN=$(TOP_VARIANT_RESULTS)/5_2_route_iter1.odb \
-		TOP_ROUTE_ITER=$(TOP_ROUTE_MORE_ITER) TOP_ROUTE_OUT=$(TOP_VARIANT_RESULTS)/5_2_route.odb
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-lean
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-fill
+
+top-route-fill:
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
@@ -68,15 +68,16 @@ top-grt-from-cts:
 top-route-from-grt: top-route-passes
 
 # The router alone, without the flow's Liberty and timing graph (flow/scripts/top_route.tcl).
-# TOP_ROUTE_IN names the database to read (the global route by default, or a routed database from
-# an earlier run of this target to route further), TOP_ROUTE_ITER the last iteration of this run.
+# TOP_ROUTE_ITER is the router's last iteration, counted from 0 (the first pass): run 24's first pass
+# took 80 minutes at 8 threads and left 195,065 violations. TOP_ROUTE_IN may name a routed database
+# to route further from its wires.
 TOP_VARIANT = $(if $(FLOW_VARIANT),$(FLOW_VARIANT),base)
 TOP_VARIANT_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/$(TOP_VARIANT)
 TOP_VARIANT_REPORTS = $(TOP_BUILD_DIR)/reports/asap7/cheadle_lsu/$(TOP_VARIANT)
 TOP_VARIANT_LOGS = $(TOP_BUILD_DIR)/logs/asap7/cheadle_lsu/$(TOP_VARIANT)
 TOP_ROUTE_IN ?= $(TOP_VARIANT_RESULTS)/5_1_grt.odb
 TOP_ROUTE_ITER ?= 1
-TOP_ROUTE_OUT ?= $(TOP_VARIANT_RESULTS)/5_2_route_iter$(TOP_ROUTE_ITER).odb
+TOP_ROUTE_OUT ?= $(TOP_VARIANT_RESULTS)/5_2_route.odb
 top-route-lean:
 	mkdir -p $(TOP_VARIANT_REPORTS) $(TOP_VARIANT_LOGS)
 	TOP_ROUTE_IN=$(TOP_ROUTE_IN) TOP_ROUTE_OUT=$(TOP_ROUTE_OUT) TOP_ROUTE_ITER=$(TOP_ROUTE_ITER) \

@@ -6,7 +6,7 @@
 #
 # TOP_ROUTE_IN      database to read: the global route, or a routed database to route further
 # TOP_ROUTE_OUT     database to write
-# TOP_ROUTE_ITER    last iteration of this run (1 = the first pass only)
+# TOP_ROUTE_ITER    last iteration of this run, counted from 0 (the first pass)
 # TOP_ROUTE_DRC     violation report of the last iteration
 foreach var {TOP_ROUTE_IN TOP_ROUTE_OUT TOP_ROUTE_ITER TOP_ROUTE_DRC} {
     if {![info exists ::env($var)] || $::env($var) eq ""} {
