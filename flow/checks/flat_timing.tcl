@@ -29,7 +29,11 @@ proc dotted_copy {path work} {
     set text [read $channel]
     close $channel
     if {[string match *.spef $path]} {
-        set text [string map {"\\/" "."} $text]
+        # OpenRCX writes the divider both escaped and bare in the names, and the header's own
+        # *DIVIDER line must stay, so only the text from the name map on is changed.
+        set start [string first "*NAME_MAP" $text]
+        if {$start < 0} { fail "no name map in $path" }
+        set text "[string range $text 0 [expr {$start - 1}]][string map {"\\/" "." "/" "."} [string range $text $start end]]"
     } else {
         while {[regsub -all {(\\[^\s/]+)/} $text {\1.} text]} {}
     }
@@ -63,6 +67,9 @@ if {$with_parasitics} {
     sta::redirect_string_begin
     report_parasitic_annotation
     set annotation [string map {"\n" " "} [string trim [sta::redirect_string_end]]]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        fail "annotation report unread: $annotation"
+    }
     set views "routed netlists with SPEF ($annotation), propagated clocks"
 } else {
     set views "netlists without parasitics (no SPEF), ideal clocks"
@@ -112,6 +119,15 @@ if {[llength $unmatched]} {
     puts "FAIL flat_timing_$corner SDC [llength $unmatched] constraints match nothing (limit 0): [join [lrange $unmatched 0 3] {; }]"
 } else {
     puts "PASS flat_timing_$corner SDC every constraint matches (limit 0 unmatched), $::env(CHECK_SDC)"
+}
+# A driver without parasitics is timed as if its wire were free.
+if {$with_parasitics} {
+    if {$unannotated > 0} {
+        incr failures
+        puts "FAIL flat_timing_$corner parasitics $unannotated drivers without SPEF (limit 0)"
+    } else {
+        puts "PASS flat_timing_$corner parasitics every driver annotated (limit 0 without SPEF)"
+    }
 }
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 incr failures [result "setup WNS" [worst -path_delay max] [format ", TNS %.1f ps" $tns]]
