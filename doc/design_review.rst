@@ -136,8 +136,10 @@ the README, or says that it has not run yet.
      - Two row merge chains along the spine (slices 0 to 3 and 4 to 7), then south over
        north, using one spare latency cycle; since commit 7617a91 each chain is registered
        at the spine centre after slice 2 (6) and beside column 3 (7) for slice 3 (7).
-     - top global route; bench `test=hazards` (cross-slice byte priority)
-     - bench passes (byte priority); top not routed
+     - top global and detailed route; bench `test=hazards` (cross-slice byte priority)
+     - bench passes (byte priority); the top's first detailed route (run 24) left three
+       quarters of its violation markers at the coalescer in the spine centre, and 1,267 of
+       49,313 on M6 (`runs/top_route.rst`)
    * - R15
      - A core reset alone dropped `cfg_ack` while `cfg_req` was still high, so the held
        request was taken again and repeated the write.

@@ -562,6 +562,39 @@ Slices route on M1 to M5 and put their supply pins on M5.
 The top routes signals on M1 to M7, long east-west buses on M6 and north-south on M7,
 and M8 and M9 carry power.
 
+Outlines
+--------
+
+The outlines below are those of the first routed pass and stand for the B0 freeze of the
+floorplan.
+Coordinates are in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - die area (um2)
+   * - `lsu_slice`
+     - 250.992 by 110.700
+     - 0.432, 0.540 to 250.560, 110.160
+     - 27,784.8
+   * - `cheadle_lsu`
+     - 1,089.504 by 423.900
+     - 0.432, 0.540 to 1,089.072, 423.360
+     - 461,841.3
+
+The slice is routed at 52.1% utilization, so its outline is the one that the 52% target
+gives.
+The top is routed at 19.4% utilization outside the slices (46,221.7 um2 of cells over
+238,020.3 um2 of core less the slices).
+At 52% its cells would need 88,888 um2 beside the slices' 222,278.5 um2, a core of about
+311,167 um2, two thirds of the present one.
+The top's outline is set by the two rows of slices, the spine and the port strips rather
+than by its cell area, and the spare area belongs to the spine, whose centre is where the
+router's violations gather (see the routing record in runs/).
+
 Power grid
 ----------
 

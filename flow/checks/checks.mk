@@ -48,6 +48,7 @@ check-clock:
 # placed slice. The synthesized top keeps its hierarchy, where the crossing constraints, written for the flat
 # layout, match nothing, so that stage fails on the SDC.
 FLAT_STAGE ?= final
+FLAT_CORNERS ?= slow fast
 FLAT_SLICE_RESULTS ?= build/flow/lsu_slice/results/asap7/lsu_slice/base
 FLAT_TOP_RESULTS ?= build/flow/cheadle_lsu/results/asap7/cheadle_lsu/base
 FLAT_SDC ?= flow/constraints/cheadle_lsu_func.sdc
@@ -76,7 +77,7 @@ $(CHECK_OUT)/flat/%_3_place.v:
 
 check-flat-timing: $(filter $(CHECK_OUT)/flat/%,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST))
 	@mkdir -p $(CHECK_OUT)
-	@cd $(CHECKS_ROOT) && for corner in slow fast; do \
+	@cd $(CHECKS_ROOT) && for corner in $(FLAT_CORNERS); do \
 		if [ $$corner = slow ]; then libs='$(call check_setting,SLOW_LIB_FILES,$(FLAT_LIB_CONFIG))'; \
 		else libs='$(call check_setting,FAST_LIB_FILES,$(FLAT_LIB_CONFIG))'; fi; \
 		CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=$(abspath $(FLAT_SDC)) \

@@ -6,11 +6,13 @@ A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
 The design is not signed off.
-It is in its first full pass. The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left, and `signoff` has run on it group by group in both modes; a timing ECO on it did not route, its violations stall in one corner at the west end of the port band, and pass 8 stands.
-The top has no routed database yet. Run 21 routed run 20's global-route database again after the `clk` pin was moved onto its M7 track (the cause of run 20's DRT-0255), and the kernel's out-of-memory killer stopped the router twice after 60% of its first pass, at 41.5 GB with 10 threads and 41.3 GB with 8 (`runs/top_place.rst`).
-Two rounds of top RTL changes followed, which register the writeback, store, issue and clock-gate enable fields that crossed the die in one cycle, and the clock gates are now split by location before the tree. Run 22 (RTL of 7617a91) placed at -375.9 ps and reached -781.2 ps after its tree; run 23 (RTL of 7bbec8d, 44 scan chains on `clk`) placed at -408.0 ps with TNS -105.0 ns, against run 20's -746.0 ps and -364.0 ns. Neither is routed.
-The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since). Runs 20 and 21 use the top RTL of 6db0c65, run 22 that of 7617a91 and run 23 that of 7bbec8d, whose function figures come from `make ci` on commit 9f9e9dc.
-RTL freeze is not declared (see Open items).
+It has had its first full pass at both levels, and the results are far from clean.
+The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left, and `signoff` has run on it group by group in both modes.
+The top is routed for the first time in run 24 (`runs/top_route.rst`): run 23's database (top RTL of 7bbec8d with the 44 scan chains of 9f9e9dc) went through the router alone, without the flow's Liberty and timing graph that had taken run 21 past the machine's memory, for its first pass and one repair iteration (3.5 hours, 43.3 GB), and then through fill, extraction and GDS.
+The router left 107,208 violations, three quarters of its report's markers in the coalescer's region at the spine centre, and no timing repair has run on the top, so it misses setup, hold and the clock limits by wide margins; `signoff` has run on it in both modes (figures below).
+RTL freeze is declared on the RTL that run 24 and slice pass 8 route (top RTL of commit 9f9e9dc, slice RTL of 599ba7c), with the outlines in `doc/specification.rst` (section Outlines).
+The first change after the freeze, the third round of top RTL changes, has its reason in run 23's paths after the tree; placed as run 25 it takes the top's placed WNS from -408.0 ps to -154.5 ps (`runs/top_place.rst`).
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); runs 23 and 24 use the top RTL of 7bbec8d and run 25 that of commit e76d61e, whose function figures come from `make ci` in a fresh clone of commit d0898f8 (bench 15 of 15, coverage 99.6% and 99.5%, mutants 25 of 30 with the survivors listed in `signoff/pending`, in 23 minutes).
 
 ![lsu_slice](runs/images/slice_route_8.png)
 
@@ -46,25 +48,34 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | slice gate-level simulation | all pass | 22 of 22 | `signoff` gatesim, pass 8 |
 | scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 40 of 805 or 806 and one of 43 | `make check-scan-shift` |
 | scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 8 `6_final`); top with the slices: 114,414 of 114,414 through 137 chains, cone of the chains simulated (run 20 `4_cts` with slice pass 8) | `make check-scan-shift` |
-| SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, pass 8, top run 20 `4_cts` |
-| hold-buffer area | under 8% | slice 3.32% | `make check-hold-buffers`, pass 8 |
-| top placed setup WNS at SS | no worse than -47 ps | -408.0 ps and TNS -105.0 ns, missed; 628 endpoints below -47 ps, the worst one issue-mask bit to the request queue and the core reset to the L1 request head (run 22: -375.9 ps, -310.7 ns) | `top_place` run 23 |
-| top clock tree | 60 ps transition, 47 ps skew | register arrival 762.8 to 998.4 ps (mean 934.4, 5% to 95% 908.6 to 974.1) at SS, missed; setup -591.7 ps and hold -242.1 ps after the tree, no repair (run 20: mean 1,045.4 ps) | `top_place` run 23 |
+| SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, slice pass 8, top run 24 `6_final` |
+| hold-buffer area | under 8% | slice 3.32%; top 0.00% (no hold repair ran at the top) | `make check-hold-buffers`, slice pass 8, top run 24 `6_final` |
+| top placed setup WNS at SS | no worse than -47 ps | -154.5 ps and TNS -19.6 ns, missed; 211 endpoints below -47 ps, the worst `wb_ready` to the head of writeback group 7 (run 23 on the frozen RTL: -408.0 ps, -105.0 ns, 628) | `top_place` run 25 (RTL of the third round) |
+| top clock tree | 60 ps transition, 47 ps skew | routed: `clk` skew at the port registers 274.1 ps at SS and 186.8 ps at FF, insertion 819.7 to 1,093.7 ps (mean 973.4) at SS, clock transition 337.1 ps (522 pins over), missed | `make check-clock`, run 24 `6_final` with its SPEF |
 | top global route | no overflow | 1,280 after 5 extra iterations, kept for the detailed router (run 22: 1,136; run 20: 1,087, and 135 after 20 iterations in a run that stopped later) | `top_place` run 23 |
-| top routing, GDS, `signoff` on a layout | clean, pass | not reached; run 21's detailed route was killed for memory twice after 60% of its first pass (41.5 GB, 41.3 GB; 107,310 violations at 60%) | `top_place` run 21 |
-| top utilization outside the slices | 52% | 19.0% after the tree (44,292 um2 of cells over 232,683 um2) | `make check-utilization`, run 20 `4_cts` |
+| top routing, GDS, `signoff` on a layout | clean, pass | routed with 107,208 router violations after the first pass and one repair iteration, GDS written; `signoff` results below | `top_route` run 24 |
+| top utilization outside the slices | 52% | 19.4% routed (46,221.7 um2 of cells over 238,020.3 um2 of core outside the slices) | `make check-utilization`, run 24 `6_final` |
 ## Open items
 
-- The top misses timing. Placed (run 23), 628 endpoints are below -47 ps: one issue-mask bit crosses from its pin at the east half of the north edge to the request queue through about 700 ps of repeaters (-408.0 ps), the core reset register drives the 616 bits of the L1 request head at the east end (-230.5 ps), which the interface's third-cycle reset rule keeps unregistered, and a few paths miss by 56 to 116 ps. Run 22's setup repair after the tree reached only -372.4 ps (a probe, not saved), and the paths it left are the ones that run 23's RTL registers.
-- The top's tree is about 930 ps deep from the pin at the top edge (run 23: registers at 762.8 to 998.4 ps, 5% to 95% within 66 ps). Splitting the clock gates by location took about 110 ps off the register mean and removed run 22's late branches, but hold still misses by up to 242 ps where a unit's gated and ungated branches meet, setup reads -591.7 ps after the tree, and no setup or hold repair has run on the top.
-- The top has no routed database, GDS or `signoff` run on a layout, and so no flat timing of the final netlists. Run 21's router needed more than the about 41 GB that the machine left it after 60% of the first pass, at 10 and at 8 threads, with 107,310 violations open at that point; the next route runs with the machine to itself, on a design with fewer violations in its first pass.
-- The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them. The timing ECO on the routed database (`make slice-eco`) ran twice and its reroute did not converge (899 and 1,001 violations when stopped).
+- The top misses placed timing. Run 25 (the third RTL round, after the freeze, for the paths of run 23's tree) placed at -154.5 ps with TNS -19.6 ns and 211 endpoints below -47 ps: `wb_ready` now selects load or hold on each of the 1,073 head bits of every writeback group and reaches group 7 at the east end late (-154.5 ps), and the request queue's read pointer reaches the scoreboard's match registers at -83.1 ps. Run 25 is not taken past placement, and 18 of its 91 floorplan checks fail on cells outside their regions.
+- The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
+- The top's router needs 43 GB of the machine's 47 for its first pass and one repair iteration (3.5 hours) and left 107,208 violations, three quarters of them in the coalescer's region at the spine centre. The next pass spreads the coalescer before routing, so that the router can run to convergence.
+- Flat timing with both levels' routed netlists and SPEF ran at FF only: the kernel's out-of-memory killer stopped the SS session twice while sign-off ran beside it. The FF session left 12,174 top drivers without parasitics and misses hold by 162.1 ps (`runs/top_route.rst`).
+- The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them, 951 of the 961 violations of its timing ECO's reroute in one corner where the west store-data SRAM's pin edge meets the port band; that corner needs a partial placement blockage, which is not yet written.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 25 of 30 (limit 85%); none of the five survivors changes a port under allowed inputs, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
-- Scan uses 12 chains a slice and 44 on `clk` at the top (40 until the RTL of commit 7bbec8d added about 2,900 flops), not the planned 8, so that no chain exceeds 1,000 flops.
+- The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL.
+- Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
-- RTL freeze is not declared: the top's timing still needs RTL and tree work, and neither level is routed clean.
 - Every open item with its figure is in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at the state that the first full pass routed: the top RTL of commit 9f9e9dc (run 24) and the slice RTL of commit 599ba7c (pass 8).
+The outlines are those of `doc/specification.rst`, section Outlines: the slice's die is 250.992 by 110.700 um (core 0.432, 0.540 to 250.560, 110.160), the top's die 1,089.504 by 423.900 um (core 0.432, 0.540 to 1,089.072, 423.360).
+At the 52% utilization target the slice keeps its die of 27,784.8 um2, since it is routed at 52.1%, and the top's cells would need a core of about 311,167 um2 against its 460,298.8.
+A later RTL change needs a reason from a report, a review or a failing test.
+The first such change is the third round of top RTL changes (commit e76d61e), for the paths that run 23's tree left (`runs/top_place.rst`).
 
 ## Layout of the repository
 
