@@ -91,3 +91,97 @@ No hold buffer exists, because no timing repair ran after the tree.
 The skew at the port registers is that of the tree as built: the pass-through's second
 stage is clocked earliest and the writeback and store-data registers of the south strip
 latest.
+
+Sign-off
+--------
+
+`signoff run signoff/cheadle_lsu.toml`, one group a run, each with its own `--out`
+(`build/signoff-top24-timing`, `-layout`, `-logic`, and `-crossings` and `-structure`
+after the configuration gained its crossing and unread-input entries).
+The timing group times both modes at SS, TT and FF with its own extraction::
+
+    PASS  parasitics   3 of 3 items passed, 3651 s
+    FAIL  electrical   6 of 13 items passed, 3652 s
+            fail slew/func/SS: 14332 pins over; worst u_coalescer/pair_row[27].pair_column[31].equal$_DFF_P_/D 0.3566 ns (at most 0.12)
+            fail slew/func/FF: 2744 pins over; worst clkbuf_leaf_153_clk_regs/A 0.3402 ns (at most 0.12)
+            fail port_buffers: 39 ports meet logic with no buffer or pad between: scan_in[100], scan_in[101], ...
+    FAIL  slack        21 of 30 items passed, 3658 s
+            fail setup/func/SS: -0.58024 ns (at least 0), u_issue/issue_mask[30]$_DFF_P_/QN to u_request_queue/fields_two[101]$_DFF_P_/D; 4705 of 89410 endpoints miss, by 581.1 ns in all
+            fail hold/func/SS: -0.24366 ns (at least 0), u_scoreboard/store_done_id[3]$_DFF_P_/QN to u_scoreboard/entry[0].id[0]$_DFF_P_/SI; 13612 of 89398 endpoints miss
+            fail setup/func/FF: -0.003612 ns (at least 0), u_reset/u_core_clk/sync_out$_DFF_P_/QN to u_l1_request/head[409]$_SDFF_PP0_/D; 5 of 89410 endpoints miss
+            fail hold/func/FF: -0.16209 ns (at least 0), u_scoreboard/store_done_id[3]$_DFF_P_/QN to u_scoreboard/entry[0].id[0]$_DFF_P_/SI; 20531 of 89398 endpoints miss
+    PASS  corners      11 of 11 items passed, 3658 s
+
+The shift mode's setup passes, and its hold misses are those of `func`.
+The worst setup path is the issue-mask path of runs 22 and 23, which the third RTL round
+registers, and the worst hold paths run between scan neighbours of the scoreboard whose
+clocks come from a gated and an ungated branch.
+
+The layout group::
+
+    PASS  placement    4 of 4 items passed, 530 s
+    PASS  power        4 of 4 items passed, 2035 s
+    PASS  grid         7 of 7 items passed, 2486 s
+    FAIL  ir           0 of 2 items passed, 4286 s
+            fail drop/VSS: 15.854 % (at most 1.6), 111 mV at wire26973 (130.68, 133.38)
+            fail drop/VDD: 11.288 % (at most 1.6), 79 mV at wire51904 (391.878, 291.33)
+
+Both worst drops lie at the spine's edges beside the slices. The spine's cells draw from M1 and M2 rails joined to the M8
+and M9 mesh only through M5 straps 5.4 um apart, so the top's grid is not yet sized for
+its own cells.
+
+The logic group, with the configuration's crossing and unread-input entries added after
+its first run had failed on them (44 crossings unlisted, 53 unread inputs that the
+interface ignores)::
+
+    OPEN  size         1 of 2 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 331 s
+    PASS  rtl          6 of 6 items passed, 726 s
+    PASS  crossings    7 of 7 items passed, 272 s
+    PASS  structure    7 of 7 items passed, 185 s
+
+Not run at the top: the function group's gate-level simulation of the final netlist and the
+decks group (DRC and LVS of the GDS), since the router's 107,208 violations decide those
+checks already and the top's decks take most of a sign-off run; the project group.
+
+Flat timing
+-----------
+
+`make check-flat-timing FLAT_STAGE=final` reads both levels' final netlists, the top's SPEF
+and each slice copy's SPEF by `-path`, one corner a session (`build/checks/flat_r24` at FF,
+`build/checks/flat_r24d` at SS)::
+
+    FAIL flat_timing_slow parasitics 12174 drivers without SPEF (limit 0)
+    FAIL flat_timing_slow setup WNS -580.2 ps (limit 0 ps), TNS -1087970.2 ps, u_issue.issue_mask[30]$_DFF_P_/QN to u_request_queue.fields_two[101]$_DFF_P_/D
+    FAIL flat_timing_slow hold WNS -243.7 ps (limit 0 ps), u_scoreboard.store_done_id[3]$_DFF_P_/QN to u_scoreboard.entry[0].id[0]$_DFF_P_/SI
+    FAIL flat_timing_slow setup into slices -456.1 ps (limit 0 ps), u_coalescer.sl_valid$_SDFF_PP0_/QN to u_slice_0/u_store_path.sc_data[182]$_DFF_P_/D
+    FAIL flat_timing_slow hold into slices -102.3 ps (limit 0 ps), u_return.rel_valid$_SDFF_PP0_/QN to u_slice_5/u_load_path.release_valid$_SDFF_PN0_/D
+    FAIL flat_timing_slow setup out of slices -306.1 ps (limit 0 ps), u_slice_4/u_store_path.sc_data[7]$_DFF_P_/QN to u_south_merge_6.merged_data[7]$_DFF_P_/D
+    FAIL flat_timing_slow hold out of slices -90.5 ps (limit 0 ps), u_slice_4/u_writeback.wb_id[4]$_SDFFE_PN0P_/QN to u_writeback.lane_group[4].u_group.arrived_id[4]$_DFF_P_/D
+    FAIL flat_timing_fast parasitics 12174 drivers without SPEF (limit 0)
+    FAIL flat_timing_fast setup WNS -3.2 ps (limit 0 ps), TNS -7.1 ps, u_reset.u_core_clk.sync_out$_DFF_P_/QN to u_l1_request.head[409]$_SDFF_PP0_/D
+    FAIL flat_timing_fast hold WNS -162.1 ps (limit 0 ps), u_scoreboard.store_done_id[3]$_DFF_P_/QN to u_scoreboard.entry[0].id[0]$_DFF_P_/SI
+    FAIL flat_timing_fast hold into slices -79.5 ps (limit 0 ps), u_return.rel_valid$_SDFF_PP0_/QN to u_slice_5/u_load_path.release_valid$_SDFF_PN0_/D
+    FAIL flat_timing_fast hold out of slices -70.3 ps (limit 0 ps), u_slice_6/lane_address[1].u_address.address[24]$_DFF_P_/QN to u_coalescer.u_queue.entry[1].lines[868]$_DFF_P_/D
+
+The top-level worst paths equal sign-off's (-580.2 ps setup, -243.7 and -162.1 ps hold).
+Across the boundary, the store line from the coalescer to slice 0 misses setup by 456.1 ps
+and slice 4's store data reaching the south merge by 306.1 ps, both paths that the slice
+views hide, since the views time the slice's side alone.
+The first run of the check read the top's SPEF with its bare `/` dividers unchanged and left
+211,942 drivers without parasitics while still printing slacks; the check now changes
+those dividers as it does the netlist's and fails on any driver left without parasitics,
+and 12,174 remain, not yet traced.
+The kernel's out-of-memory killer stopped two earlier SS sessions (13 GB) while sign-off's
+timing and layout groups ran beside them.
+
+Scan shift
+----------
+
+`make check-scan-shift` on the routed top with slice pass 8 (`build/checks/cheadle_lsu_r24_scan`)::
+
+    PASS scan_shift 118506 of 118506 scan flops shifted through 141 chains of cheadle_lsu, 1746 cycles, 67427 of 361646 cells of the modules, the cone of the chains, simulated
+
+The top's 44 `clk` chains hold 928 or 929 flops, the slices' 96 chains 808 or 809, and the
+`reg_clk` chain 43.
+The scan order of both levels is in `runs/scan/` (`make scan-order`).
