@@ -90,11 +90,12 @@ The stage table gives the cycle in which a request is in each register.
        fields
      - 
    * - 2
-     - tile rectangle, min and max per column; layer times stride as a sum and a carry row
+     - tile rectangle, min and max per column; layer times stride as a sum and a carry row;
+       OR of each column's mask bits beside them; id-table write fields in the spine
      - slice input register
    * - 3
      - tile rectangle, west and east column pairs; layer offset plus base, one add of three
-       terms
+       terms; request queue's empty flag complete; writeback groups' table write registers
      - clamp and tiling index
    * - 4
      - tile rectangle clamped and final
@@ -146,6 +147,10 @@ rectangles overlap.
 The rectangle is formed from the clamped coordinates, because the slices address the
 clamped texel.
 Empty requests are not checked and take no entry.
+The empty flag reaches the queue in two steps: each column ORs the mask bits of its eight
+lanes into a register beside them in cycle 2, and the queue ORs the four results with the
+surface-size test into its cycle 3 register, because one OR over the 32 mask registers
+along the north strip and the wire on to the spine centre do not fit one cycle.
 A store with no match and a free entry allocates the lowest free entry in the same cycle,
 so the request behind it sees the entry one cycle later.
 A match, or a store with no free entry, stalls the head; nothing younger is checked.
@@ -220,16 +225,17 @@ It emits only while the L1 request queue and the L1 outstanding count have room 
 every line in flight.
 The room check uses registered counts only, because `l1_req_ready` arrives late in the
 cycle.
-The outstanding queue registers the answer for both cases (a line in the coalescer's line
-register or none), and the coalescer selects one, because the count is kept at the east
-end.
-The L1 request queue registers its answer for none, one and two lines not yet counted, and
-the coalescer registers the three answers again at the spine centre before the line loop
-reads them, because one cycle does not hold the wire from the east end and the loop.
-An answer then counts the queue as it was in the previous cycle, so the coalescer selects
-it by the L1 lines in its line register in this cycle and the last.
-The queue has six entries, one more than the lines in flight between the coalescer's
-count and the queue, which keeps one line a cycle flowing while `l1_req_ready` is high.
+The L1 request queue and the outstanding queue each register an answer for none, one and
+two lines not yet counted, and the coalescer registers the answers again at the spine
+centre before the line loop reads them, because one cycle does not hold the wire from the
+east end and the loop.
+An answer then counts its queue as it was in the previous cycle, so the coalescer selects
+it by that queue's lines in its line register in this cycle and the last.
+The L1 request queue has six entries, one more than the lines in flight between the
+coalescer's count and the queue, which keeps one line a cycle flowing while
+`l1_req_ready` is high.
+The outstanding queue keeps its 32 entries, all of which can be filled, and an entry freed
+by a release can take a line that the coalescer emits two cycles later.
 The coalescer serves requests strictly in issue order.
 An empty request takes one cycle and emits a marker with no lane: for a load, a release
 marker in L1 order; for a store, a final store line with no lane, which frees the
@@ -322,15 +328,18 @@ cycle flowing while `wb_ready` is high.
 Each group looks its part of the id's tag and mask up in its own copy of the table and
 keeps its own copy of the queue's valid bit, count and pointers.
 It prepares their next values for both outcomes of the `wb_` handshake, so that `wb_ready`
-only selects between them and no select or enable net spans the south strip.
+only selects between them and reaches no clock gate.
+The head's gate opens while the head holds a beat or a beat arrives, and `wb_ready` selects
+whether the head loads or holds.
 Every answer is written into the entry at the write pointer, also when it goes straight to
 the head, so that no entry enable depends on `wb_ready`.
 That entry is always free, because the takes never claim more than the head and the four
 entries.
 
-Each group registers the id, its part of the tag or mask and the valid bit of the issue
-register beside itself, and writes its table from that register in cycle 2, because the
-fields come from the north strip.
+The id, tag, active mask and valid bit of the issue register are registered once in the
+spine in cycle 2, and each group registers the id, its part of the tag or mask and the
+valid bit again beside itself and writes its table from that register in cycle 3, because
+the fields come from the north strip and cross the die.
 No read can come before this write.
 A group reads an id's entry only when an answer of that load enters the group, which
 follows the load's release to the slices, and that release comes after the load's first
@@ -385,8 +394,9 @@ Every output is driven from a register.
    * - `iss_valid`, `iss_store`, `iss_id`, `iss_mask`
      - in
      - 1, 1, 6, 4
-     - cycle 1 (from the issue register); mask of this slice's lanes, already zero for an
-       empty request
+     - cycle 1 (from the issue register); mask of this slice's lanes as issued, not cleared
+       for a surface of zero width or height, since it only enables the lane address
+       registers
    * - `iss_x`, `iss_y`
      - in
      - 64, 64
@@ -454,6 +464,11 @@ registers are cleared only by the register-port reset.
 
 Each reset pin drives one two-flop synchronizer in each clock domain.
 The first stage of a synchronizer is a plain flop; every other flop is a scan flop.
+The core reset's `clk` synchronizer has a duplicate of its last stage, loaded from the
+same first stage and placed beside the L1 request head, so that both change in the same
+cycle.
+The L1 request queue, the outstanding queue and the return buffer take the duplicate as
+their synchronizer output.
 Every register that is reset has a synchronous reset from a synchronized reset.
 The synchronized core reset is registered once more in each unit of the top (issue,
 rectangle, layer offset, request queue, scoreboard, coalescer, L1 request, outstanding
@@ -469,6 +484,9 @@ The writeback's lane data is not reset.
 The register-port logic on the `clk` side takes the synchronizer output directly.
 Besides these, the synchronizer output drives only the units' registered copies and the
 slices, so each unit's own fanout hangs from a register beside it.
+The duplicate stands at the east end, far from the first stage, so a metastable first
+stage has less time to resolve before the duplicate samples it than before the last stage
+beside it.
 
 CONTROL.HOLD is a register that `iss_ready` reads in the next cycle, and the load, store
 and stall events, IDLE and the pending count are registered in the register unit before
@@ -488,6 +506,10 @@ The issue register's gate opens on `iss_ready` and the store data register's on
 `st_ready`, not on their handshakes, because the flow copies each gate along its strip and
 `iss_valid` and `st_valid` arrive too late from the pins to reach the far copies.
 Every reader of these registers takes them only with the registered valid bit.
+For the same reason the gate of the return buffer entry at the write pointer opens on
+`l1_rsp_ready`, since that entry is free whenever `l1_rsp_ready` is high, and the
+writeback head gates open on registered state, with `wb_ready` selecting between load and
+hold in the registers' data path.
 The top's tree runs a trunk from the `clk` pin (north edge, centre channel) down the
 centre channel and along the spine, and balances each slice's clock pin by the slice's
 insertion delay from its timing view.
@@ -547,7 +569,10 @@ The slice's long side and its pin edge face the spine.
        east edge centred on the spine
    * - register port and synchronizers
      - spine west end, but the core reset's `clk` synchronizer at the spine centre near
-       `rst_n` and its loads; `cfg_*` and `reg_clk` pins on the west edge
+       `rst_n` and its loads, and the duplicate of its last stage at the east end beside the
+       L1 request head; `cfg_*` and `reg_clk` pins on the west edge
+   * - id-table write stage
+     - spine, each mask bit between its column's issue registers and writeback group
    * - `clk`
      - north edge at the centre channel
 

@@ -61,6 +61,7 @@ module cheadle_lsu (
 
     // resets, each pin synchronized into both clocks
     wire core_rst_n;
+    wire core_rst_n_first;
     wire register_rst_n_clk;
     wire core_rst_n_reg;
     wire register_rst_n_reg;
@@ -71,12 +72,25 @@ module cheadle_lsu (
         .rst_n(rst_n),
         .reg_rst_n(reg_rst_n),
         .core_rst_n_clk(core_rst_n),
+        .core_rst_n_first(core_rst_n_first),
         .reg_rst_n_clk(register_rst_n_clk),
         .core_rst_n_reg(core_rst_n_reg),
         .reg_rst_n_reg(register_rst_n_reg)
     );
 
     wire core_reset = !core_rst_n;
+
+    // The L1 end takes its own copy of the synchronizer's last stage, placed beside the L1
+    // request head, which clears in the third cycle of a core reset like the other ports.
+    wire core_rst_n_l1;
+
+    sync_copy u_reset_l1 (
+        .clk(clk),
+        .first(core_rst_n_first),
+        .q(core_rst_n_l1)
+    );
+
+    wire core_reset_l1 = !core_rst_n_l1;
 
     // issue register, ids and credits
     wire hold;
@@ -92,7 +106,9 @@ module cheadle_lsu (
     wire request_store;
     wire [7:0] request_tag;
     wire [31:0] request_mask;
-    wire request_empty;
+    wire [31:0] request_lanes;
+    wire request_surface_empty;
+    wire [3:0] column_active;
     wire [511:0] request_x;
     wire [511:0] request_y;
     wire [15:0] request_layer;
@@ -141,7 +157,9 @@ module cheadle_lsu (
         .request_store(request_store),
         .request_tag(request_tag),
         .request_mask(request_mask),
-        .request_empty(request_empty),
+        .request_lanes(request_lanes),
+        .request_surface_empty(request_surface_empty),
+        .column_active(column_active),
         .request_x(request_x),
         .request_y(request_y),
         .request_layer(request_layer),
@@ -286,7 +304,8 @@ module cheadle_lsu (
         .request_valid(request_valid),
         .request_id(request_id),
         .request_store(request_store),
-        .request_empty(request_empty),
+        .request_surface_empty(request_surface_empty),
+        .column_active(column_active),
         .request_base(request_base),
         .request_layer(request_layer),
         .request_format(request_format),
@@ -366,8 +385,9 @@ module cheadle_lsu (
     wire l1_room_none;
     wire l1_room_one;
     wire l1_room_two;
-    wire outstanding_room_with_line;
-    wire outstanding_room_without_line;
+    wire outstanding_room_none;
+    wire outstanding_room_one;
+    wire outstanding_room_two;
     wire line_valid;
     wire line_l1;
     wire line_store;
@@ -396,8 +416,9 @@ module cheadle_lsu (
         .l1_room_none(l1_room_none),
         .l1_room_one(l1_room_one),
         .l1_room_two(l1_room_two),
-        .outstanding_room_with_line(outstanding_room_with_line),
-        .outstanding_room_without_line(outstanding_room_without_line),
+        .outstanding_room_none(outstanding_room_none),
+        .outstanding_room_one(outstanding_room_one),
+        .outstanding_room_two(outstanding_room_two),
         .line_valid(line_valid),
         .line_l1(line_l1),
         .line_store(line_store),
@@ -518,7 +539,7 @@ module cheadle_lsu (
     // east end: L1 request queue, outstanding queue, return buffer and release
     lsu_l1_request u_l1_request (
         .clk(clk),
-        .reset(core_reset),
+        .reset(core_reset_l1),
         .scan_en(scan_en),
         .line_valid(line_valid),
         .line_l1(line_l1),
@@ -551,7 +572,7 @@ module cheadle_lsu (
 
     lsu_outstanding u_outstanding (
         .clk(clk),
-        .reset(core_reset),
+        .reset(core_reset_l1),
         .scan_en(scan_en),
         .line_valid(line_valid),
         .line_l1(line_l1),
@@ -568,8 +589,9 @@ module cheadle_lsu (
         .head_id(outstanding_id),
         .head_format(outstanding_format),
         .head_match(outstanding_match),
-        .room_with_line(outstanding_room_with_line),
-        .room_without_line(outstanding_room_without_line)
+        .room_none(outstanding_room_none),
+        .room_one(outstanding_room_one),
+        .room_two(outstanding_room_two)
     );
 
     wire rel_valid;
@@ -581,7 +603,7 @@ module cheadle_lsu (
 
     lsu_return u_return (
         .clk(clk),
-        .reset(core_reset),
+        .reset(core_reset_l1),
         .scan_en(scan_en),
         .l1_rsp_valid(l1_rsp_valid),
         .l1_rsp_ready(l1_rsp_ready),
@@ -605,16 +627,35 @@ module cheadle_lsu (
     );
 
     // writeback
+    // The id-table write fields are registered once in the spine on their way from the north
+    // strip to the writeback groups in the south strip.
+    wire table_valid;
+    wire [5:0] table_id;
+    wire [7:0] table_tag;
+    wire [31:0] table_mask;
+
+    lsu_table_stage u_table_stage (
+        .clk(clk),
+        .request_valid(request_valid),
+        .request_id(request_id),
+        .request_tag(request_tag),
+        .request_mask(request_mask),
+        .table_valid(table_valid),
+        .table_id(table_id),
+        .table_tag(table_tag),
+        .table_mask(table_mask)
+    );
+
     wire wb_take;
 
     lsu_writeback u_writeback (
         .clk(clk),
         .reset(core_reset),
         .scan_en(scan_en),
-        .request_valid(request_valid),
-        .request_id(request_id),
-        .request_tag(request_tag),
-        .request_mask(request_mask),
+        .table_valid(table_valid),
+        .table_id(table_id),
+        .table_tag(table_tag),
+        .table_mask(table_mask),
         .answer_valid(slice_wb_valid),
         .answer_id(slice_wb_id),
         .answer_beat(slice_wb_beat[11:10]),
@@ -709,7 +750,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[3:0]),
+        .iss_mask(request_lanes[3:0]),
         .iss_x(request_x[63:0]),
         .iss_y(request_y[63:0]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -753,7 +794,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[7:4]),
+        .iss_mask(request_lanes[7:4]),
         .iss_x(request_x[127:64]),
         .iss_y(request_y[127:64]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -797,7 +838,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[11:8]),
+        .iss_mask(request_lanes[11:8]),
         .iss_x(request_x[191:128]),
         .iss_y(request_y[191:128]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -841,7 +882,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[15:12]),
+        .iss_mask(request_lanes[15:12]),
         .iss_x(request_x[255:192]),
         .iss_y(request_y[255:192]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -885,7 +926,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[19:16]),
+        .iss_mask(request_lanes[19:16]),
         .iss_x(request_x[319:256]),
         .iss_y(request_y[319:256]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -929,7 +970,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[23:20]),
+        .iss_mask(request_lanes[23:20]),
         .iss_x(request_x[383:320]),
         .iss_y(request_y[383:320]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -973,7 +1014,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[27:24]),
+        .iss_mask(request_lanes[27:24]),
         .iss_x(request_x[447:384]),
         .iss_y(request_y[447:384]),
         .iss_pitch({request_pitch, 4'd0}),
@@ -1017,7 +1058,7 @@ module cheadle_lsu (
         .iss_valid(request_valid),
         .iss_store(request_store),
         .iss_id(request_id),
-        .iss_mask(request_mask[31:28]),
+        .iss_mask(request_lanes[31:28]),
         .iss_x(request_x[511:448]),
         .iss_y(request_y[511:448]),
         .iss_pitch({request_pitch, 4'd0}),

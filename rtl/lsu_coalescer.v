@@ -14,8 +14,9 @@ module lsu_coalescer (
     input  wire          l1_room_none,
     input  wire          l1_room_one,
     input  wire          l1_room_two,
-    input  wire          outstanding_room_with_line,
-    input  wire          outstanding_room_without_line,
+    input  wire          outstanding_room_none,
+    input  wire          outstanding_room_one,
+    input  wire          outstanding_room_two,
     output reg           line_valid,
     output reg           line_l1,
     output reg           line_store,
@@ -278,13 +279,18 @@ module lsu_coalescer (
     wire last = (remaining == 32'd0);
 
     // room for every line in flight
-    // The L1 request queue's answers are registered here before the line loop reads them,
-    // because they come from the east end. They then count the queue of the previous cycle, so
-    // the answer is chosen by the L1 lines in the line register in this cycle and the last.
+    // The answers of the L1 request queue and the outstanding queue are registered here before
+    // the line loop reads them, because they come from the east end. They then count each queue
+    // of the previous cycle, so each answer is chosen by that queue's lines in the line register
+    // in this cycle and the last.
     reg room_none;
     reg room_one;
     reg room_two;
     reg line_to_l1_before;
+    reg outstanding_none;
+    reg outstanding_one;
+    reg outstanding_two;
+    reg line_to_outstanding_before;
 
     wire line_to_l1 = line_valid & line_l1;
     wire line_to_outstanding = line_valid & (line_l1 | !line_store);
@@ -295,17 +301,26 @@ module lsu_coalescer (
             room_one <= 1'b1;
             room_two <= 1'b1;
             line_to_l1_before <= 1'b0;
+            outstanding_none <= 1'b1;
+            outstanding_one <= 1'b1;
+            outstanding_two <= 1'b1;
+            line_to_outstanding_before <= 1'b0;
         end else begin
             room_none <= l1_room_none;
             room_one <= l1_room_one;
             room_two <= l1_room_two;
             line_to_l1_before <= line_to_l1;
+            outstanding_none <= outstanding_room_none;
+            outstanding_one <= outstanding_room_one;
+            outstanding_two <= outstanding_room_two;
+            line_to_outstanding_before <= line_to_outstanding;
         end
     end
 
     wire l1_room_sent = (line_to_l1 & line_to_l1_before) ? room_two : room_one;
     wire l1_room = (line_to_l1 | line_to_l1_before) ? l1_room_sent : room_none;
-    wire outstanding_room = line_to_outstanding ? outstanding_room_with_line : outstanding_room_without_line;
+    wire outstanding_room_sent = (line_to_outstanding & line_to_outstanding_before) ? outstanding_two : outstanding_one;
+    wire outstanding_room = (line_to_outstanding | line_to_outstanding_before) ? outstanding_room_sent : outstanding_none;
 
     // The staging report is registered before the line loop reads it, because it comes from the
     // slice pins. A report one cycle old is safe, since a store stays in staging until its last

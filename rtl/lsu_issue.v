@@ -33,7 +33,9 @@ module lsu_issue (
     output reg          request_store,
     output reg  [7:0]   request_tag,
     output wire [31:0]  request_mask,
-    output wire         request_empty,
+    output wire [31:0]  request_lanes,
+    output wire         request_surface_empty,
+    output reg  [3:0]   column_active,
     output reg  [511:0] request_x,
     output reg  [511:0] request_y,
     output reg  [15:0]  request_layer,
@@ -139,9 +141,11 @@ module lsu_issue (
 
     // empty surface and active mask
     // The surface-size test is registered at the centre of the strip, beside the width and height
-    // pins, and the mask bits beside their own pins. The active mask and the empty flag are formed
-    // after these registers, because the port's input delay leaves no time for the wire along the
-    // strip in the cycle of the handshake.
+    // pins, and the mask bits beside their own pins. The active mask is formed after these
+    // registers, because the port's input delay leaves no time for the wire along the strip in the
+    // cycle of the handshake. The slices take the mask bits without the size test, since they use
+    // them only to load their address registers, and the coalescer drops every lane of an empty
+    // surface.
     reg empty_surface;
 
     always @(posedge issue_clk) begin
@@ -149,7 +153,20 @@ module lsu_issue (
     end
 
     assign request_mask = {32{!empty_surface}} & issue_mask;
-    assign request_empty = empty_surface | (issue_mask == 32'd0);
+    assign request_lanes = issue_mask;
+    assign request_surface_empty = empty_surface;
+
+    // lanes of each column, cycle 2
+    // The request queue needs the empty flag only in cycle 3, so each column ORs the mask bits of
+    // its eight lanes into a register beside them, and the queue ORs the four results. One 32-bit
+    // OR along the strip and the wire on to the queue do not fit one cycle.
+    integer column;
+
+    always @(posedge clk) begin
+        for (column = 0; column < 4; column = column + 1) begin
+            column_active[column] <= (issue_mask[4*column +: 4] != 4'd0) | (issue_mask[4*column+16 +: 4] != 4'd0);
+        end
+    end
 
     // The credit and the freed ids come from the spine and the south strip, so they are
     // registered here before they count.

@@ -17,8 +17,9 @@ module lsu_outstanding (
     output wire [5:0]   head_id,
     output wire [6:0]   head_format,
     output wire [31:0]  head_match,
-    output reg          room_with_line,
-    output reg          room_without_line
+    output reg          room_none,
+    output reg          room_one,
+    output reg          room_two
 );
 
     // reset, registered beside the unit
@@ -63,8 +64,9 @@ module lsu_outstanding (
 
     assign head_valid = (count != 6'd0);
 
-    // The coalescer's room check reads two registered answers, for a line in its line register
-    // and for none, because the count is kept at the east end.
+    // The coalescer registers these answers again at the spine centre, so it reads them two
+    // cycles after the count and selects the answer for the lines that it sent in those two
+    // cycles, none, one or two.
     wire [5:0] count_next = count + {5'd0, push} - {5'd0, pop};
     assign {head_store, head_marker, head_last, head_id, head_format, head_match} = entries[WIDTH*read_pointer +: WIDTH];
 
@@ -73,8 +75,9 @@ module lsu_outstanding (
             read_pointer <= 5'd0;
             write_pointer <= 5'd0;
             count <= 6'd0;
-            room_with_line <= 1'b1;
-            room_without_line <= 1'b1;
+            room_none <= 1'b1;
+            room_one <= 1'b1;
+            room_two <= 1'b1;
         end else begin
             if (pop) begin
                 read_pointer <= read_pointer + 5'd1;
@@ -83,8 +86,9 @@ module lsu_outstanding (
                 write_pointer <= write_pointer + 5'd1;
             end
             count <= count_next;
-            room_with_line <= (count_next <= 6'd30);
-            room_without_line <= (count_next <= 6'd31);
+            room_none <= (count_next <= 6'd31);
+            room_one <= (count_next <= 6'd30);
+            room_two <= (count_next <= 6'd29);
         end
     end
 

@@ -5,7 +5,8 @@ module lsu_request_queue (
     input  wire         request_valid,
     input  wire [5:0]   request_id,
     input  wire         request_store,
-    input  wire         request_empty,
+    input  wire         request_surface_empty,
+    input  wire [3:0]   column_active,
     input  wire [33:0]  request_base,
     input  wire [15:0]  request_layer,
     input  wire [6:0]   request_format,
@@ -42,6 +43,7 @@ module lsu_request_queue (
     end
 
     localparam FIELDS = 109;
+    localparam EMPTY = FIELDS - 8;
     localparam WIDTH = 161;
     localparam DEPTH = 5;
     localparam [2:0] LAST = DEPTH - 1;
@@ -54,7 +56,11 @@ module lsu_request_queue (
     reg [FIELDS-1:0] fields_three;
     reg [FIELDS-1:0] fields_four;
 
-    wire [FIELDS-1:0] fields_one = {request_id, request_store, request_empty, request_base, request_layer, request_format, request_pitch, request_tiling, request_stride};
+    wire [FIELDS-1:0] fields_one = {request_id, request_store, request_surface_empty, request_base, request_layer, request_format, request_pitch, request_tiling, request_stride};
+
+    // The empty flag is completed in cycle 3 from the registered OR of each column's lanes.
+    wire lanes_empty = (column_active == 4'd0);
+    wire [FIELDS-1:0] fields_checked = {fields_two[FIELDS-1:EMPTY+1], fields_two[EMPTY] | lanes_empty, fields_two[EMPTY-1:0]};
 
     always @(posedge clk) begin
         if (unit_reset) begin
@@ -98,7 +104,7 @@ module lsu_request_queue (
     end
 
     always @(posedge three_clk) begin
-        fields_three <= fields_two;
+        fields_three <= fields_checked;
     end
 
     always @(posedge four_clk) begin

@@ -4,15 +4,18 @@ module lsu_reset (
     input  wire rst_n,
     input  wire reg_rst_n,
     output wire core_rst_n_clk,
+    output wire core_rst_n_first,
     output wire reg_rst_n_clk,
     output wire core_rst_n_reg,
     output wire reg_rst_n_reg
 );
 
-    sync_2ff u_core_clk (
+    // The first stage also feeds a duplicate of the last stage beside distant loads.
+    sync_2ff_copied u_core_clk (
         .clk(clk),
         .d(rst_n),
-        .q(core_rst_n_clk)
+        .q(core_rst_n_clk),
+        .first(core_rst_n_first)
     );
 
     sync_2ff u_register_clk (

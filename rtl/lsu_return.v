@@ -38,6 +38,10 @@ module lsu_return (
 
     wire push = l1_rsp_valid & l1_rsp_ready;
 
+    // The entry at the write pointer loads in every cycle in which l1_rsp_ready is high, with or
+    // without a transfer, because l1_rsp_valid arrives too late from the pin to reach the copies
+    // of these gates along the east strip. That entry is free whenever l1_rsp_ready is high, and
+    // only a push moves the pointer past it.
     genvar e;
     generate
         for (e = 0; e < 8; e = e + 1) begin : entry
@@ -47,7 +51,7 @@ module lsu_return (
 
             clock_gate u_entry_gate (
                 .clk(clk),
-                .enable(push & (write_pointer == INDEX)),
+                .enable(l1_rsp_ready & (write_pointer == INDEX)),
                 .test_enable(scan_en),
                 .gated_clk(entry_clk)
             );

@@ -6,9 +6,9 @@ module lsu_writeback_group #(
     input  wire              clk,
     input  wire              reset,
     input  wire              scan_en,
-    input  wire              request_valid,
-    input  wire [5:0]        request_id,
-    input  wire [LOOKUP-1:0] request_field,
+    input  wire              table_valid,
+    input  wire [5:0]        table_id,
+    input  wire [LOOKUP-1:0] table_field,
     input  wire              answer_valid,
     input  wire [5:0]        answer_id,
     input  wire [FIELDS-1:0] answer_fields,
@@ -25,9 +25,9 @@ module lsu_writeback_group #(
     end
 
     // table write, registered beside the group
-    // The write fields come from the north strip, so they are registered here before they reach
-    // the table's enables. An id's entry is read only when the load's first answer arrives, many
-    // cycles after this write.
+    // The write fields come from the stage in the spine, so they are registered here before they
+    // reach the table's enables. An id's entry is read only when the load's first answer arrives,
+    // many cycles after this write.
     reg write_valid;
     reg [5:0] write_id;
     reg [LOOKUP-1:0] write_field;
@@ -36,10 +36,10 @@ module lsu_writeback_group #(
         if (group_reset) begin
             write_valid <= 1'b0;
         end else begin
-            write_valid <= request_valid;
+            write_valid <= table_valid;
         end
-        write_id <= request_id;
-        write_field <= request_field;
+        write_id <= table_id;
+        write_field <= table_field;
     end
 
     // this group's part of the tag and mask of every id
@@ -200,13 +200,18 @@ module lsu_writeback_group #(
     endgenerate
 
     // head part
+    // The head's gate opens on registered state whenever the head holds a beat or a beat
+    // arrives, and wb_ready selects between loading and holding, because it arrives too late
+    // from the pin to reach the gate's copies along the south strip. An idle head needs no load,
+    // since the pop of the last beat has already loaded a zero lookup.
     wire [FIELDS+LOOKUP-1:0] oldest = entries[(FIELDS+LOOKUP)*read_pointer +: FIELDS+LOOKUP];
     wire [FIELDS+LOOKUP-1:0] following = buffer_empty ? {arrived_fields, arriving_lookup} : oldest;
+    wire head_load = hold_free | pop;
     wire head_clk;
 
     clock_gate u_head_gate (
         .clk(clk),
-        .enable(hold_free | pop | reset),
+        .enable(valid | arrived_valid | !buffer_empty | reset),
         .test_enable(scan_en),
         .gated_clk(head_clk)
     );
@@ -216,7 +221,7 @@ module lsu_writeback_group #(
     always @(posedge head_clk) begin
         if (reset | group_reset) begin
             head_lookup <= {LOOKUP{1'b0}};
-        end else begin
+        end else if (head_load) begin
             head_lookup <= following[LOOKUP-1:0];
         end
     end
@@ -227,13 +232,15 @@ module lsu_writeback_group #(
             always @(posedge head_clk) begin
                 if (group_reset) begin
                     head_fields <= {FIELDS{1'b0}};
-                end else begin
+                end else if (head_load) begin
                     head_fields <= following[FIELDS+LOOKUP-1:LOOKUP];
                 end
             end
         end else begin : kept
             always @(posedge head_clk) begin
-                head_fields <= following[FIELDS+LOOKUP-1:LOOKUP];
+                if (head_load) begin
+                    head_fields <= following[FIELDS+LOOKUP-1:LOOKUP];
+                end
             end
         end
     endgenerate
