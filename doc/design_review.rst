@@ -26,8 +26,10 @@ the README, or says that it has not run yet.
        and merge after it. Load and store lines both reached the L1 in cycle 10, and in
        cycle 11 since the coalescer's candidate register (commit 6db0c65).
      - bench `test=latency` (`issue_to_l1_cycles`); placed timing of the store merge
-     - bench passes (11 cycles, commits 6db0c65 and 7617a91); top placed (run 13), store merge not among its worst
-       paths, top not within the timing limit
+     - bench passes (11 cycles, commits 6db0c65 to e76d61e); top placed (run 13), store merge not among its worst
+       paths, top not within the timing limit; routed (run 24), flat timing at SS has the
+       store line from the coalescer into slice 0 at -456.1 ps and slice 4's store data
+       into the south merge at -306.1 ps (`runs/top_route.rst`)
    * - R2
      - Back-to-back one-line RGBA8 loads overran the converters, because lines arrived
        every cycle and a lane needs 2 cycles a texel.

@@ -141,6 +141,25 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 253,616 cells, die 1,100.7 by 342.4 um
+   * - `top_place` run 25 (RTL of e76d61e, the third round, after the freeze)
+     - top
+     - detailed placement
+     - -154.5
+     - -19.6
+     - not read
+     - not run
+     - not run
+     - die 1,089.5 by 424.2 um
+   * - `top_route` run 24 (run 23's global route, router alone)
+     - top
+     - detailed route (first pass and one repair iteration), fill, final report, GDS,
+       `signoff` timing, layout and logic groups
+     - -580.2 (signoff, SS)
+     - -581.1 (signoff, SS)
+     - -243.7 at SS, -162.1 at FF (signoff)
+     - 1,280 (run 23's global route)
+     - 107,208 router violations (49,313 markers in its report)
+     - 275,936 cells, 46,221.7 um2 outside the slices
    * - `top_place` run 21 (run 20's global route, `clk` pin on its track)
      - top
      - detailed route, killed twice for memory after 60% of the first pass (41.5 GB at 10
@@ -305,6 +324,19 @@ The project's own scripts (`flow/checks/`), on the databases named.
    * - scan shift (Icarus)
      - top run 3_3 with slice pass 3 `4_cts`
      - PASS, 137 chains: 96 of 808 or 809, 40 of 805 or 806, one of 43
+   * - flat timing, routed netlists and SPEF
+     - top run 24 `6_final` with slice pass 8 `6_final`
+     - SS setup -580.2 ps, hold -243.7 ps; FF hold -162.1 ps; into slices -456.1 ps
+       setup at SS; 12,174 top drivers without parasitics (FAIL)
+   * - scan shift (Icarus, cone of the chains)
+     - top run 24 `6_final` with slice pass 8 `6_final`
+     - PASS, 118,506 of 118,506 flops through 141 chains
+   * - utilization, SLVT share, hold-buffer area
+     - top run 24 `6_final`
+     - 19.4%; 0.0% PASS; 0.00% PASS (no hold repair ran)
+   * - clock skew and transition at port registers
+     - top run 24 `6_final` with its SPEF
+     - FAIL: `clk` skew 274.1 ps at SS, 186.8 ps at FF; transition 337.1 ps (522 pins over)
    * - flat timing, no parasitics
      - top `3_4` with slice pass 3 `3_place`
      - SS setup -349 ps, hold -9 ps; FF hold -14 ps

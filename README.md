@@ -46,14 +46,18 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | slice routing, DRC, LVS | clean | 60 router violations; drc pass; lvs 8 shorts | `signoff`, pass 8 |
 | slice IR drop, power | 5% | ir pass, 30.2 mW | `signoff` layout, pass 8 |
 | slice gate-level simulation | all pass | 22 of 22 | `signoff` gatesim, pass 8 |
-| scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 40 of 805 or 806 and one of 43 | `make check-scan-shift` |
-| scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 8 `6_final`); top with the slices: 114,414 of 114,414 through 137 chains, cone of the chains simulated (run 20 `4_cts` with slice pass 8) | `make check-scan-shift` |
+| scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 44 of 928 or 929 and one of 43 | `make check-scan-shift`, slice pass 8, top run 24 |
+| scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 8 `6_final`); top with the slices: 118,506 of 118,506 through 141 chains, cone of the chains simulated | `make check-scan-shift`, top run 24 `6_final` with slice pass 8 |
 | SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, slice pass 8, top run 24 `6_final` |
 | hold-buffer area | under 8% | slice 3.32%; top 0.00% (no hold repair ran at the top) | `make check-hold-buffers`, slice pass 8, top run 24 `6_final` |
 | top placed setup WNS at SS | no worse than -47 ps | -154.5 ps and TNS -19.6 ns, missed; 211 endpoints below -47 ps, the worst `wb_ready` to the head of writeback group 7 (run 23 on the frozen RTL: -408.0 ps, -105.0 ns, 628) | `top_place` run 25 (RTL of the third round) |
 | top clock tree | 60 ps transition, 47 ps skew | routed: `clk` skew at the port registers 274.1 ps at SS and 186.8 ps at FF, insertion 819.7 to 1,093.7 ps (mean 973.4) at SS, clock transition 337.1 ps (522 pins over), missed | `make check-clock`, run 24 `6_final` with its SPEF |
 | top global route | no overflow | 1,280 after 5 extra iterations, kept for the detailed router (run 22: 1,136; run 20: 1,087, and 135 after 20 iterations in a run that stopped later) | `top_place` run 23 |
-| top routing, GDS, `signoff` on a layout | clean, pass | routed with 107,208 router violations after the first pass and one repair iteration, GDS written; `signoff` results below | `top_route` run 24 |
+| top routing, GDS | clean | routed with 107,208 router violations after the first pass and one repair iteration; GDS written | `top_route` run 24 |
+| top setup / hold, `signoff` timing | at least 0 | setup -580.2 ps at SS (4,705 endpoints), -3.6 ps at FF; hold -243.7 ps at SS, -162.1 ps at FF, in both modes; slew 356.6 ps (14,332 pins over 120 ps at SS), missed | `signoff` timing, run 24 |
+| top IR drop | 1.6% at the top | VSS 15.9%, VDD 11.3%, missed; power, grid, placement and macros pass | `signoff` layout, run 24 |
+| top logic | pass | equiv, rtl, crossings and structure pass; size open (2.7 times the plan) | `signoff` logic, run 24 |
+| flat timing across both levels | at least 0 | SS setup -580.2 ps, hold -243.7 ps, store line into slice 0 -456.1 ps; FF hold -162.1 ps; 12,174 top drivers without parasitics, missed | `make check-flat-timing`, run 24 with slice pass 8 |
 | top utilization outside the slices | 52% | 19.4% routed (46,221.7 um2 of cells over 238,020.3 um2 of core outside the slices) | `make check-utilization`, run 24 `6_final` |
 ## Open items
 
@@ -64,9 +68,10 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them, 951 of the 961 violations of its timing ECO's reroute in one corner where the west store-data SRAM's pin edge meets the port band; that corner needs a partial placement blockage, which is not yet written.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 25 of 30 (limit 85%); none of the five survivors changes a port under allowed inputs, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
-- The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL.
+- The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
+- At the top, `signoff` has not run its gate-level simulation of the final netlist or its decks (DRC and LVS of the GDS): the router's violations decide those checks already, and the top's decks take most of a sign-off run. Its timing group ran both modes at SS, TT and FF.
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
@@ -101,5 +106,5 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
 `make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes, and in a fresh clone of commit 9f9e9dc on this machine with an empty environment, in 16 minutes.
-Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
+Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
 `build/` holds every result and is rebuilt from the committed files.
