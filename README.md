@@ -14,9 +14,9 @@ RTL freeze is declared on the RTL that run 24 and slice pass 8 route (top RTL of
 The first change after the freeze, the third round of top RTL changes, has its reason in run 23's paths after the tree; placed as run 25 it takes the top's placed WNS from -408.0 ps to -154.5 ps (`runs/top_place.rst`).
 The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); runs 23 and 24 use the top RTL of 7bbec8d and run 25 that of commit e76d61e, whose function figures come from `make ci` in a fresh clone of commit d0898f8 (bench 15 of 15, coverage 99.6% and 99.5%, mutants 25 of 30 with the survivors listed in `signoff/pending`, in 23 minutes).
 
-![lsu_slice](runs/images/slice_route_8.png)
+![cheadle_lsu](runs/images/top_route_24.png)
 
-`lsu_slice` routed (pass 8), die 250.992 by 110.700 um: store-data SRAMs at the west end, texel SRAMs at the east end, pins along the south (spine) edge between the SRAM columns.
+`cheadle_lsu` routed (run 24), die 1,089.504 by 423.900 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer's dense region at its centre, port strips along the north and south edges and the L1 logic at the east end.
 
 ## Targets and results
 
@@ -105,6 +105,6 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
-`make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes, and in a fresh clone of commit 9f9e9dc on this machine with an empty environment, in 16 minutes.
+`make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes, and in fresh clones on this machine with an empty environment: commit d0898f8 (the third RTL round) in 23 minutes and commit 6065543 in 22 minutes.
 Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
 `build/` holds every result and is rebuilt from the committed files.
