@@ -140,6 +140,11 @@ interface ignores)::
     PASS  crossings    7 of 7 items passed, 272 s
     PASS  structure    7 of 7 items passed, 185 s
 
+The timing group's clocks, sdc, constrained and exceptions checks and the layout group's
+routing check had not finished after 1 hour 55 minutes (the clock audit at SS alone ran
+for over an hour on one thread, the routing check in tiles) and were stopped, so they
+have no result on run 24; the routing check cannot pass on a route with 107,208
+violations.
 Not run at the top: the function group's gate-level simulation of the final netlist and the
 decks group (DRC and LVS of the GDS), since the router's 107,208 violations decide those
 checks already and the top's decks take most of a sign-off run; the project group.
