@@ -202,3 +202,15 @@ Its clock audit, one thread a mode and corner, finished the functional mode at S
 FF and was in the shift mode at SS when the run was stopped after 4 hours 48 minutes, so
 that the session could end between runs; signoff gives its verdicts only at the end, so
 the four checks still have no result on the top.
+
+Gate-level simulation of run 24
+-------------------------------
+
+`signoff run --only gatesim -j 4` on run 24 (build folder `signoff-top24-gatesim`, 5 minutes
+24 seconds) ran the bench's 11 runs on the top's synthesized netlist and on its final
+netlist, the slices from their RTL, each from three random starts and from all ones::
+
+    PASS  gatesim      22 of 22 items passed, 324 s
+
+The netlists are those of run 24 (top RTL of 7bbec8d with the chains of 9f9e9dc); the bench
+is that of commit d84ace5.

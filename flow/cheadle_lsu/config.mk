@@ -75,8 +75,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # at -729 ps for 280 moves on the tile rectangle paths, so timing is left to the clock tree stage.
 # The placer packs each region to this density and leaves the rest of it empty, and repair then
 # adds its buffers on top of the packed cells, so it is kept well under the legal limit.
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY ?= 0.45
 export TOP_COALESCER_SPREAD ?= 1.25
+export TOP_CENTRE_WIDEN ?= 1.0
+export TOP_MERGE_STRIPS ?= 0
+export TOP_MERGE_STRIP_MIN ?= 14
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # The pre-placement hook buffers the ports and spreads the whole design once, and the flow's own

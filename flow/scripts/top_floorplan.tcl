@@ -224,7 +224,9 @@ set east_left [lindex [slice_box u_slice_3] 2]
 # east strip beside its pins, and the register port sits at the west end of the spine.
 set centre_x [expr {([lindex [slice_box u_slice_1] 2] + [lindex [slice_box u_slice_2] 0]) / 2}]
 set passthrough_half [expr {max($channel, $spread * [units_area $passthrough_unit] / 2 / $spine_height) / 2}]
-set centre_half [expr {$spread * [units_area $centre_units] / $spine_height / 2}]
+# TOP_CENTRE_WIDEN widens the centre span beyond the band density, into the free spine on either
+# side, so that the coalescer's wiring spreads over more tracks.
+set centre_half [expr {$::env(TOP_CENTRE_WIDEN) * $spread * [units_area $centre_units] / $spine_height / 2}]
 set centre_half [expr {min($centre_half, $column_pitch - $passthrough_half - $margin)}]
 set west_length [expr {$spread * [units_area $west_units] / $spine_height}]
 set region_boxes [dict create]
@@ -238,11 +240,32 @@ set region_boxes [dict create]
 # again and the rectangle's east compares are left to the placement step's setup repair.
 set centre_left [expr {$centre_x - $centre_half}]
 set centre_area [units_area $centre_units]
-foreach {name units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
-        merge_centre $merge_centre_units] {
+set span_units [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
+    merge_centre $merge_centre_units]
+if {$::env(TOP_MERGE_STRIPS)} {
+    set span_units [lrange $span_units 0 5]
+    set centre_area [units_area [concat $scoreboard_units $rectangle_units $coalescer_units]]
+}
+foreach {name units} $span_units {
     set centre_right [expr {$centre_left + 2 * $centre_half * [units_area $units] / $centre_area}]
     dict set region_boxes $name [list $centre_left $spine_low $centre_right $spine_high]
     set centre_left $centre_right
+}
+
+# centre merges as strips
+# With TOP_MERGE_STRIPS, the second merge of each row takes a strip along its row's spine edge over
+# the coalescer's width, under the store contribution pins of slices 2 and 6, instead of a region
+# east of the coalescer: the row's merge chain then runs along the spine edge beside those pins
+# rather than across the coalescer's region (run 30's global route, x 500 to 650 um).
+if {$::env(TOP_MERGE_STRIPS)} {
+    lassign [dict get $region_boxes coalescer] x1 y1 x2 y2
+    # A strip is at least TOP_MERGE_STRIP_MIN tall, which holds the chain's 576 bits on the
+    # horizontal layers' tracks left to the router (about 42 a micron).
+    set strip_north [snap_up [expr {max($::env(TOP_MERGE_STRIP_MIN), $spread * [units_area u_north_merge_2] / ($x2 - $x1))}] $row_height]
+    set strip_south [snap_up [expr {max($::env(TOP_MERGE_STRIP_MIN), $spread * [units_area u_south_merge_6] / ($x2 - $x1))}] $row_height]
+    dict set region_boxes merge_north_centre [list $x1 [expr {$y2 - $strip_north}] $x2 $y2]
+    dict set region_boxes merge_south_centre [list $x1 $y1 $x2 [expr {$y1 + $strip_south}]]
+    dict set region_boxes coalescer [list $x1 [expr {$y1 + $strip_south}] $x2 [expr {$y2 - $strip_north}]]
 }
 dict set region_boxes west [list [expr {$core_left + $margin}] $spine_low [expr {$core_left + $margin + $west_length}] $spine_high]
 dict set region_boxes east [list [expr {$east_left + $margin}] [expr {$core_bottom + $margin}] [expr {$core_right - $margin}] [expr {$core_top - $margin}]]
@@ -323,12 +346,12 @@ foreach inst [$block getInsts] {
         }
     }
     foreach {region units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
-        merge_centre $merge_centre_units \
+        merge_centre $merge_centre_units merge_north_centre u_north_merge_2 merge_south_centre u_south_merge_6 \
         west $west_units east $east_units \
         north {u_issue u_layer_offset} south $south_units merge_east $merge_units \
         column_bounds_0 u_column_bounds_0 column_bounds_1 u_column_bounds_1 \
         column_bounds_2 u_column_bounds_2 column_bounds_3 u_column_bounds_3] {
-        if {[in_units $unit $units]} {
+        if {[dict exists $groups $region] && [in_units $unit $units]} {
             [dict get $groups $region] addInst $inst
         }
     }

@@ -57,6 +57,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top routing, GDS | clean | routed with 107,208 router violations after the first pass and one repair iteration; GDS written | `top_route` run 24 |
 | top setup / hold, `signoff` timing | at least 0 | setup -580.2 ps at SS (4,705 endpoints), -3.6 ps at FF; hold -243.7 ps at SS, -162.1 ps at FF, in both modes; slew 356.6 ps (14,332 pins over 120 ps at SS), missed | `signoff` timing, run 24 |
 | top IR drop | 1.6% at the top | VSS 15.9%, VDD 11.3% (15.8% and 11.0% with 16 um bump pads), missed, the worst on the spine's outermost rails that the flow's grid now connects; power, grid, placement and macros pass | `signoff` layout and `--only ir`, run 24 |
+| top gate-level simulation | all pass | 22 of 22 (11 bench runs on the synthesized and the final netlist, four starts each) | `signoff` gatesim, run 24 |
 | top logic | pass | equiv, rtl, crossings and structure pass; size open (2.7 times the plan) | `signoff` logic, run 24 |
 | flat timing across both levels | at least 0 | SS setup -580.2 ps, hold -243.7 ps, store line into slice 0 -456.1 ps; FF hold -162.1 ps; 12,174 top drivers without parasitics, missed | `make check-flat-timing`, run 24 with slice pass 8 |
 | top utilization outside the slices | 52% | 19.4% routed (46,221.7 um2 of cells over 238,020.3 um2 of core outside the slices) | `make check-utilization`, run 24 `6_final` |
