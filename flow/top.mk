@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-place-from-iop top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
+.PHONY: top-place-from-synth top-place-from-iop top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -59,6 +59,9 @@ top-final: top-route
 
 # A stage run again from the saved database of the stage before it, without make's date check:
 # a checkout laid anew carries new file dates, and make would rebuild from synthesis.
+top-place-from-synth:
+	$(TOP_MAKE) do-floorplan do-place
+
 top-place-from-iop:
 	$(TOP_MAKE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 

@@ -77,6 +77,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # adds its buffers on top of the packed cells, so it is kept well under the legal limit.
 export PLACE_DENSITY ?= 0.45
 export TOP_COALESCER_SPREAD ?= 1.25
+export TOP_COALESCER_UNIFORM ?= 0
 export TOP_CENTRE_WIDEN ?= 1.0
 export TOP_MERGE_STRIPS ?= 0
 export TOP_MERGE_STRIP_MIN ?= 14

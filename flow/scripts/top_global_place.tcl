@@ -53,6 +53,44 @@ foreach inst $members x $xs y $ys {
     set y [spread_axis $y [$box yMin] [expr {[$box yMax] - [$master getHeight]}] $y_first $y_third $spread]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
 }
+
+# uniform spread
+# The global placer packs the coalescer's lane pair tables to the target density in the middle
+# of its region whatever the region's size (run 31), and the global route overflows there. With
+# TOP_COALESCER_UNIFORM at u, each cell moves the fraction u of the way from its place to the
+# place of the same rank in x, and in y, among cells spread evenly over the region, so that the
+# cells keep their order in each direction and fill the region.
+set uniform $::env(TOP_COALESCER_UNIFORM)
+if {$uniform > 0} {
+    set xs {}
+    set ys {}
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set targets_x [lrepeat $count 0]
+    set targets_y [lrepeat $count 0]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set rank 0
+    foreach index [lsort -integer -indices $xs] {
+        lset targets_x $index [expr {[$box xMin] + ($rank + 0.5) / $count * $width}]
+        incr rank
+    }
+    set rank 0
+    foreach index [lsort -integer -indices $ys] {
+        lset targets_y $index [expr {[$box yMin] + ($rank + 0.5) / $count * $height}]
+        incr rank
+    }
+    foreach inst $members x $xs y $ys target_x $targets_x target_y $targets_y {
+        set master [$inst getMaster]
+        set x [expr {min($x + $uniform * ($target_x - $x), [$box xMax] - [$master getWidth])}]
+        set y [expr {min($y + $uniform * ($target_y - $y), [$box yMax] - [$master getHeight])}]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+    utl::report [format "Coalescer: %d cells moved %.2f of the way to an even spread over the region" $count $uniform]
+}
 set dbu [$block getDbUnitsPerMicron]
 utl::report [format "Coalescer: %d cells, middle half %.1f to %.1f by %.1f to %.1f um stretched by %.2f" $count \
     [expr {$x_first / double($dbu)}] [expr {$x_third / double($dbu)}] [expr {$y_first / double($dbu)}] \
