@@ -214,3 +214,27 @@ netlist, the slices from their RTL, each from three random starts and from all o
 
 The netlists are those of run 24 (top RTL of 7bbec8d with the chains of 9f9e9dc); the bench
 is that of commit d84ace5.
+
+Decks at the top
+----------------
+
+`signoff run --only drc,lvs` on run 24 has no verdict.
+Its DRC cuts the GDS into windows of 10 um with 0.6 um of context, each written whole to
+disk (10 to 18 MB a window), and checks a draw of 938 of the die's 4,687 windows.
+The first attempt (`-j 4`, build folder `signoff-top24-decks`), beside the gate-level
+simulation, the timing checks and two placements, had written 667 windows (8.6 GB) when the
+machine's disk ran out, which stopped every run on the machine; its process had reached
+43.7 GB::
+
+    RuntimeError: Write error on file: .../signoff-top24-decks/drc//window666.gds (errno=28)
+    Elapsed 25:56.01 peak 43764236 kB
+
+The second attempt (`-j 10`), with 56 GB of disk free and the timing checks and one placement
+beside it, was stopped by the kernel's out-of-memory killer while cutting windows::
+
+    Out of memory: Killed process 13265 (python3) total-vm:39298732kB, anon-rss:36635560kB
+
+So the top's decks need the machine to themselves (about 44 GB of the 47, and about 12 GB of
+disk for the windows), as the router does.
+They were not run again, since the timing checks, which had already run 1 hour 45 minutes of
+their audit, had the machine's remaining memory.
