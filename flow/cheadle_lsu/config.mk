@@ -81,6 +81,7 @@ export TOP_COALESCER_UNIFORM ?= 0
 export TOP_CENTRE_WIDEN ?= 1.0
 export TOP_MERGE_STRIPS ?= 0
 export TOP_MERGE_STRIP_MIN ?= 14
+export TOP_RELEASE_EAST ?= 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # The pre-placement hook buffers the ports and spreads the whole design once, and the flow's own

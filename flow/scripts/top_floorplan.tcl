@@ -59,6 +59,14 @@ set north_units {u_issue u_layer_offset u_column_bounds_*}
 set south_units {u_store_data u_writeback}
 set scoreboard_units {u_request_queue u_scoreboard u_north_merge_1 u_south_merge_5 u_reset_core}
 set rectangle_units {u_rectangle u_release_centre}
+# With TOP_RELEASE_EAST, the release's centre stage leaves the rectangle's region for one east of
+# the coalescer: from the middle of the span, the release line came in from the return buffer at
+# the east end and went out again to the east slices, both across the coalescer's region (run 33's
+# global route: return data to slices 2, 6 and 7 over slice 6), while from the east edge of the
+# span only its path to the west slices crosses it.
+if {$::env(TOP_RELEASE_EAST)} {
+    set rectangle_units {u_rectangle}
+}
 # The coalescer's line loop reads the queue's head through its read multiplexer, so the queue
 # shares the coalescer's region. Apart, the wire between them cost 600 ps (run 18).
 set coalescer_units {u_coalescer u_coalescer_queue}
@@ -267,6 +275,14 @@ if {$::env(TOP_MERGE_STRIPS)} {
     dict set region_boxes merge_south_centre [list $x1 $y1 $x2 [expr {$y1 + $strip_south}]]
     dict set region_boxes coalescer [list $x1 [expr {$y1 + $strip_south}] $x2 [expr {$y2 - $strip_north}]]
 }
+
+# release centre stage east of the span, as tall as the spine, at the band density and at least
+# two rows of sites wide
+if {$::env(TOP_RELEASE_EAST)} {
+    set release_left [expr {max($centre_left, [lindex [dict get $region_boxes coalescer] 2]) + $margin}]
+    set release_width [expr {max(2.0, $spread * [units_area u_release_centre] / $spine_height)}]
+    dict set region_boxes release [list $release_left $spine_low [expr {$release_left + $release_width}] $spine_high]
+}
 dict set region_boxes west [list [expr {$core_left + $margin}] $spine_low [expr {$core_left + $margin + $west_length}] $spine_high]
 dict set region_boxes east [list [expr {$east_left + $margin}] [expr {$core_bottom + $margin}] [expr {$core_right - $margin}] [expr {$core_top - $margin}]]
 
@@ -347,6 +363,7 @@ foreach inst [$block getInsts] {
     }
     foreach {region units} [list centre $scoreboard_units rectangle $rectangle_units coalescer $coalescer_units \
         merge_centre $merge_centre_units merge_north_centre u_north_merge_2 merge_south_centre u_south_merge_6 \
+        release u_release_centre \
         west $west_units east $east_units \
         north {u_issue u_layer_offset} south $south_units merge_east $merge_units \
         column_bounds_0 u_column_bounds_0 column_bounds_1 u_column_bounds_1 \
