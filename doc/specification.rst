@@ -590,7 +590,12 @@ The slice's long side and its pin edge face the spine.
      - two bands of 264 bits over the channels between columns 0 and 1 and between 2 and
        3, north and south at the same x; stages in the spine below each band
    * - scoreboard, tile rectangle, coalescer
-     - region at the spine centre, kept free of pass-through flops
+     - region at the spine centre, kept free of pass-through flops, 1.4 times as wide as
+       the band density gives; the coalescer's cells moved 0.6 of the way to an even spread
+       over its region after global placement
+   * - second merge of each row (`u_north_merge_2`, `u_south_merge_6`)
+     - a strip at least 14 um tall along its row's spine edge over the coalescer's width,
+       under the store contribution pins of slices 2 and 6
    * - L1 request queue, return buffer, release, final merge
      - spine east end (the release's second register at the spine centre); L1 pins on the
        east edge centred on the spine
@@ -636,6 +641,11 @@ Coordinates are in um from the die's lower left corner.
      - 1,089.504 by 423.900
      - 0.432, 0.540 to 1,089.072, 423.360
      - 461,841.3
+
+Runs 33 and later place the top on a spine of 196 um instead of 160 um, for more horizontal
+tracks where the coalescer's wiring meets the store merge chains and the release line (die
+1,085.616 by 461.160 um, core 0.432, 0.540 to 1,085.184, 460.620); the top's next routed
+pass takes that outline, and its row above follows then.
 
 The slice is routed at 52.1% utilization, so its outline is the one that the 52% target
 gives.

@@ -45,7 +45,8 @@ export TOP_CHANNEL = 10
 # iterations, nearly all of it on the horizontal layers over the coalescer and the centre merges
 # (x 500 to 700 um), which the 81 um spine packed into a strip 353 um long. A taller spine gives
 # the centre regions a squarer shape and more horizontal tracks.
-export TOP_SPINE_MIN = 160
+# A spine of 196 um gave run 33's global route 42% less overflow than run 32's 160 um.
+export TOP_SPINE_MIN ?= 196
 export TOP_STRIP_MIN = 6
 # The north strip holds each column's bounds logic in a compact box under the issue registers.
 export TOP_NORTH_MIN = 20
@@ -75,11 +76,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # at -729 ps for 280 moves on the tile rectangle paths, so timing is left to the clock tree stage.
 # The placer packs each region to this density and leaves the rest of it empty, and repair then
 # adds its buffers on top of the packed cells, so it is kept well under the legal limit.
-export PLACE_DENSITY ?= 0.45
-export TOP_COALESCER_SPREAD ?= 1.25
-export TOP_COALESCER_UNIFORM ?= 0
-export TOP_CENTRE_WIDEN ?= 1.0
-export TOP_MERGE_STRIPS ?= 0
+# At 0.36 each region fills more evenly (runs 31 to 34); the east and west regions' 31% and 33%
+# bound it from below.
+export PLACE_DENSITY ?= 0.36
+export TOP_COALESCER_SPREAD ?= 1.0
+# run 34: the even spread took 20% off run 33's global route overflow
+export TOP_COALESCER_UNIFORM ?= 0.6
+export TOP_CENTRE_WIDEN ?= 1.4
+# run 32: the second merges as strips along the spine edges took a third off run 30's overflow
+export TOP_MERGE_STRIPS ?= 1
 export TOP_MERGE_STRIP_MIN ?= 14
 export TOP_RELEASE_EAST ?= 0
 export GPL_TIMING_DRIVEN = 0

@@ -8,7 +8,10 @@ set top_regions {}
 foreach group [[ord::get_db_block] getGroups] {
     set region [$group getRegion]
     set box [lindex [$region getBoundaries] 0]
-    lappend top_regions [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$group getInsts]]
+    # Members are kept by name: the placement step's setup repair may remove a member buffer,
+    # and a kept handle to it then put a destroyed instance back into its group (run 35).
+    lappend top_regions [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [lmap inst [$group getInsts] {$inst getName}]]
     foreach inst [$group getInsts] {
         $group removeInst $inst
     }

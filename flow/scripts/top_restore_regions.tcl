@@ -9,12 +9,18 @@ foreach entry $top_regions {
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region $name]
     set outside 0
-    foreach inst $members {
+    set removed 0
+    foreach name_of $members {
+        set inst [$block findInst $name_of]
+        if {$inst eq "NULL"} {
+            incr removed
+            continue
+        }
         $group addInst $inst
         set box [$inst getBBox]
         if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} {
             incr outside
         }
     }
-    utl::report "Region $name: [llength $members] cells, $outside moved past its edge by legalization"
+    utl::report "Region $name: [llength $members] cells, $outside moved past its edge by legalization, $removed removed by repair"
 }
