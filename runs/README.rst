@@ -195,6 +195,51 @@ Slack is setup at SS unless named; hold at FF.
      - 128,529
      - not run
      - 251 pins over the slew limit; 1,822 cells outside their regions
+   * - `top_place` run 31 (wider centre span, density 0.36)
+     - top
+     - detailed placement; tree and global route
+     - -23.0 placed; -301.1 after the tree, no repair
+     - -1.6 placed; -76.1 after the tree
+     - -214.7 after the tree (tree step's report)
+     - 166,113
+     - not run
+     - 1,379 cells outside their regions
+   * - `top_place` run 32 (run 31 with the centre merges as strips)
+     - top
+     - detailed placement; tree and global route
+     - -24.3 placed; -249.8 after the tree, no repair
+     - -1.4 placed; -84.4 after the tree
+     - -221.7 after the tree (tree step's report)
+     - 85,459
+     - not run
+     - 1,199 cells outside their regions
+   * - `top_place` run 33 (run 32 on a 196 um spine)
+     - top
+     - detailed placement; tree and global route
+     - -17.7 placed; -275.7 after the tree, no repair
+     - -0.1 placed; -106.1 after the tree
+     - -298.3 after the tree (tree step's report)
+     - 49,403
+     - not run
+     - 1,167 cells outside their regions; die 1,085.616 by 461.160
+   * - `top_place` run 34 (run 33 with the coalescer spread evenly; the flow's defaults)
+     - top
+     - detailed placement; tree and global route
+     - -17.3 placed; -315.2 after the tree, no repair
+     - -0.2 placed; -153.2 after the tree
+     - -293.3 after the tree (tree step's report)
+     - 39,280
+     - not run
+     - 1,204 cells outside their regions; die 1,085.616 by 461.160
+   * - `top_place` run 35 (run 34 with the release stage east of the coalescer)
+     - top
+     - detailed placement; tree step stopped (a region member removed by repair, now fixed)
+     - -16.7 placed
+     - -0.3 placed
+     - 
+     - 
+     - not run
+     - region check stopped with an error after 10 failing checks
    * - `top_route` run 24 (run 23's global route, router alone)
      - top
      - detailed route (first pass and one repair iteration), fill, final report, GDS,
