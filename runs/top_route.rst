@@ -238,3 +238,35 @@ So the top's decks need the machine to themselves (about 44 GB of the 47, and ab
 disk for the windows), as the router does.
 They were not run again, since the timing checks, which had already run 1 hour 45 minutes of
 their audit, had the machine's remaining memory.
+
+The timing checks' verdicts on run 24
+-------------------------------------
+
+Run a third time (`signoff run --only clocks,sdc,constrained,exceptions -j 4`, build folder
+`signoff-top24-timing3`), beside placements but not the decks, the four checks finished after
+4 hours 40 minutes, the clock audits of the functional and shift modes at SS taking 2 hours 1
+minute and 1 hour 57 minutes, one after the other (the first attempt of this series stopped
+when the decks filled the disk, and was started again)::
+
+    PASS  exceptions   3 of 3 items passed, 16794 s
+    PASS  constrained  19 of 19 items passed, 16796 s
+            note: timed by set_max_delay alone, with no port budget: reg_rst_n, rst_n
+    FAIL  clocks       11 of 16 items passed, 16796 s
+            fail port_skew/func/SS/clk: 0.16155 ns (at most 0.04715), u_passthrough/stage_two[242]$_DFF_P_/CLK at 0.769, mean 0.9306; 2343 of 10091 port registers over
+            fail slew/func/TT: 238.65 ps (at most 60), u_passthrough/stage_two[488]$_DFF_P_/CLK; 8 of 40888 pins over
+            fail port_skew/func/TT/clk: 0.13368 ns (at most 0.04715), ... 2068 of 10091 port registers over
+            fail port_skew/func/FF/clk: 0.11591 ns (at most 0.04715), ... 1791 of 10091 port registers over
+            fail slew/shift/TT: 238.65 ps (at most 60), u_passthrough/stage_two[488]$_DFF_P_/CLK; 8 of 40888 pins over
+    PASS  sdc          23 of 23 items passed, 16802 s
+    figures: timed_endpoints=1.836e+05 exceptions=8 excepted_endpoints=176 max_delays_ns=10.943
+
+The constraints pass sign-off's audit in both modes: periods, uncertainty, derates, port
+budgets, drivers and loads no easier than the specification's, nothing unconstrained, every
+exception reasoned and matching real paths.
+The clocks fail where the project's own clock check already failed on run 24 (`make
+check-clock`: 274.1 ps of skew at the port registers at SS over all port registers): the
+earliest port register, a pass-through second stage, is clocked 161.6 ps before the port
+registers' mean at SS, and 8 clock pins on the pass-through's second stage see 238.7 ps of
+transition at TT.
+With these, every group of `signoff` has run on the routed top in both modes except the
+decks (above) and the layout group's routing check.

@@ -58,6 +58,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top routing, GDS | clean | routed with 107,208 router violations after the first pass and one repair iteration; GDS written | `top_route` run 24 |
 | top setup / hold, `signoff` timing | at least 0 | setup -580.2 ps at SS (4,705 endpoints), -3.6 ps at FF; hold -243.7 ps at SS, -162.1 ps at FF, in both modes; slew 356.6 ps (14,332 pins over 120 ps at SS), missed | `signoff` timing, run 24 |
 | top IR drop | 1.6% at the top | VSS 15.9%, VDD 11.3% (15.8% and 11.0% with 16 um bump pads), missed, the worst on the spine's outermost rails that the flow's grid now connects; power, grid, placement and macros pass | `signoff` layout and `--only ir`, run 24 |
+| top constraints and clocks, `signoff` clocks, sdc, constrained, exceptions | pass | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass; clocks 11 of 16: port skew 161.6 ps at SS (limit 47.15 ps), clock transition 238.7 ps at TT on 8 pins, missed | `signoff` (4 h 40 min), run 24 |
 | top gate-level simulation | all pass | 22 of 22 (11 bench runs on the synthesized and the final netlist, four starts each) | `signoff` gatesim, run 24 |
 | top logic | pass | equiv, rtl, crossings and structure pass; size open (2.7 times the plan) | `signoff` logic, run 24 |
 | flat timing across both levels | at least 0 | SS setup -580.2 ps, hold -243.7 ps, store line into slice 0 -456.1 ps; FF hold -162.1 ps; 12,174 top drivers without parasitics, missed | `make check-flat-timing`, run 24 with slice pass 8 |
@@ -75,7 +76,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
-- At the top, the timing group's clocks, sdc, constrained and exceptions checks and the layout group's routing check were stopped unfinished after nearly two hours, so they have no result on run 24; run again alone, the four timing checks were stopped after 4 hours 48 minutes in the shift mode's clock audit, still without a verdict. Its gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). Its decks (DRC and LVS of the GDS) have no verdict: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and the first attempt filled the disk (8.6 GB of windows, 43.7 GB of memory) while the second was stopped by the out-of-memory killer at 36.6 GB beside the timing checks, so the top's decks need the machine to themselves, as its router does (`runs/top_route.rst`). Its timing group ran both modes at SS, TT and FF.
+- At the top, the layout group's routing check was stopped unfinished after nearly two hours and has no result on run 24. The timing group's clocks, sdc, constrained and exceptions checks took 4 hours 40 minutes on their third attempt: the constraints pass, and the clocks fail on port skew and clock transition as the project's own clock check does. Its gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). Its decks (DRC and LVS of the GDS) have no verdict: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and the first attempt filled the disk (8.6 GB of windows, 43.7 GB of memory) while the second was stopped by the out-of-memory killer at 36.6 GB beside the timing checks, so the top's decks need the machine to themselves, as its router does (`runs/top_route.rst`). Its timing group ran both modes at SS, TT and FF.
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
