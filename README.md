@@ -76,7 +76,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
-- At the top, the layout group's routing check was stopped unfinished after nearly two hours and has no result on run 24. The timing group's clocks, sdc, constrained and exceptions checks took 4 hours 40 minutes on their third attempt: the constraints pass, and the clocks fail on port skew and clock transition as the project's own clock check does. Its gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). Its decks (DRC and LVS of the GDS) have no verdict: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and the first attempt filled the disk (8.6 GB of windows, 43.7 GB of memory) while the second was stopped by the out-of-memory killer at 36.6 GB beside the timing checks, so the top's decks need the machine to themselves, as its router does (`runs/top_route.rst`). Its timing group ran both modes at SS, TT and FF.
+- At the top, the layout group's routing check was stopped unfinished after nearly two hours and has no result on run 24. The timing group's clocks, sdc, constrained and exceptions checks took 4 hours 40 minutes on their third attempt: the constraints pass, and the clocks fail on port skew and clock transition as the project's own clock check does. `signoff`'s gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). The top's decks (DRC and LVS of the GDS) have no verdict: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and the first attempt filled the disk (8.6 GB of windows, 43.7 GB of memory) while the second was stopped by the out-of-memory killer at 36.6 GB beside the timing checks, so the top's decks need the machine to themselves, as its router does (`runs/top_route.rst`). The timing group ran both modes at SS, TT and FF.
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
