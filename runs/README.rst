@@ -243,12 +243,13 @@ Slack is setup at SS unless named; hold at FF.
    * - `top_route` run 24 (run 23's global route, router alone)
      - top
      - detailed route (first pass and one repair iteration), fill, final report, GDS,
-       `signoff` timing, layout and logic groups
+       `signoff` timing, layout, logic, gatesim and decks groups
      - -580.2 (signoff, SS)
      - -581.1 (signoff, SS)
      - -243.7 at SS, -162.1 at FF (signoff)
      - 1,280 (run 23's global route)
-     - 107,208 router violations (49,313 markers in its report)
+     - 107,208 router violations (49,313 markers in its report); `signoff` drc 19,193 markers
+       on 938 drawn windows, lvs 3,401 shorts
      - 275,936 cells, 46,221.7 um2 outside the slices
    * - `top_place` run 21 (run 20's global route, `clk` pin on its track)
      - top

@@ -218,7 +218,7 @@ is that of commit d84ace5.
 Decks at the top
 ----------------
 
-`signoff run --only drc,lvs` on run 24 has no verdict.
+`signoff run --only drc,lvs` on run 24 had no verdict in its first two attempts.
 Its DRC cuts the GDS into windows of 10 um with 0.6 um of context, each written whole to
 disk (10 to 18 MB a window), and checks a draw of 938 of the die's 4,687 windows.
 The first attempt (`-j 4`, build folder `signoff-top24-decks`), beside the gate-level
@@ -236,8 +236,44 @@ beside it, was stopped by the kernel's out-of-memory killer while cutting window
 
 So the top's decks need the machine to themselves (about 44 GB of the 47, and about 12 GB of
 disk for the windows), as the router does.
-They were not run again, since the timing checks, which had already run 1 hour 45 minutes of
-their audit, had the machine's remaining memory.
+They were not run again then, since the timing checks, which had already run 1 hour 45
+minutes of their audit, had the machine's remaining memory.
+
+The third attempt (`-j 10`, build folder `signoff-top24-decks`, RTL and database as above)
+ran with nothing else on the machine until its window cutting was over (about 25 minutes,
+peak 43.7 GB, 41.9 GB in use on the machine at its highest), and finished in 1 hour 30
+minutes with verdicts on both decks::
+
+    FAIL  lvs          6 of 7 items passed, 1875 s
+            fail shorts: 3401 shorts: VDD to VSS to clk_regs to clknet_0_clk_regs, u_issue/_07872_ to u_issue/_07900_ to u_issue/_08046_ to u_issue/net61963, net93997 to u_passthrough/_0049_, ... and 3396 more
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: lsu_slice
+    FAIL  drc          3 of 24 items passed, 5425 s
+            fail rule/M4.S.2: 4787 of 'Min. horizontal spacing between M4 : 40nm' at (558.03, 186.11) ...
+            fail rule/M4.AUX.3: 4149 of 'M4 may not bend' at (557.07, 178.46) ...
+            fail rule/M4.S.1: 3858 of 'Min. vertical spacing between M4 : 24nm' at (556.98, 182.53) ...
+            fail rule/M6.W.2: 1931 of 'Max. vertical width of M6 : 640nm' at (551.53, 185.54) ...
+            fail rule/M5.S.2: 1366 of 'Min. vertical spacing between M5 : 40nm' at (553.64, 185.84) ...
+            fail rule/V4.S.1-2-3: 1117 of 'Min. spacing between V4 : 33nm' at (553.55, 179.03) ...
+            ... 15 more rules, 2 to 538 markers each
+            note: the deck ran on 938 of the die's 4687 windows; --seed draws others
+            note: 470414 markers lie in 20 rules that stock blocks break too, and are not judged
+    figures: drc_violations=19193 drc_stock_markers=470414
+
+The GDS holds every wire, via, pin and cell of the database (the `gds/wires` and `gds/cells`
+items pass in both decks), no net is open (0 of 282,178), every port has its label and every
+n-well reaches a tap.
+Both failures are the detailed router's unfinished work: run 24's route stopped after its
+first pass and one repair iteration with 107,208 violations, three quarters of them in the
+coalescer's region, and of the 19,193 judged DRC markers in the drawn windows 8,816 lie in
+x 500 to 600 um, y 100 to 200 um and 3,725 in the 100 um above it, the same region (counted
+from the deck's `violations.txt` by 100 um bins; the next bins hold 1,741 and 1,073).
+The shorts are those of the router's short markers, one of them a supply short that joins
+VDD, VSS and the register clock's root net.
+Neither deck says more about the design than the router's report did; they close once the
+top routes clean.
+The windows (11.7 GB) were deleted after the run; `report.json` and the marker list remain
+in the build folder.
 
 The timing checks' verdicts on run 24
 -------------------------------------
@@ -268,5 +304,5 @@ check-clock`: 274.1 ps of skew at the port registers at SS over all port registe
 earliest port register, a pass-through second stage, is clocked 161.6 ps before the port
 registers' mean at SS, and 8 clock pins on the pass-through's second stage see 238.7 ps of
 transition at TT.
-With these, every group of `signoff` has run on the routed top in both modes except the
-decks (above) and the layout group's routing check.
+With these and the decks (above), every group of `signoff` has run on the routed top in both
+modes and has a verdict, except the layout group's routing check.

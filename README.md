@@ -56,6 +56,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top clock tree | 60 ps transition, 47 ps skew | routed: `clk` skew at the port registers 274.1 ps at SS and 186.8 ps at FF, insertion 819.7 to 1,093.7 ps (mean 973.4) at SS, clock transition 337.1 ps (522 pins over), missed | `make check-clock`, run 24 `6_final` with its SPEF |
 | top global route | no overflow | 39,280 after 5 extra iterations with M2 to M4 derated (21,519 on M6), missed; most of what remains is where the coalescer's wiring meets the south row's merge chain and the release line over slice 6 (run 30: 128,529; run 32: 85,459; run 33: 49,403; run 23 with a lighter derating: 1,280) | `top_place` run 34 |
 | top routing, GDS | clean | routed with 107,208 router violations after the first pass and one repair iteration; GDS written | `top_route` run 24 |
+| top DRC, LVS, `signoff` decks | clean | DRC 19,193 markers in 21 of 24 judged rules on 938 of 4,687 windows (12,541 at the coalescer); LVS 3,401 shorts, 0 of 282,178 nets open; GDS and database agree, missed | `signoff` decks (1 h 30 min), run 24 |
 | top setup / hold, `signoff` timing | at least 0 | setup -580.2 ps at SS (4,705 endpoints), -3.6 ps at FF; hold -243.7 ps at SS, -162.1 ps at FF, in both modes; slew 356.6 ps (14,332 pins over 120 ps at SS), missed | `signoff` timing, run 24 |
 | top IR drop | 1.6% at the top | VSS 15.9%, VDD 11.3% (15.8% and 11.0% with 16 um bump pads), missed, the worst on the spine's outermost rails that the flow's grid now connects; power, grid, placement and macros pass | `signoff` layout and `--only ir`, run 24 |
 | top constraints and clocks, `signoff` clocks, sdc, constrained, exceptions | pass | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass; clocks 11 of 16: port skew 161.6 ps at SS (limit 47.15 ps), clock transition 238.7 ps at TT on 8 pins, missed | `signoff` (4 h 40 min), run 24 |
@@ -76,7 +77,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
-- At the top, the layout group's routing check was stopped unfinished after nearly two hours and has no result on run 24. The timing group's clocks, sdc, constrained and exceptions checks took 4 hours 40 minutes on their third attempt: the constraints pass, and the clocks fail on port skew and clock transition as the project's own clock check does. `signoff`'s gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). The top's decks (DRC and LVS of the GDS) have no verdict: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and the first attempt filled the disk (8.6 GB of windows, 43.7 GB of memory) while the second was stopped by the out-of-memory killer at 36.6 GB beside the timing checks, so the top's decks need the machine to themselves, as its router does (`runs/top_route.rst`). The timing group ran both modes at SS, TT and FF.
+- At the top, the layout group's routing check was stopped unfinished after nearly two hours and has no result on run 24; every other group of `signoff` has a verdict on run 24 in both modes. The timing group's clocks, sdc, constrained and exceptions checks took 4 hours 40 minutes on their third attempt: the constraints pass, and the clocks fail on port skew and clock transition as the project's own clock check does. `signoff`'s gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). The decks fail on the router's unfinished work (third attempt, 1 hour 30 minutes with the machine to themselves, peak 43.7 GB: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and its first two attempts filled the disk and met the out-of-memory killer): DRC 19,193 judged markers in 21 of 24 rules, 12,541 of them at the coalescer, and LVS 3,401 shorts with no open net (`runs/top_route.rst`). The timing group ran both modes at SS, TT and FF.
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
