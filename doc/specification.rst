@@ -274,9 +274,9 @@ The release stage takes the outstanding queue head and, unless it is a marker, t
 return buffer head.
 A load line goes to all slices as a release, with its data, its id, its last-line flag
 and each slice's four match bits.
-The release register at the east end is followed by a second one at the spine centre,
-which drives the slices one cycle later, because slices 0 and 4 are too far from the east
-end for one cycle.
+The release register at the east end is followed by a second one just east of the spine
+centre, which drives the slices one cycle later, because slices 0 and 4 are too far from
+the east end for one cycle.
 A write acknowledge frees the store's scoreboard entry when it is the store's last line.
 A load's last line (or marker) is released at least `max(2, k)` cycles after the
 previous load's last line, where `k = ceil(n / CONVERTERS)` of the previous load and `n`
@@ -597,8 +597,9 @@ The slice's long side and its pin edge face the spine.
      - a strip at least 14 um tall along its row's spine edge over the coalescer's width,
        under the store contribution pins of slices 2 and 6
    * - L1 request queue, return buffer, release, final merge
-     - spine east end (the release's second register at the spine centre); L1 pins on the
-       east edge centred on the spine
+     - spine east end; the release's second register in a strip as tall as the spine just
+       east of the coalescer's region (x 672.4 to 675.9 um), so that the release line reaches
+       the slices without crossing the coalescer; L1 pins on the east edge centred on the spine
    * - register port and synchronizers
      - spine west end, but the core reset's `clk` synchronizer at the spine centre near
        `rst_n` and its loads, and the duplicate of its last stage at the east end beside the

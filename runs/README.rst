@@ -240,6 +240,24 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - not run
      - region check stopped with an error after 10 failing checks
+   * - `top_place` run 35b (run 35 again with the fixed region scripts; the flow's default)
+     - top
+     - global route, no timing repair
+     - -16.7 placed; -272.0 after the tree, no repair
+     - -0.3 placed; -151.6 after the tree
+     - -295.3 after the tree (tree step's report)
+     - 8,757 (3,625 on M6)
+     - not run
+     - 1,429 cells outside their regions (18 of 92 checks); die 1,085.616 by 461.160
+   * - `top_place` tree study and trials t1, t2 on run 34's placement
+     - top
+     - clock tree, read at SS alone
+     - -315.1 (run 34's tree), -261.1 (t1: gate clustering 8 within 60 um); t2 as t1
+     - -186.6, -187.4
+     - -278.3 both; 14,002 and 13,157 failing endpoints
+     - 
+     - not run
+     - register mean 1,044.8 ps (t1: 964.4), 5% to 95% 62.5 ps (t1: 80.4)
    * - `top_route` run 24 (run 23's global route, router alone)
      - top
      - detailed route (first pass and one repair iteration), fill, final report, GDS,

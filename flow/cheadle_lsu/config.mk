@@ -86,7 +86,8 @@ export TOP_CENTRE_WIDEN ?= 1.4
 # run 32: the second merges as strips along the spine edges took a third off run 30's overflow
 export TOP_MERGE_STRIPS ?= 1
 export TOP_MERGE_STRIP_MIN ?= 14
-export TOP_RELEASE_EAST ?= 0
+# run 35b: the release's centre stage just east of the coalescer took 78% off run 34's global-route overflow
+export TOP_RELEASE_EAST ?= 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # The pre-placement hook buffers the ports and spreads the whole design once, and the flow's own

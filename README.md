@@ -12,7 +12,7 @@ The top is routed for the first time in run 24 (`runs/top_route.rst`): run 23's 
 The router left 107,208 violations, three quarters of its report's markers in the coalescer's region at the spine centre, and no timing repair has run on the top, so it misses setup, hold and the clock limits by wide margins; `signoff` has run on it in both modes (figures below).
 RTL freeze is declared on the RTL that run 24 and slice pass 8 route (top RTL of commit 9f9e9dc, slice RTL of 599ba7c), with the outlines in `doc/specification.rst` (section Outlines).
 The changes after the freeze have their reasons in the placed paths of runs 23 to 28 (`runs/top_place.rst`): four rounds of top RTL changes and a placement step that repairs setup against the functional constraints take the top's placed WNS at SS from -408.0 ps (run 23) to +2.6 ps with no failing endpoint (run 29, top RTL of commit f51c66a), and to -7.2 ps with no endpoint below -47 ps on the current floorplan (run 30, commit 316000a), which keeps the coalescer off slice 6's store contribution.
-Runs 31 to 35 reshape the top's floorplan for routing, each judged at its global route (`runs/top_place.rst`): with the second merge of each row as a strip along its spine edge (run 32), a spine of 196 um instead of 160 um (run 33, die 1,085.616 by 461.160 um) and the coalescer's cells spread evenly over its region (run 34), the overflow falls from run 30's 128,529 to 39,280, with the placed WNS at -17.3 ps (TNS -0.2 ns); the flow's defaults now build run 34's floorplan.
+Runs 31 to 35b reshape the top's floorplan for routing, each judged at its global route (`runs/top_place.rst`): with the second merge of each row as a strip along its spine edge (run 32), a spine of 196 um instead of 160 um (run 33, die 1,085.616 by 461.160 um), the coalescer's cells spread evenly over its region (run 34) and the release's centre stage east of the coalescer (run 35b), the overflow falls from run 30's 128,529 to 8,757, with the placed WNS at -16.7 ps (TNS -0.3 ns); the flow's defaults now build run 35b's floorplan.
 Run 29 went on through its clock tree and global route, not further: the tree's spread turns the placed slack into -205.7 ps before repair, and the global route, offered less of M2 to M4 than before, reports 354,941 overflow around the coalescer and the centre columns' store contributions (open items).
 The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 35 that of f51c66a (unchanged since), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `make ci` passes in a fresh clone of commit d552605 (14 minutes).
 
@@ -52,9 +52,9 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 8 `6_final`); top with the slices: 118,506 of 118,506 through 141 chains, cone of the chains simulated | `make check-scan-shift`, top run 24 `6_final` with slice pass 8 |
 | SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, slice pass 8, top run 24 `6_final` |
 | hold-buffer area | under 8% | slice 3.32%; top 0.00% (no hold repair ran at the top) | `make check-hold-buffers`, slice pass 8, top run 24 `6_final` |
-| top placed setup WNS at SS | no worse than -47 ps | -7.2 ps, TNS -0.3 ns, no endpoint below -47 ps (run 34 on the floorplan that the flow now builds: -17.3 ps, TNS -0.2 ns; run 29 with the rectangle centred: +2.6 ps, but 3.7 times the congested bins at the coalescer; run 23 on the frozen RTL: -408.0 ps, 628 endpoints below -47 ps); 251 pins over the slew limit after placement | `top_place` run 30 (RTL of f51c66a, setup repair in placement) |
+| top placed setup WNS at SS | no worse than -47 ps | -7.2 ps, TNS -0.3 ns, no endpoint below -47 ps (run 35b on the floorplan that the flow now builds: -16.7 ps, TNS -0.3 ns; run 29 with the rectangle centred: +2.6 ps, but 3.7 times the congested bins at the coalescer; run 23 on the frozen RTL: -408.0 ps, 628 endpoints below -47 ps); 251 pins over the slew limit after placement | `top_place` run 30 (RTL of f51c66a, setup repair in placement) |
 | top clock tree | 60 ps transition, 47 ps skew | routed: `clk` skew at the port registers 274.1 ps at SS and 186.8 ps at FF, insertion 819.7 to 1,093.7 ps (mean 973.4) at SS, clock transition 337.1 ps (522 pins over), missed | `make check-clock`, run 24 `6_final` with its SPEF |
-| top global route | no overflow | 39,280 after 5 extra iterations with M2 to M4 derated (21,519 on M6), missed; most of what remains is where the coalescer's wiring meets the south row's merge chain and the release line over slice 6 (run 30: 128,529; run 32: 85,459; run 33: 49,403; run 23 with a lighter derating: 1,280) | `top_place` run 34 |
+| top global route | no overflow | 8,757 after 5 extra iterations with M2 to M4 derated (3,625 on M6), missed; most of what remains lies at the spine's edges under the inner columns' pins (run 34, with the release stage at the span's west end: 39,280; run 30: 128,529; run 23 with a lighter derating: 1,280) | `top_place` run 35b |
 | top routing, GDS | clean | routed with 107,208 router violations after the first pass and one repair iteration; GDS written | `top_route` run 24 |
 | top DRC, LVS, `signoff` decks | clean | DRC 19,193 markers in 21 of 24 judged rules on 938 of 4,687 windows (12,541 at the coalescer); LVS 3,401 shorts, 0 of 282,178 nets open; GDS and database agree, missed | `signoff` decks (1 h 30 min), run 24 |
 | top setup / hold, `signoff` timing | at least 0 | setup -580.2 ps at SS (4,705 endpoints), -3.6 ps at FF; hold -243.7 ps at SS, -162.1 ps at FF, in both modes; slew 356.6 ps (14,332 pins over 120 ps at SS), missed | `signoff` timing, run 24 |
@@ -66,10 +66,10 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top utilization outside the slices | 52% | 19.4% routed (46,221.7 um2 of cells over 238,020.3 um2 of core outside the slices) | `make check-utilization`, run 24 `6_final` |
 ## Open items
 
-- The top meets the placed-timing limit (run 30: -7.2 ps, TNS -0.3 ns at SS; run 29: +2.6 ps) only with a setup repair in the placement step, and 251 pins exceed the 120 ps slew limit after placement, for the tree step's design repair (run 29's repair split the `wb_ready` tree and left slews up to 408 ps). 17 of run 30's 90 floorplan checks fail on 1,822 cells outside their regions, because the detailed placer runs with the regions down. Run 30's tree and global route ran (-317.9 ps setup and -205.3 ps hold after the tree, 128,529 overflow), not further. On the floorplan that the flow now builds (run 34), placement gives -17.3 ps, the tree -315.2 ps of setup and -293.3 ps of hold before repair, and the global route 39,280 overflow; 19 of its 92 floorplan checks fail on 1,204 cells outside their regions.
+- The top meets the placed-timing limit (run 30: -7.2 ps, TNS -0.3 ns at SS; run 29: +2.6 ps) only with a setup repair in the placement step, and 251 pins exceed the 120 ps slew limit after placement, for the tree step's design repair (run 29's repair split the `wb_ready` tree and left slews up to 408 ps). 17 of run 30's 90 floorplan checks fail on 1,822 cells outside their regions, because the detailed placer runs with the regions down. Run 30's tree and global route ran (-317.9 ps setup and -205.3 ps hold after the tree, 128,529 overflow), not further. On the floorplan that the flow now builds (run 35b), placement gives -16.7 ps (TNS -0.3 ns), the tree -272.0 ps of setup and -295.3 ps of hold before repair, and the global route 8,757 overflow; 18 of its 92 floorplan checks fail on 1,429 cells outside their regions.
 - The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
-- The top's router needs 43 GB of the machine's 47 for its first pass and one repair iteration (3.5 hours) and left 107,208 violations, three quarters of them in the coalescer's region at the spine centre. Run 29's global route, with less of M2 to M4 offered to it, shows the shortage instead (354,941 overflow, mostly on M6), and with run 23's derating it still overflows by 38,563 against run 23's 1,280, most of it where the coalescer, moved 75 um east to centre the rectangle, meets slice 6's store contribution; runs 31 to 34 brought the overflow down to 39,280 (strips for the centre merges, a 196 um spine, the coalescer spread evenly), and what remains over slice 6 is mostly the release line, which the centre release stage sends across the coalescer's region twice (run 35 moves that stage east of the coalescer; it was placed, at -16.7 ps, but its tree step hung on a region member that the placement step's repair had removed, a flow fault now fixed, so it has no global route).
-- Run 29's tree (the stock builder with the top's gate split, slice trunk and balancing) clocks the registers 905.5 ps after the pin on average with 228 ps between the earliest and the latest, which turns the placed +2.6 ps into -205.7 ps of setup and -238.2 ps of hold before any repair; the top needs its own trunk or H-tree.
+- The top's router needs 43 GB of the machine's 47 for its first pass and one repair iteration (3.5 hours) and left 107,208 violations, three quarters of them in the coalescer's region at the spine centre. Run 29's global route, with less of M2 to M4 offered to it, shows the shortage instead (354,941 overflow, mostly on M6); runs 31 to 35b brought the overflow on the same capacity down to 8,757 (strips for the centre merges, a 196 um spine, the coalescer spread evenly, and the release's centre stage east of the coalescer so that the release line no longer crosses it twice), which the flow now builds; what remains lies at the spine's edges under the inner columns' pins. No top on this floorplan is routed yet.
+- The top's tree (the stock builder with the top's gate split, slice trunk and balancing) clocks the registers about 1 ns after the pin, which turns a placed -16.7 ps into -272.0 ps of setup and -295.3 ps of hold before repair (run 35b). Read on run 34's tree (`runs/top_place.rst`, tree study), the insertion is mostly the tree builder's delay buffers, which pad the ungated registers to the depth of the gated branches (293 ps on the worst path), and small repeaters on the root run (243 ps); the worst setup path is a gate enable behind a gated launch. Clustering the gates locally (trial t1) takes 80 ps off the mean and 54 ps off the worst setup, but widens the spread. The top needs its own trunk, with the gates driven from a higher level of the tree.
 - Flat timing with both levels' routed netlists and SPEF (run 24 with slice pass 8) fails at SS and FF (setup -580.2 ps, hold -243.7 ps at SS, the store line into slice 0 -456.1 ps) and leaves 12,174 top drivers without parasitics, which the check counts as a failure (`runs/top_route.rst`); the kernel's out-of-memory killer had stopped the first two SS sessions while sign-off ran beside them.
 - The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them, 951 of the 961 violations of its timing ECO's reroute in one corner where the west store-data SRAM's pin edge meets the port band; that corner needs a partial placement blockage, which is not yet written.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
