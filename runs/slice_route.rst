@@ -258,3 +258,77 @@ The ECO's new and resized cells land in the corner that the router could not cle
 pass 8, so the reroute stalls there. The next slice pass needs a partial placement
 blockage in that corner, and the ECO must keep its new cells out of it; pass 8 stays the
 slice's database.
+
+Pass 9: the SRAM corner kept sparse
+-----------------------------------
+
+.. image:: images/slice_route_9.png
+
+Pass 9 keeps pass 8's settings and adds a partial placement blockage of its own in the west
+store-data SRAM column's lower corner over the west end of the ports (`SLICE_CORNER_X` = 25
+42, `SLICE_CORNER_HEIGHT` = 14 um above the core's lower edge, up to the SRAM's halo,
+`SLICE_CORNER_DENSITY` = 25%), with the port band starting east of it
+(`flow/scripts/slice_macros.tcl`: `slice macros: corner blockage x 25.000 to 42.000 um, y to
+14.540 um, at 25%`). It was rebuilt from macro placement (slice RTL of 599ba7c, same
+synthesis) in its own work folder (`build/flow/lsu_slice_p9`), the detailed route capped at
+20 iterations at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass 8
+     - pass 9
+   * - placed setup WNS at SS (ps), TNS (ns)
+     - -33.3, -1.16
+     - -25.8, -1.26
+   * - after the tree and its repair: setup (ps), hold buffers
+     - +3.0, 5,025
+     - +5.0, 5,368
+   * - global-route overflow
+     - 0
+     - 0 (M2 52.5%, M3 49.6%, M4 21.3%, M5 8.0%)
+   * - detailed-route violations by iteration
+     - 37,717, 7,447, 6,183, 642, 314, 221 ... 60 (12 iterations)
+     - 36,375, 6,722, 5,573, 380, 50, 38, 19, 19, 4 ... 2 (20 iterations)
+   * - route time, memory
+     - 73 minutes, 9 threads, 27.7 GB
+     - 63 minutes, 8 threads, 26.9 GB
+
+The corner is clear: the two violations left are M4 spacing at the top edge of each
+column's lower SRAM (`u_store_ram.u_ram_hi` with `ram_data[0]` at 33.664, 63.384 um, and
+`u_texel_ram.u_ram_hi` with `ram_data[0]` at 217.328, 63.384 um), where the upper SRAM's
+lowest pin (`rd_out[0]`, 0.048 um above its edge) sits against the lower SRAM's
+obstruction, since the two SRAMs of a column abut. Pass 8 had the same two among its 60.
+
+`signoff run signoff/lsu_slice.toml -D results=build/flow/lsu_slice_p9/results/asap7/lsu_slice/base
+--only timing,layout,logic,gatesim,decks -j 5` (build folder `signoff/slice-p9`, 29
+minutes)::
+
+    PASS  placement, size, structure, grid, crossings, equiv, macros, parasitics, corners,
+          exceptions, clocks, constrained, sdc, rtl, power, ir, gatesim (22 of 22), drc (3 of 3)
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row lsu_slice:lvs: remove the row
+    OPEN  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M4 2 ... at 33.664 63.384 um, ... at 217.328 63.384 um
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS -0.053691 ns (at least 0), u_store_path.lane_pack[3].slot_pack[1].beat_select[0]$_DFF_P_/QN to u_store_path.lane_pack[3].slot_pack[1].u_pack.stage_bits[15]$_DFF_P_/D; 129 of 20500 endpoints miss, by 1.264 ns in all
+    OPEN  electrical   6 of 13 items passed
+            fail slew/func/SS 159 pins over; worst place32848/A 0.1558 ns (at most 0.12)
+            fail port_buffers 1 ports meet logic with no buffer or pad between: scan_out[5]
+    figures: router_violations=2 drc_violations=0 power_mw=30.37 ir_drop_pct=0.308
+             hold_slack_ns=0.001532 setup_slack_ns=-0.053691 port_skew_ns=0.0321 clock_slew_ps=56.987
+
+LVS is now clean (its only failing item is the open-list row for pass 8's shorts, which no
+longer fails), hold passes at every corner (+1.5 ps at FF), and the routing check sees only
+the two SRAM-edge markers. Setup misses by 53.7 ps at SS on 129 endpoints (pass 8: 29.5 ps
+on 452) in the store path's packing stages, and 159 pins exceed the 120 ps data slew at SS,
+with no repair after the route.
+
+The project's own checks on pass 9's `6_final` with its SPEF (`build/checks/lsu_slice_p9`):
+utilization 52.4%, SLVT 9.3% and hold buffers 3.52% pass; the clock check measures 67.3 ps
+of skew at SS over its 1,760 port registers (limit 47 ps; 40.8 ps at FF) and 63.2 ps of
+clock transition at `clkbuf_3_5_0_clk_regs/A` (5 pins over 60 ps), while sign-off's own
+port-skew figure is 32.1 ps and its clocks check passes.
+The two checks count port registers differently; the project's check is the stricter and
+its miss stands.

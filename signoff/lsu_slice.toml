@@ -1,10 +1,14 @@
 include = "signoff/lsu_slice.limits.toml"
 design = "designs/lsu_slice.json"
 
+# the slice's results folder; another pass's folder with -D results=...
+[vars]
+results = "build/flow/lsu_slice/results/asap7/lsu_slice/base"
+
 [files]
-synth = "build/flow/lsu_slice/results/asap7/lsu_slice/base/1_2_yosys.v"
-odb = "build/flow/lsu_slice/results/asap7/lsu_slice/base/6_final.odb"
-gds = "build/flow/lsu_slice/results/asap7/lsu_slice/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

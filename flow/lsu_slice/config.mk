@@ -37,6 +37,16 @@ export SLICE_PIN_EDGE_BAND = 16
 export SLICE_PIN_EDGE_DENSITY = 50
 export SLICE_PORT_BAND = 8
 export SLICE_PORT_BAND_DENSITY = 40
+# the west SRAM column's lower corner over the west end of the ports (pass 9): x from and to, height
+# above the core's lower edge (um, up to the SRAM's halo, so that it meets the pin-edge band without
+# overlapping it), and the density kept there
+export SLICE_CORNER_X ?= 25 42
+export SLICE_CORNER_HEIGHT ?= 14
+export SLICE_CORNER_DENSITY ?= 25
+# gap between the two SRAMs of a column (um); pass 9 abutted them (0) and its only two router
+# violations lie at that edge. A gap of 0.54 um, with SLICE_CORNER_HEIGHT lowered to 13.4 to stay
+# under the lower SRAM's halo, is written but not yet run.
+export SLICE_SRAM_GAP ?= 0
 export SLICE_STRAP_WIDTH = 0.12
 export SLICE_STRAP_SPACING = 0.072
 export SLICE_STRAP_PITCH = 5.4

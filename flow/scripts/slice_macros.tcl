@@ -18,7 +18,10 @@ set sram_height [expr {[[[sram *u_store_ram?u_ram_lo] getMaster] getHeight] / do
 set west [expr {[$core xMin] / double($dbu)}]
 set east [expr {[$core xMax] / double($dbu) - $sram_width}]
 set upper [expr {[$core yMax] / double($dbu) - $sram_height}]
-set lower [expr {$upper - $sram_height}]
+# An optional gap between the two SRAMs of a column (SLICE_SRAM_GAP): the lowest pin of the upper
+# SRAM (rd_out[0], 0.048 um above its edge) sits against the lower SRAM's obstruction, and pass 9's
+# only two router violations were M4 spacing there, one in each column.
+set lower [expr {$upper - $sram_height - $::env(SLICE_SRAM_GAP)}]
 
 place_macro -macro_name [[sram *u_store_ram?u_ram_lo] getName] -location [list $west $upper] -orientation MY
 place_macro -macro_name [[sram *u_store_ram?u_ram_hi] getName] -location [list $west $lower] -orientation MY
@@ -49,6 +52,23 @@ foreach bterm [$block getBTerms] {
         lappend port_xs [[$bpin getBBox] xMin] [[$bpin getBBox] xMax]
     }
 }
-set blockage [odb::dbBlockage_create $block [tcl::mathfunc::min {*}$port_xs] [$core yMin] \
+set port_band_low [tcl::mathfunc::min {*}$port_xs]
+
+# the west store-data SRAM's corner over the port band
+# Pass 8 left its 60 router violations at x 31 to 35 um, y 4 to 11 um, and its timing ECO's reroute
+# 951 of 961 in x 25 to 40 um, y 5 to 20 um: the west end of the ports, under the SRAM column's
+# lower pin corner. That corner gets a sparser blockage of its own, from the core's lower edge up
+# to the SRAM's halo, and the port band starts east of it.
+if {[info exists ::env(SLICE_CORNER_X)] && $::env(SLICE_CORNER_X) ne ""} {
+    lassign $::env(SLICE_CORNER_X) corner_low corner_high
+    set corner_top [expr {[$core yMin] + round($::env(SLICE_CORNER_HEIGHT) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {round($corner_low * $dbu)}] [$core yMin] \
+                      [expr {round($corner_high * $dbu)}] $corner_top]
+    $blockage setMaxDensity $::env(SLICE_CORNER_DENSITY)
+    set port_band_low [expr {max($port_band_low, round($corner_high * $dbu))}]
+    puts [format "slice macros: corner blockage x %.3f to %.3f um, y to %.3f um, at %s%%" \
+        $corner_low $corner_high [expr {$corner_top / double($dbu)}] $::env(SLICE_CORNER_DENSITY)]
+}
+set blockage [odb::dbBlockage_create $block $port_band_low [$core yMin] \
                   [tcl::mathfunc::max {*}$port_xs] [expr {[$core yMin] + round($::env(SLICE_PORT_BAND) * $dbu)}]]
 $blockage setMaxDensity $::env(SLICE_PORT_BAND_DENSITY)
