@@ -50,7 +50,8 @@ slice-eco: slice-final
 	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=10 DETAILED_ROUTE_END_ITERATION=20 run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2 \
-		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SPLIT=clkbuf_0_clk_regs
+		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SPLIT=clkbuf_0_clk_regs \
+		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=u_load_path.extract_data\[4\]$$_DFF_P_'
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-finish
 
 slice-check:

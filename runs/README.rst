@@ -231,6 +231,33 @@ Slack is setup at SS unless named; hold at FF.
      - 39,280
      - not run
      - 1,204 cells outside their regions; die 1,085.616 by 461.160
+   * - `slice_route` pass 9 (a sparse corner under the west SRAM column)
+     - slice
+     - detailed route (20 iterations), GDS, `signoff` timing, layout, logic, gatesim, decks
+     - -25.8 placed; -53.7 routed (signoff, SS)
+     - -1.26 placed; -1.26 routed
+     - +1.5 at FF (signoff)
+     - 0
+     - 2 router violations; drc pass, lvs pass
+     - 86,483 cells, 52.4%
+   * - `slice_route` pass 9 with its timing ECO (the slice's current database)
+     - slice
+     - routed ECO (resumed after DRT-1231 with one flop moved), GDS, `signoff` as above
+     - -34.4 (signoff, SS)
+     - -0.85
+     - -0.9 at FF on 1 scan path (signoff)
+     - 
+     - 2 router violations; drc pass, lvs pass
+     - 86,716 cells, 52.5%
+   * - `slice_route` pass 10 (0.54 um between each column's SRAMs)
+     - slice
+     - global route
+     - -1.0 after the tree and its repair
+     - 
+     - +8.0 after the repair
+     - 0
+     - not run
+     - 
    * - `top_place` run 35 (run 34 with the release stage east of the coalescer)
      - top
      - detailed placement; tree step stopped (a region member removed by repair, now fixed)

@@ -332,3 +332,75 @@ clock transition at `clkbuf_3_5_0_clk_regs/A` (5 pins over 60 ps), while sign-of
 port-skew figure is 32.1 ps and its clocks check passes.
 The two checks count port registers differently; the project's check is the stricter and
 its miss stands.
+
+Timing ECO on pass 9
+--------------------
+
+The routed-database ECO (`flow/scripts/route_eco.tcl`, the `make slice-eco` settings: setup
+margin 5 ps, hold margin 2 ps, slew margin 10 ps, the root clock net split, port buffers,
+and the nets of the last route's violations rerouted) ran on pass 9 in the variant folder
+`eco` of its work folder. Its repair, on pass 9's SPEF::
+
+    worst slack max -53.7 / worst slack min 1.5 / tns max -1237.8     (before)
+    ECO: clock net clknet_0_clk_regs split, 4 of 8 loads to clkbuf_0_clk_regs_split
+    ECO: port scan_out[5] buffered by scan_out_5_port_buffer
+    slew: 157 buffers in 95 nets, 4 resized; setup: 330 resized, 233 pin swaps, WNS +5.052 ps
+    hold: 74 buffers, +2.054 ps
+    ECO: 525 cells new, resized or moved, 98474 removed, 1130 nets to reroute
+
+The first attempt was stopped by the kernel's out-of-memory killer (16.9 GB, beside run 35b's
+global route and pass 9's sign-off run); the second (10 threads, 30.7 GB) stopped in the
+router's third iteration::
+
+    [ERROR DRT-1231] Pin u_load_path.extract_data\[4\]$_DFF_P_/SE does not have access point
+
+The route was resumed from the saved repair (`5_4_route_eco_repaired.odb`) in a session of
+its own, with that flop moved 0.216 um west and the design legalized (0.4 um of movement in
+all), its nets routed again: 4,727, 627, 501, 5 and then 2 violations, the same two SRAM-edge
+markers as pass 9 (25 minutes, 28.2 GB), then fill, the final report and the GDS. The flow's
+ECO stage now does the same in one session (`ECO_NUDGE` in `make slice-eco`); that
+one-session form was checked to move the flop to the same place (140.346 um) and to
+legalize the same way, but has not been run through the route.
+
+`signoff run signoff/lsu_slice.toml -D results=build/flow/lsu_slice_p9/results/asap7/lsu_slice/eco
+--only timing,layout,logic,gatesim,decks -j 5` (build folder `signoff/slice-p9eco`)::
+
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.034433 ns (at least 0), u_store_path.lane_pack[1].slot_pack[1].beat_select[3]$_DFF_P_/QN to u_store_path.lane_pack[1].slot_pack[1].u_pack.stage_bits[12]$_DFF_P_/D; 86 of 20500 endpoints miss, by 0.8495 ns in all
+            fail hold/func/FF: -0.000928 ns (at least 0), u_load_path.extract_data[139]$_DFF_P_/QN to u_load_path.release_data[93]$_DFF_P_/SI; 1 of 20500 endpoints miss
+            fail hold/shift/FF: the same path
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst place29490/A 0.1221 ns (at most 0.12), stg_id[5] 0.1219 ns
+            fail slew/func/FF: 8 pins over; worst _072768_/A1 0.1233 ns (at most 0.12)
+            (and the same in shift)
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row lsu_slice:lvs: remove the row
+    OPEN  routing      5 of 6 items passed (the two SRAM-edge markers)
+    PASS  placement, size, structure, grid, crossings, equiv, macros, parasitics, corners,
+          exceptions, clocks, constrained, sdc, power, rtl, ir, gatesim (22 of 22), drc (3 of 3)
+    figures: router_violations=2 drc_violations=0 power_mw=30.39 ir_drop_pct=0.307
+             setup_slack_ns=-0.034433 hold_slack_ns=-0.000928 port_skew_ns=0.0364 clock_slew_ps=57.3
+    Elapsed 25:52 peak 10.7 GB
+
+The ECO takes setup from -53.7 ps on 129 endpoints to -34.4 ps on 86 (TNS -1.26 to -0.85 ns),
+the data slew from 159 pins over (155.8 ps) to 8 (123.3 ps), and buffers `scan_out[5]`; it
+costs 0.9 ps of hold on one scan path at FF, since its hold repair worked on pass 9's
+parasitics and the reroute moved them. The repair's own figures (+5.1 ps setup, +2.1 ps
+hold) were read before the reroute, so what it gains is worth about 19 ps of the 54 at SS;
+the failing setup paths are the store path's packing stages (`beat_select` to
+`u_pack.stage_bits`), as in pass 9.
+LVS stays clean (its failing item is the open list's stale pass-8 row, now removed), as do
+the DRC deck and gate-level simulation.
+
+The project's own checks on it (`build/checks/lsu_slice_p9eco`): utilization 52.5%, SLVT
+9.3% and hold buffers 3.56% pass; the clock check measures 74.2 ps of skew at the port
+registers at SS (31.2 ps at FF) and 61.0 ps of clock transition on 3 pins at SS (56.5 ps at
+FF, which passes), against sign-off's 36.4 ps port skew and 57.3 ps transition, which pass.
+
+Pass 9 with its ECO (`build/flow/lsu_slice_p9/results/asap7/lsu_slice/eco`) is the slice's
+current database. Not run on it: the slice's timing views, flat timing with the top, and the
+scan-shift simulation on its netlist (pass 8's figures stand for those).
+Pass 10 (a 0.54 um gap between the two SRAMs of each column, `SLICE_SRAM_GAP`, with the
+corner blockage kept under the lower SRAM's halo at 13.4 um) is placed and routed globally
+with no overflow (after the tree and its repair: setup -1.0 ps, hold +8.0 ps, 4,954 hold
+buffers), in `build/flow/lsu_slice_p10`; its detailed route has not run.

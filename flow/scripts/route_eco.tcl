@@ -137,6 +137,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Cells named in ECO_NUDGE move 0.216 um west before the route: on slice pass 9 the router stopped
+# in its third iteration with DRT-1231 on the scan-enable pin of one flop beside the ECO's new
+# cells (u_load_path.extract_data[4]), and routed to the end with that flop moved so. A moved cell
+# counts as changed below, so its nets are routed again.
+if {[env_var_exists_and_non_empty ECO_NUDGE]} {
+    set nudged {}
+    foreach name [split $::env(ECO_NUDGE)] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::warn FLW 10 "ECO: no instance $name to move"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x - round(0.216 * [$block getDbUnitsPerMicron])}] $y
+        lappend nudged $inst
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst $nudged {
+        utl::report "ECO: [$inst getName] moved to [$inst getLocation]"
+    }
+}
+
 # nets of the changed cells
 set changed_nets {}
 set changed 0

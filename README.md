@@ -7,7 +7,7 @@ It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_l
 
 The design is not signed off.
 It has had its first full pass at both levels, and the results are far from clean.
-The slice is routed to GDS (pass 8, `runs/slice_route.rst`) with 60 router violations left, and `signoff` has run on it group by group in both modes.
+The slice is routed to GDS (pass 9 with its timing ECO, `runs/slice_route.rst`) with 2 router violations left, where each column's two SRAMs abut, and `signoff` has run on it in both modes: LVS, DRC, gate-level simulation, clocks and constraints pass, setup misses by 34.4 ps and hold by 0.9 ps.
 The top is routed for the first time in run 24 (`runs/top_route.rst`): run 23's database (top RTL of 7bbec8d with the 44 scan chains of 9f9e9dc) went through the router alone, without the flow's Liberty and timing graph that had taken run 21 past the machine's memory, for its first pass and one repair iteration (3.5 hours, 43.3 GB), and then through fill, extraction and GDS.
 The router left 107,208 violations, three quarters of its report's markers in the coalescer's region at the spine centre, and no timing repair has run on the top, so it misses setup, hold and the clock limits by wide margins; `signoff` has run on it in both modes (figures below).
 RTL freeze is declared on the RTL that run 24 and slice pass 8 route (top RTL of commit 9f9e9dc, slice RTL of 599ba7c), with the outlines in `doc/specification.rst` (section Outlines).
@@ -39,19 +39,19 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | protocol models | no error | both pass | `make model` (earlier session) |
 | slice cells | about 28,000 (size bar 84,000) | 72,895 at synthesis | `slice_route` pass 8 `signoff` logic |
 | top's own cells | about 17,000 (size bar 51,000) | 111,139 at synthesis, missed | `runs/sizing.rst` |
-| slice utilization | 52% | 52.1% routed (46% at the floorplan) | `make check-utilization`, pass 8 |
-| slice placed setup WNS at SS | no worse than -47 ps | -33.3 ps | `slice_route` pass 8 |
-| slice routed setup / hold | at least 0 | -29.5 ps SS / -1.9 ps FF, missed | `signoff` timing, pass 8 |
-| slice slew | 120 ps data, 60 ps clock | 146 ps data (183 pins over), 66.0 ps clock, missed | `signoff` timing, `make check-clock`, pass 8 |
-| slice clock skew at port registers | 47 ps (5% of the period) | 55.5 ps, missed | `make check-clock`, pass 8 |
+| slice utilization | 52% | 52.5% routed (46% at the floorplan) | `make check-utilization`, pass 9 with its ECO |
+| slice placed setup WNS at SS | no worse than -47 ps | -25.8 ps (pass 8: -33.3 ps) | `slice_route` pass 9 |
+| slice routed setup / hold | at least 0 | -34.4 ps SS (86 endpoints) / -0.9 ps FF (1 scan path), missed (pass 9 before its ECO: -53.7 ps / +1.5 ps) | `signoff` timing, pass 9 with its ECO |
+| slice slew | 120 ps data, 60 ps clock | 123.3 ps data (8 pins over), 61.0 ps clock at SS (3 pins), missed | `signoff` timing, `make check-clock`, pass 9 with its ECO |
+| slice clock skew at port registers | 47 ps (5% of the period) | 74.2 ps at SS, 31.2 ps at FF, missed (sign-off's port skew: 36.4 ps, passes) | `make check-clock`, pass 9 with its ECO |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps | `slice_pass_5` |
-| slice routing, DRC, LVS | clean | 60 router violations; drc pass; lvs 8 shorts | `signoff`, pass 8 |
-| slice IR drop, power | 5% | ir pass, 30.2 mW | `signoff` layout, pass 8 |
-| slice gate-level simulation | all pass | 22 of 22 | `signoff` gatesim, pass 8 |
+| slice routing, DRC, LVS | clean | 2 router violations (M4 spacing at the SRAMs' shared edge), missed; drc pass; lvs pass (pass 8: 60 violations, 8 shorts) | `signoff`, pass 9 with its ECO |
+| slice IR drop, power | 5% | ir pass (0.31%), 30.4 mW | `signoff` layout, pass 9 with its ECO |
+| slice gate-level simulation | all pass | 22 of 22 | `signoff` gatesim, pass 9 with its ECO (and pass 8) |
 | scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 44 of 928 or 929 and one of 43 | `make check-scan-shift`, slice pass 8, top run 24 |
 | scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 8 `6_final`); top with the slices: 118,506 of 118,506 through 141 chains, cone of the chains simulated | `make check-scan-shift`, top run 24 `6_final` with slice pass 8 |
-| SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, slice pass 8, top run 24 `6_final` |
-| hold-buffer area | under 8% | slice 3.32%; top 0.00% (no hold repair ran at the top) | `make check-hold-buffers`, slice pass 8, top run 24 `6_final` |
+| SLVT share | at most 25% a level | slice 9.3%; top 0.0% | `make check-vt-mix`, slice pass 9 with its ECO, top run 24 `6_final` |
+| hold-buffer area | under 8% | slice 3.56%; top 0.00% (no hold repair ran at the top) | `make check-hold-buffers`, slice pass 9 with its ECO, top run 24 `6_final` |
 | top placed setup WNS at SS | no worse than -47 ps | -7.2 ps, TNS -0.3 ns, no endpoint below -47 ps (run 35b on the floorplan that the flow now builds: -16.7 ps, TNS -0.3 ns; run 29 with the rectangle centred: +2.6 ps, but 3.7 times the congested bins at the coalescer; run 23 on the frozen RTL: -408.0 ps, 628 endpoints below -47 ps); 251 pins over the slew limit after placement | `top_place` run 30 (RTL of f51c66a, setup repair in placement) |
 | top clock tree | 60 ps transition, 47 ps skew | routed: `clk` skew at the port registers 274.1 ps at SS and 186.8 ps at FF, insertion 819.7 to 1,093.7 ps (mean 973.4) at SS, clock transition 337.1 ps (522 pins over), missed | `make check-clock`, run 24 `6_final` with its SPEF |
 | top global route | no overflow | 8,757 after 5 extra iterations with M2 to M4 derated (3,625 on M6), missed; most of what remains lies at the spine's edges under the inner columns' pins (run 34, with the release stage at the span's west end: 39,280; run 30: 128,529; run 23 with a lighter derating: 1,280) | `top_place` run 35b |
@@ -71,7 +71,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The top's router needs 43 GB of the machine's 47 for its first pass and one repair iteration (3.5 hours) and left 107,208 violations, three quarters of them in the coalescer's region at the spine centre. Run 29's global route, with less of M2 to M4 offered to it, shows the shortage instead (354,941 overflow, mostly on M6); runs 31 to 35b brought the overflow on the same capacity down to 8,757 (strips for the centre merges, a 196 um spine, the coalescer spread evenly, and the release's centre stage east of the coalescer so that the release line no longer crosses it twice), which the flow now builds; what remains lies at the spine's edges under the inner columns' pins. No top on this floorplan is routed yet.
 - The top's tree (the stock builder with the top's gate split, slice trunk and balancing) clocks the registers about 1 ns after the pin, which turns a placed -16.7 ps into -272.0 ps of setup and -295.3 ps of hold before repair (run 35b). Read on run 34's tree (`runs/top_place.rst`, tree study), the insertion is mostly the tree builder's delay buffers, which pad the ungated registers to the depth of the gated branches (293 ps on the worst path), and small repeaters on the root run (243 ps); the worst setup path is a gate enable behind a gated launch. Clustering the gates locally (trial t1) takes 80 ps off the mean and 54 ps off the worst setup, but widens the spread. The top needs its own trunk, with the gates driven from a higher level of the tree.
 - Flat timing with both levels' routed netlists and SPEF (run 24 with slice pass 8) fails at SS and FF (setup -580.2 ps, hold -243.7 ps at SS, the store line into slice 0 -456.1 ps) and leaves 12,174 top drivers without parasitics, which the check counts as a failure (`runs/top_route.rst`); the kernel's out-of-memory killer had stopped the first two SS sessions while sign-off ran beside them.
-- The slice misses setup by 29.5 ps and hold by 1.9 ps (2 scan paths), data slew (146 ps) and clock skew and transition (55.5 ps, 66.0 ps), and has 60 router violations with 8 LVS shorts at them, 951 of the 961 violations of its timing ECO's reroute in one corner where the west store-data SRAM's pin edge meets the port band; that corner needs a partial placement blockage, which is not yet written.
+- The slice (pass 9 with its timing ECO) misses setup by 34.4 ps (86 endpoints in the store path's packing stages) and hold by 0.9 ps (1 scan path), data slew (123.3 ps, 8 pins) and, by the project's own clock check, clock skew and transition at SS (74.2 ps, 61.0 ps), and has 2 router violations where each column's upper SRAM's lowest pin meets the lower SRAM. Pass 9's sparse corner cleared pass 8's stuck corner (60 violations, 8 LVS shorts); its ECO's route stopped once on a pin without an access point and went through with that flop moved a little, which the flow's ECO stage now does. Pass 10 (a 0.54 um gap between the SRAMs) is placed and routed globally, not yet routed in detail. The slice's timing views, flat timing and the scan-shift simulation are still those of pass 8.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 24 of 30 on f51c66a (limit 85%); none of the six survivors changes a port under allowed inputs by bench runs on mutated copies, two of them and two control survivors are proved so on their modules by k-induction in a scratch area that is not in the repository, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
 - The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
@@ -84,7 +84,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 
 The RTL is frozen at the state that the first full pass routed: the top RTL of commit 9f9e9dc (run 24) and the slice RTL of commit 599ba7c (pass 8).
 The outlines are those of `doc/specification.rst`, section Outlines: the slice's die is 250.992 by 110.700 um (core 0.432, 0.540 to 250.560, 110.160), the top's die 1,089.504 by 423.900 um (core 0.432, 0.540 to 1,089.072, 423.360).
-At the 52% utilization target the slice keeps its die of 27,784.8 um2, since it is routed at 52.1%, and the top's cells would need a core of about 311,167 um2 against its 460,298.8.
+At the 52% utilization target the slice keeps its die of 27,784.8 um2, since it is routed at 52.1% (pass 8) and 52.5% (pass 9 with its ECO), and the top's cells would need a core of about 311,167 um2 against its 460,298.8.
 A later RTL change needs a reason from a report, a review or a failing test.
 The first such change is the third round of top RTL changes (commit e76d61e), for the paths that run 23's tree left, followed by the rounds of commits 78d6137, 5b1c3b4 and f51c66a for the placed paths of runs 25, 26 and 28 (`runs/top_place.rst`).
 Runs 26 to 29 place the top on a die of 1,089.072 by 425.250 um, since its bands follow the units' synthesized area; the outline above stays that of the routed run 24 until the top is routed again.
