@@ -390,7 +390,9 @@ hold) were read before the reroute, so what it gains is worth about 19 ps of the
 the failing setup paths are the store path's packing stages (`beat_select` to
 `u_pack.stage_bits`), as in pass 9.
 LVS stays clean (its failing item is the open list's stale pass-8 row, now removed), as do
-the DRC deck and gate-level simulation.
+the DRC deck and gate-level simulation. With that row removed, `--only lvs,slack,electrical`
+on the same database (build folder `signoff/slice-p9eco-rows`) gives lvs PASS 7 of 7 and
+slack and electrical OPEN under their rows.
 
 The project's own checks on it (`build/checks/lsu_slice_p9eco`): utilization 52.5%, SLVT
 9.3% and hold buffers 3.56% pass; the clock check measures 74.2 ps of skew at the port
