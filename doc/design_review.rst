@@ -101,6 +101,8 @@ the README, or says that it has not run yet.
      - slice passes 2 to 4 overflowed (offset table clock trees, pins under the SRAM
        columns), not at the SRAM pin edges; pass 8 routed with no global-route overflow and
        60 detailed-route violations at the west end of the port band, none at the SRAM pin
+       edges; pass 9 (a sparse corner there) and its timing ECO route with 2 violations,
+       where each column's upper SRAM's lowest pin meets the lower SRAM, none at the pin
        edges (`runs/slice_route.rst`)
    * - R10
      - A texel SRAM accessed every cycle drew about 3.9 mW, over the 3.5 mW budget.
