@@ -14,7 +14,7 @@ RTL freeze is declared on the RTL that run 24 and slice pass 8 route (top RTL of
 The changes after the freeze have their reasons in the placed paths of runs 23 to 28 (`runs/top_place.rst`): four rounds of top RTL changes and a placement step that repairs setup against the functional constraints take the top's placed WNS at SS from -408.0 ps (run 23) to +2.6 ps with no failing endpoint (run 29, top RTL of commit f51c66a), and to -7.2 ps with no endpoint below -47 ps on the current floorplan (run 30, commit 316000a), which keeps the coalescer off slice 6's store contribution.
 Runs 31 to 35b reshape the top's floorplan for routing, each judged at its global route (`runs/top_place.rst`): with the second merge of each row as a strip along its spine edge (run 32), a spine of 196 um instead of 160 um (run 33, die 1,085.616 by 461.160 um), the coalescer's cells spread evenly over its region (run 34) and the release's centre stage east of the coalescer (run 35b), the overflow falls from run 30's 128,529 to 8,757, with the placed WNS at -16.7 ps (TNS -0.3 ns); the flow's defaults now build run 35b's floorplan.
 Run 29 went on through its clock tree and global route, not further: the tree's spread turns the placed slack into -205.7 ps before repair, and the global route, offered less of M2 to M4 than before, reports 354,941 overflow around the coalescer and the centre columns' store contributions (open items).
-The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 35 that of f51c66a (unchanged since), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `make ci` passes in a fresh clone of commit d552605 (14 minutes).
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 35b that of f51c66a (unchanged since), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `make ci` passes in a fresh clone of commit 844513f with an empty environment (14 minutes 19 seconds).
 
 ![cheadle_lsu](runs/images/top_route_24.png)
 
