@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-place-from-synth top-place-from-iop top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-clean
+.PHONY: top-place-from-synth top-place-from-iop top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -110,6 +110,16 @@ top-report:
 		RUN_LOG_NAME_STEM=top_report_$(TOP_REPORT_STAGE) TOP_REPORT_STAGE=$(TOP_REPORT_STAGE) \
 		TOP_REPORT_DIR=$(TOP_REPORT_DIR) \
 		TOP_REPORT_SDC=$(TOP_PROJECT_DIR)/flow/constraints/cheadle_lsu_func.sdc
+
+# tree study of a saved stage at SS: paths, failing endpoints, clock arrivals (TOP_STUDY_DIR)
+TOP_STUDY_STAGE ?= 4_cts
+TOP_STUDY_DIR ?= $(TOP_PROJECT_DIR)/build/top/tree-$(TOP_VARIANT)
+top-tree-study:
+	$(TOP_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/top_tree_study.tcl \
+		RUN_LOG_NAME_STEM=tree_study_$(TOP_STUDY_STAGE) TOP_REPORT_STAGE=$(TOP_STUDY_STAGE) \
+		TOP_REPORT_DIR=$(TOP_STUDY_DIR) SIGNOFF_MODE=func \
+		TOP_REPORT_SDC=$(TOP_PROJECT_DIR)/flow/constraints/cheadle_lsu_func.sdc
+	python3 $(TOP_PROJECT_DIR)/flow/scripts/tree_arrivals.py $(TOP_STUDY_DIR)/arrivals.tsv > $(TOP_STUDY_DIR)/arrivals_summary.txt
 
 # supply bumps for sign-off's drop analysis, from the top's power grid
 top-bumps:

@@ -1,5 +1,9 @@
 # gated branches
-source [file join [file dirname [info script]] slice_gate_balance.tcl]
+if {[env_var_equals TOP_TREE_BALANCE 1]} {
+    source [file join [file dirname [info script]] top_tree_balance.tcl]
+} else {
+    source [file join [file dirname [info script]] slice_gate_balance.tcl]
+}
 
 # slice clock pins
 # Each slice's registers should be clocked at the register mean, so its pin at the mean less the

@@ -1,9 +1,14 @@
 # port budgets from the built tree
+# Wires are estimated before the constraints are read, since the port budgets refer to the
+# register nearest the mean arrival, which is chosen as the constraints are read.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_TIMING_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TOP_TIMING_SDC)
 
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_slew.tcl]
+if {[env_var_equals TOP_TREE_BALANCE 1]} {
+    source [file join [file dirname $::env(POST_CTS_TCL)] top_root_run.tcl]
+}
 source [file join [file dirname $::env(POST_CTS_TCL)] top_slice_trunk.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] top_clock_balance.tcl]
 report_clock_skew -setup
@@ -21,6 +26,15 @@ report_tns
 if {[env_var_equals TOP_REPAIR_TIMING 1]} {
     repair_timing_helper -setup
     report_worst_slack -max
+    report_tns
+}
+# hold, with TOP_REPAIR_HOLD = 1, on a tree balanced by top_tree_balance.tcl
+if {[env_var_equals TOP_REPAIR_HOLD 1]} {
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_timing_helper -hold
+    puts "hold repair: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] instances added"
+    report_worst_slack -max
+    report_worst_slack -min
     report_tns
 }
 detailed_placement
