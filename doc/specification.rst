@@ -543,11 +543,18 @@ insertion delay from its timing view.
 Inside a slice the SRAM clock pins are driven about 50 ps ahead of the registers that
 feed them, so the SRAM input hold (50 ps) is met mostly by skew.
 The flow gets this lead by moving each SRAM pair's clock gate up the built tree.
-It also puts buffers ahead of each clock gate whose registers the tree builder left more
-than 12 ps before the mean arrival, because the builder balances the free branch to the
-deepest gated branch and leaves small gated branches early.
+In the slice it also puts buffers ahead of each clock gate whose registers the tree builder
+left more than 12 ps before the mean arrival, because the builder balances the free branch
+to the deepest gated branch and leaves small gated branches early.
+At the top the builder's balancing is off: it builds one tree over the clock gates and the
+ungated registers, and each group of registers (those below one gate, or the ungated
+registers on one net of the tree) then takes delay buffers ahead of it up to the 80th
+percentile of the group means, since the builder's own padding put about 1 ns of insertion
+on every register, and the 5% early and late derating on that much clock path cost the
+port paths about 100 ps.
 Each clock port drives a repeater placed beside its pin, which carries the port's net to
-the tree's root, because sign-off drives the port with a small buffer.
+the tree's root, because sign-off drives the port with a small buffer; at the top the
+repeaters that the builder adds along that net are BUFx16f.
 Clock drivers whose load pins exceed 52 ps of transition at SS are upsized in up to three
 rounds, which leaves 8 ps of margin to the 60 ps clock limit before routing.
 Small register groups that load together share a gate with a select per entry, as the

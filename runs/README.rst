@@ -251,13 +251,13 @@ Slack is setup at SS unless named; hold at FF.
      - 86,716 cells, 52.5%
    * - `slice_route` pass 10 (0.54 um between each column's SRAMs)
      - slice
-     - global route
-     - -1.0 after the tree and its repair
-     - 
-     - +8.0 after the repair
+     - detailed route (converged in 10 iterations), GDS, `signoff` timing, layout, logic, gatesim, decks
+     - -1.0 after the tree and its repair; -30.0 routed (signoff, SS, 182 endpoints)
+     - -1.31 routed
+     - -1.7 at FF on 2 port paths (signoff)
      - 0
-     - not run
-     - 
+     - 0 router violations; drc pass, lvs pass
+     - 85,970 cells, 52.2%
    * - `top_place` run 35 (run 34 with the release stage east of the coalescer)
      - top
      - detailed placement; tree step stopped (a region member removed by repair, now fixed)
@@ -285,6 +285,15 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - not run
      - register mean 1,044.8 ps (t1: 964.4), 5% to 95% 62.5 ps (t1: 80.4)
+   * - `top_place` tree trials c1 to c9 on run 35b's placement
+     - top
+     - clock tree, read at SS alone
+     - -280.7 (run 35b's tree, read anew); c8: -297.4; c9: -287.9
+     - -166.0; c8: -101.8; c9: -97.4
+     - -289.1; c8: -173.5; c9: -185.7 (at SS)
+     - 
+     - not run
+     - c8: register mean 897.1 ps, 5% to 95% 72.5 ps, 4,353 delay buffers
    * - `top_route` run 24 (run 23's global route, router alone)
      - top
      - detailed route (first pass and one repair iteration), fill, final report, GDS,

@@ -402,7 +402,44 @@ FF, which passes), against sign-off's 36.4 ps port skew and 57.3 ps transition, 
 Pass 9 with its ECO (`build/flow/lsu_slice_p9/results/asap7/lsu_slice/eco`) is the slice's
 current database. Not run on it: the slice's timing views, flat timing with the top, and the
 scan-shift simulation on its netlist (pass 8's figures stand for those).
-Pass 10 (a 0.54 um gap between the two SRAMs of each column, `SLICE_SRAM_GAP`, with the
-corner blockage kept under the lower SRAM's halo at 13.4 um) is placed and routed globally
-with no overflow (after the tree and its repair: setup -1.0 ps, hold +8.0 ps, 4,954 hold
-buffers), in `build/flow/lsu_slice_p10`; its detailed route has not run.
+
+Pass 10: a gap between each column's SRAMs
+------------------------------------------
+
+Pass 10 keeps pass 9's settings and leaves 0.54 um between the two SRAMs of each column
+(`SLICE_SRAM_GAP` = 0.54), so that the upper SRAM's lowest pin no longer meets the lower
+SRAM's obstruction, with the corner blockage kept under the lower SRAM's halo
+(`SLICE_CORNER_HEIGHT` = 13.4 um), both on make's command line in the work folder
+`build/flow/lsu_slice_p10` (the configuration's defaults stay pass 9's). Placement, tree and
+global route: no overflow; after the tree and its repair setup -1.0 ps, hold +8.0 ps, 4,954
+hold buffers.
+
+The detailed route (8 threads, 20 iterations allowed) converged in its tenth iteration, in
+1 hour 5 minutes at 26.9 GB::
+
+    violations after each iteration: 36858 6676 5829 444 133 72 22 22 3 0
+
+`signoff run signoff/lsu_slice.toml -D results=build/flow/lsu_slice_p10/results/asap7/lsu_slice/base
+--only timing,layout,logic,gatesim,decks -j 5` (build folder `signoff/slice-p10`, 26 minutes,
+10.5 GB)::
+
+    PASS  placement, size, structure, crossings, equiv, grid, lvs (7 of 7), parasitics, corners,
+          macros, exceptions, clocks, constrained, sdc, power, ir, rtl, gatesim (22 of 22), drc (3 of 3)
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row lsu_slice:routing: remove the row
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.029956 ns (at least 0), u_store_path.lane_pack[3].slot_pack[1].beat_select[1]$_DFF_P_/QN
+                 to u_store_path.lane_pack[3].slot_pack[1].u_pack.stage_bits[16]$_DFF_P_/D; 182 of 20500 endpoints miss, by 1.312 ns in all
+            fail hold/func/FF: -0.001654 ns (at least 0), rel_id[4] to u_load_path.release_id[4]$_DFF_P_/D; 2 of 20500 endpoints miss
+            fail hold/shift/FF: the same
+    OPEN  electrical   6 of 13 items passed
+            fail slew/func/SS: 134 pins over; worst _114472_/B1 0.1422 ns (at most 0.12)
+            fail slew/func/TT: 15 pins over; slew/func/FF: 18 pins over (and the same in shift)
+            fail port_buffers: scan_out[5]
+    figures: power_mw=30.426 setup_slack_ns=-0.029956 hold_slack_ns=-0.001654
+
+The router's work is done: no violation, LVS and the DRC deck clean, and the routing check's
+only failing item is the open list's row for pass 9's two SRAM-edge markers, which no longer
+fail. Before any ECO, pass 10 misses setup by 30.0 ps at SS (182 endpoints, the same packing
+stages), hold by 1.7 ps on two port paths at FF, and the data slew on 134 pins at SS.
+

@@ -168,7 +168,7 @@ for {set round 1} {$round <= 2} {incr round} {
             }
         } elseif {$kind eq "gate" && $mean > $target + $tolerance + 10e-12} {
             set name [$handle getName]
-            if {[dict exists $hopped $name] && [dict get $hopped $name] >= $max_hops} continue
+            if {$max_hops < 1 || ([dict exists $hopped $name] && [dict get $hopped $name] >= $max_hops)} continue
             set clock_pin [$handle findITerm CLK]
             set driver [[$clock_pin getNet] getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
