@@ -51,7 +51,7 @@ slice-eco: slice-final
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2 \
 		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SPLIT=clkbuf_0_clk_regs \
-		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=u_load_path.extract_data\[4\]$$_DFF_P_'
+		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=u_store_path.sc_data\[489\]$$_DFF_P_ lane_address\[3\].u_address.product_low\[3\]$$_DFF_P_'
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-finish
 
 slice-check:

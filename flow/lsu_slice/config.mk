@@ -41,12 +41,12 @@ export SLICE_PORT_BAND_DENSITY = 40
 # above the core's lower edge (um, up to the SRAM's halo, so that it meets the pin-edge band without
 # overlapping it), and the density kept there
 export SLICE_CORNER_X ?= 25 42
-export SLICE_CORNER_HEIGHT ?= 14
+export SLICE_CORNER_HEIGHT ?= 13.4
 export SLICE_CORNER_DENSITY ?= 25
-# gap between the two SRAMs of a column (um); pass 9 abutted them (0) and its only two router
-# violations lie at that edge. A gap of 0.54 um, with SLICE_CORNER_HEIGHT lowered to 13.4 to stay
-# under the lower SRAM's halo, is written but not yet run.
-export SLICE_SRAM_GAP ?= 0
+# gap between the two SRAMs of a column (um); pass 9 abutted them (0, with a corner height of 14)
+# and its only two router violations lay at that edge. Pass 10, with 0.54 um and the corner lowered
+# to 13.4 um to stay under the lower SRAM's halo, routed with none.
+export SLICE_SRAM_GAP ?= 0.54
 export SLICE_STRAP_WIDTH = 0.12
 export SLICE_STRAP_SPACING = 0.072
 export SLICE_STRAP_PITCH = 5.4

@@ -189,35 +189,20 @@ foreach net [dict values $changed_nets] {
 }
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco_repaired.odb
-# The route can stop with DRT-1231 on a pin of a cell that the repair did not touch (pass 9:
-# a flop's scan enable; pass 10: a scan enable, then a scan input of another flop after the first
-# had moved). Each time, the cell named moves 0.216 um west, the design is legalized, the wires of
-# its nets go, and the route starts again, up to ECO_ROUTE_RETRIES times.
-set retries [expr {[env_var_exists_and_non_empty ECO_ROUTE_RETRIES] ? $::env(ECO_ROUTE_RETRIES) : 3}]
-for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= $retries || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
-        error $message
+# The route can stop with DRT-1231 on a pin of a cell that the repair did not touch (pass 9: a
+# flop's scan enable; pass 10: a scan enable, then a scan input of another flop once the first had
+# moved). The stage then stops and names the cell for ECO_NUDGE. Moving the cell and routing again
+# in the same session was tried on pass 10: the router started over on every net (37,090
+# violations after its first iteration) and stayed at 629 for 16 iterations.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+        utl::error FLW 21 "ECO: the route stopped on DRT-1231 at $name; add it to ECO_NUDGE and run the stage again"
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "ECO: DRT-1231 names $name, which is not in the design" }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x - round(0.216 * [$block getDbUnitsPerMicron])}] $y
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    utl::report "ECO: route stopped on DRT-1231 at $name, which moved to [$inst getLocation]; route again"
+    error $message
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -69,7 +69,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The top meets the placed-timing limit (run 30: -7.2 ps, TNS -0.3 ns at SS; run 29: +2.6 ps) only with a setup repair in the placement step, and 251 pins exceed the 120 ps slew limit after placement, for the tree step's design repair (run 29's repair split the `wb_ready` tree and left slews up to 408 ps). 17 of run 30's 90 floorplan checks fail on 1,822 cells outside their regions, because the detailed placer runs with the regions down. Run 30's tree and global route ran (-317.9 ps setup and -205.3 ps hold after the tree, 128,529 overflow), not further. On the floorplan that the flow now builds (run 35b), placement gives -16.7 ps (TNS -0.3 ns), the tree -272.0 ps of setup and -295.3 ps of hold before repair, and the global route 8,757 overflow; 18 of its 92 floorplan checks fail on 1,429 cells outside their regions.
 - The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
 - The top's router needs 43 GB of the machine's 47 for its first pass and one repair iteration (3.5 hours) and left 107,208 violations, three quarters of them in the coalescer's region at the spine centre. Run 29's global route, with less of M2 to M4 offered to it, shows the shortage instead (354,941 overflow, mostly on M6); runs 31 to 35b brought the overflow on the same capacity down to 8,757 (strips for the centre merges, a 196 um spine, the coalescer spread evenly, and the release's centre stage east of the coalescer so that the release line no longer crosses it twice), which the flow now builds; what remains lies at the spine's edges under the inner columns' pins. No top on this floorplan is routed yet.
-- The top's tree (the stock builder with the top's gate split, slice trunk and balancing) clocks the registers about 1 ns after the pin, which turns a placed -16.7 ps into -272.0 ps of setup and -295.3 ps of hold before repair (run 35b). Read on run 34's tree (`runs/top_place.rst`, tree study), the insertion is mostly the tree builder's delay buffers, which pad the ungated registers to the depth of the gated branches (293 ps on the worst path), and small repeaters on the root run (243 ps); the worst setup path is a gate enable behind a gated launch. Clustering the gates locally (trial t1) takes 80 ps off the mean and 54 ps off the worst setup, but widens the spread. The top needs its own trunk, with the gates driven from a higher level of the tree.
+- The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree from -166.0 ns to -89.3 ns (run 37). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, where the tree's last level with buffers 120 um apart drives leaf buffers over 125 um; the default went back to 60 um (run 37). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Less insertion is the next lever for the port paths.
 - Flat timing with both levels' routed netlists and SPEF (run 24 with slice pass 8) fails at SS and FF (setup -580.2 ps, hold -243.7 ps at SS, the store line into slice 0 -456.1 ps) and leaves 12,174 top drivers without parasitics, which the check counts as a failure (`runs/top_route.rst`); the kernel's out-of-memory killer had stopped the first two SS sessions while sign-off ran beside them.
 - The slice (pass 9 with its timing ECO) misses setup by 34.4 ps (86 endpoints in the store path's packing stages) and hold by 0.9 ps (1 scan path), data slew (123.3 ps, 8 pins) and, by the project's own clock check, clock skew and transition at SS (74.2 ps, 61.0 ps), and has 2 router violations where each column's upper SRAM's lowest pin meets the lower SRAM. Pass 9's sparse corner cleared pass 8's stuck corner (60 violations, 8 LVS shorts); its ECO's route stopped once on a pin without an access point and went through with that flop moved a little, which the flow's ECO stage now does. Pass 10 (a 0.54 um gap between the SRAMs) is placed and routed globally, not yet routed in detail. The slice's timing views, flat timing and the scan-shift simulation are still those of pass 8.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
