@@ -617,7 +617,8 @@ The slice's long side and its pin edge face the spine.
      - north edge at the centre channel
 
 Inside a slice the SRAMs stand in two columns at the short ends, two stacked in each
-with 0.54 um between them (94.14 um), flush with the edge away from the spine: the store-data pair at the west end
+with 0.528 um between them (94.128 um; `SLICE_SRAM_GAP` 0.54 on the macro grid), flush with
+the edge away from the spine: the store-data pair at the west end
 (pins facing east) and the texel pair at the east end (pins facing west).
 Lane logic fills the middle.
 A band of about 15 um between the SRAMs and the spine edge carries the slice pins (M3

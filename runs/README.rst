@@ -294,6 +294,33 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - not run
      - c8: register mean 897.1 ps, 5% to 95% 72.5 ps, 4,353 delay buffers
+   * - `top_place` run 36 (the rebuilt tree, buffers 120 um apart, setup and hold repair; the flow's default)
+     - top
+     - clock tree with repair; global route stopped before it began
+     - -297.1 after the tree; -158.6 after repair (tree step); -162.4 (tree study, SS)
+     - -96.9 after the tree; -80.1 after repair (study)
+     - -123.7 after repair (tree step); -125.2 at SS (study), 2,786 endpoints
+     - 
+     - not run
+     - 38,035 hold buffers (5.46%); clock check skew 109.9 ps SS, transition 337.3 ps
+   * - `top_place` run 37 (as run 36, buffers 60 um apart)
+     - top
+     - clock tree with repair, global route
+     - -313.1 after the tree; -154.1 after repair (tree step); -167.6 (study, SS)
+     - -89.3 after the tree; -107.3 after repair (study)
+     - -162.4 after repair (tree step); -151.8 at SS (study), 3,033 endpoints
+     - see `runs/top_place.rst`
+     - not run
+     - 36,467 hold buffers (5.25%); clock check skew 98.0 ps SS, transition 337.3 ps
+   * - `slice_route` pass 10 timing ECO, three attempts
+     - slice
+     - routed ECO: stopped twice on DRT-1231, third (retry in session) stuck at 629 violations
+     - -30.0 before it
+     - 
+     - 
+     - 
+     - 629 (not used)
+     - 
    * - `top_route` run 24 (run 23's global route, router alone)
      - top
      - detailed route (first pass and one repair iteration), fill, final report, GDS,

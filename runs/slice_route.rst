@@ -406,6 +406,8 @@ scan-shift simulation on its netlist (pass 8's figures stand for those).
 Pass 10: a gap between each column's SRAMs
 ------------------------------------------
 
+.. image:: images/slice_route_10.png
+
 Pass 10 keeps pass 9's settings and leaves 0.54 um between the two SRAMs of each column
 (`SLICE_SRAM_GAP` = 0.54), so that the upper SRAM's lowest pin no longer meets the lower
 SRAM's obstruction, with the corner blockage kept under the lower SRAM's halo
@@ -443,3 +445,47 @@ only failing item is the open list's row for pass 9's two SRAM-edge markers, whi
 fail. Before any ECO, pass 10 misses setup by 30.0 ps at SS (182 endpoints, the same packing
 stages), hold by 1.7 ps on two port paths at FF, and the data slew on 134 pins at SS.
 
+
+Timing ECO on pass 10, three attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (`flow/scripts/route_eco.tcl` with the `make slice-eco` settings, 8 threads) ran
+three times on pass 10's routed database, in the variant folder `eco` of its work folder. Its
+repair was the same each time (from pass 10's SPEF: setup -30.0 ps, hold -2.3 ps, TNS -1.52 ns;
+155 slew buffers, the root clock net split, `scan_out[5]` and `scan_out[6]` buffered, 489 cells
+new, resized or moved, 1,054 nets to reroute); its route was not:
+
+- First attempt: the router stopped in its first iteration (20 minutes, 28.9 GB)::
+
+      [ERROR DRT-1231] Pin u_store_path.sc_data\[489\]$_DFF_P_/SE does not have access point
+
+- Second, with that flop in `ECO_NUDGE` (moved 0.216 um west): 4,775 and then 629 violations,
+  then the router stopped in its third iteration (30 minutes, 29.6 GB)::
+
+      [ERROR DRT-1231] Pin lane_address\[3\].u_address.product_low\[3\]$_DFF_P_/SI does not have access point
+
+- Third, with a retry in the same session that moved the named cell, legalized and routed
+  again: the second route started over on every net (37,090 violations after its first
+  iteration, as many as a route from scratch), came down to 629 and stayed there for its last
+  16 iterations (1 hour 32 minutes in all). That result was not used, and its sign-off run was
+  stopped.
+
+The ECO stage now stops on DRT-1231 and names the cell for `ECO_NUDGE` (FLW-0021), and
+`make slice-eco` names both flops above; that form has not been run. Pass 10 without an ECO
+(`build/flow/lsu_slice_p10/results/asap7/lsu_slice/base`) is the slice's database: it routes
+with no violation and passes LVS and the DRC deck, and misses setup by 30.0 ps (pass 9 with
+its ECO: 34.4 ps) and hold by 1.7 ps, with 134 pins over the data slew limit at SS (pass 9 with
+its ECO: 8).
+
+The project's own checks on pass 10's `6_final` with its SPEF (`build/checks/lsu_slice_p10`):
+utilization 52.2%, SLVT 9.7% and hold buffers 3.26% pass; the clock check reads 49.3 ps of skew
+at the 1,760 port registers at SS (limit 47 ps; 33.6 ps at FF, which passes) and 72.3 ps of
+clock transition on 4 pins at `clkbuf_3_5_0_clk_regs/A` (the net that the ECO's clock split
+divides), where pass 9 with its ECO read 74.2 ps and 61.0 ps. Not run on pass 10: the slice's
+timing views, flat timing with the top and the scan-shift simulation (pass 8's figures stand).
+
+`make ci` in a fresh clone of commit 2181737 failed at the slice's floorplan check, which still
+wanted each column's SRAMs abutting (`sram_west`, `sram_east`). The check now reads
+`SLICE_SRAM_GAP` and accepts the gap within the 0.048 um macro grid (0.54 is placed as
+0.528 um); on pass 10's placed database it passes, and on pass 9's (abutting SRAMs, 0 um
+between them) it fails both items, as it should.

@@ -115,17 +115,17 @@ export TOP_GATE_SPLIT_BIN ?= 140
 export CTS_BUF_DISTANCE = 60
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # One tree over the clock gates and the ungated registers, without the builder's latency padding
-# (-no_insertion_delay), buffers 60 um apart; the post-tree hook then sizes the root run and
+# (-no_insertion_delay), buffers 120 um apart; the post-tree hook then sizes the root run and
 # balances every register group to a common target (top_root_run.tcl, top_tree_balance.tcl).
-# Trials on run 35b's placement (runs/top_place.rst, trial c9): register mean 1,048 to 917 ps,
-# setup TNS -166.0 to -97.4 ns, hold WNS -289.1 to -185.7 ps. With buffers 120 um apart (trial c8,
-# run 36) the last level of the tree drove up to 12 leaf buffers over 125 um and their inputs saw
-# 337 ps of transition. TOP_TREE_BALANCE = 0 builds the stock tree with the CTS_BUF_* settings above.
+# Trials on run 35b's placement (runs/top_place.rst): register mean 1,048 to 897 ps, setup TNS after
+# the tree -166.0 to -101.8 ns, hold WNS -289.1 to -173.5 ps (trial c8). After repair, 120 um (run 36)
+# read -162.4 ps setup and -125.2 ps hold at SS against 60 um's -167.6 and -151.8 (run 37).
+# TOP_TREE_BALANCE = 0 builds the stock tree with the CTS_BUF_* settings above.
 export TOP_TREE_BALANCE ?= 1
 export TOP_TREE_TARGET_PCT ?= 80
 ifeq ($(TOP_TREE_BALANCE),1)
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-distance_between_buffers 60 -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+	-distance_between_buffers 120 -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 endif
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0

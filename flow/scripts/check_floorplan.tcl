@@ -74,8 +74,22 @@ result utilization [expr {$floorplan_utilization >= 44 && $floorplan_utilization
 puts [format "%-21s %.1f%% after placement" "" [utilization $block]]
 
 # SRAM columns
-# Each column stands at its short end, flush with the core's north edge, with both SRAMs stacked and
-# their pins (found through the clk pin) facing the lane logic.
+# Each column stands at its short end, flush with the core's north edge, with both SRAMs stacked
+# SLICE_SRAM_GAP apart (from the environment, else from the configuration that SLICE_CONFIG names;
+# place_macro snaps it to its grid, so within 0.048 um: 0.54 placed 0.528) and their pins (found through the clk pin) facing the lane logic.
+set sram_gap ""
+if {[info exists ::env(SLICE_SRAM_GAP)] && $::env(SLICE_SRAM_GAP) ne ""} {
+    set sram_gap $::env(SLICE_SRAM_GAP)
+} elseif {[info exists ::env(SLICE_CONFIG)] && [file exists $::env(SLICE_CONFIG)]} {
+    set config [open $::env(SLICE_CONFIG)]
+    regexp -line {^export\s+SLICE_SRAM_GAP\s*\??=\s*([0-9.]+)\s*$} [read $config] -> sram_gap
+    close $config
+}
+if {$sram_gap eq ""} {
+    result sram_gap 0 "no SLICE_SRAM_GAP in the environment or in the configuration named by SLICE_CONFIG"
+    set sram_gap 0
+}
+set sram_gap_dbu [expr {round($sram_gap * $dbu)}]
 foreach {pair end orient pin_side} {u_store_ram west MY east u_texel_ram east R0 west} {
     set column {}
     foreach inst [$block getInsts] {
@@ -96,8 +110,9 @@ foreach {pair end orient pin_side} {u_store_ram west MY east u_texel_ram east R0
         if {$end eq "east" && [$box xMax] != [$core xMax]} { set pass 0 }
     }
     set boxes [lsort -integer -index 1 $boxes]
-    if {$pass && ([lindex $boxes 1 3] != [$core yMax] || [lindex $boxes 0 3] != [lindex $boxes 1 1])} { set pass 0 }
-    result sram_$end $pass "$pair at the $end end: [join $found {, }] (2 SRAMs, $orient, pins facing $pin_side, stacked flush with the north edge)"
+    if {$pass && ([lindex $boxes 1 3] != [$core yMax] || abs([lindex $boxes 1 1] - [lindex $boxes 0 3] - $sram_gap_dbu) >= round(0.048 * $dbu))} { set pass 0 }
+    set between [expr {[llength $boxes] == 2 ? [format "%.3f um" [expr {([lindex $boxes 1 1] - [lindex $boxes 0 3]) / double($dbu)}]] : "none"}]
+    result sram_$end $pass "$pair at the $end end: [join $found {, }], $between between them (2 SRAMs, $orient, pins facing $pin_side, stacked $sram_gap um apart within 0.048 um, flush with the north edge)"
 }
 
 # keep-outs
