@@ -305,11 +305,11 @@ Slack is setup at SS unless named; hold at FF.
      - 38,035 hold buffers (5.46%); clock check skew 109.9 ps SS, transition 337.3 ps
    * - `top_place` run 37 (as run 36, buffers 60 um apart)
      - top
-     - clock tree with repair, global route
+     - clock tree with repair, global route (48 min, 14.1 GB)
      - -313.1 after the tree; -154.1 after repair (tree step); -167.6 (study, SS)
      - -89.3 after the tree; -107.3 after repair (study)
      - -162.4 after repair (tree step); -151.8 at SS (study), 3,033 endpoints
-     - see `runs/top_place.rst`
+     - 8,834 (3,674 on M6)
      - not run
      - 36,467 hold buffers (5.25%); clock check skew 98.0 ps SS, transition 337.3 ps
    * - `slice_route` pass 10 timing ECO, three attempts

@@ -15,7 +15,7 @@ The changes after the freeze have their reasons in the placed paths of runs 23 t
 Runs 31 to 35b reshape the top's floorplan for routing, each judged at its global route (`runs/top_place.rst`): with the second merge of each row as a strip along its spine edge (run 32), a spine of 196 um instead of 160 um (run 33, die 1,085.616 by 461.160 um), the coalescer's cells spread evenly over its region (run 34) and the release's centre stage east of the coalescer (run 35b), the overflow falls from run 30's 128,529 to 8,757, with the placed WNS at -16.7 ps (TNS -0.3 ns); the flow's defaults now build run 35b's floorplan.
 On run 35b's placement the top's clock tree is rebuilt without the tree builder's latency padding, with its root run sized and every register group balanced to a common target (trials c1 to c9, runs 36 and 37, top RTL of f51c66a): the register mean falls from 1,048 ps to about 900 ps, and after setup and hold repair run 36 misses setup by 162.4 ps and hold by 125.2 ps at SS, its hold misses almost all on input ports (open items).
 Run 29 went on through its clock tree and global route, not further: the tree's spread turns the placed slack into -205.7 ps before repair, and the global route, offered less of M2 to M4 than before, reports 354,941 overflow around the coalescer and the centre columns' store contributions (open items).
-The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 35b that of f51c66a (unchanged since), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `make ci` passes in a fresh clone of commit 844513f with an empty environment (14 minutes 19 seconds).
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 35b that of f51c66a (unchanged since), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit b00ec91 with an empty environment (19 minutes 25 seconds, beside the top's global route; the clone of 2181737 before it failed at the slice's floorplan check, `runs/slice_route.rst`).
 
 ![cheadle_lsu](runs/images/top_route_24.png)
 
@@ -70,7 +70,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The top meets the placed-timing limit (run 30: -7.2 ps, TNS -0.3 ns at SS; run 29: +2.6 ps) only with a setup repair in the placement step, and 251 pins exceed the 120 ps slew limit after placement, for the tree step's design repair (run 29's repair split the `wb_ready` tree and left slews up to 408 ps). 17 of run 30's 90 floorplan checks fail on 1,822 cells outside their regions, because the detailed placer runs with the regions down. Run 30's tree and global route ran (-317.9 ps setup and -205.3 ps hold after the tree, 128,529 overflow), not further. On the floorplan that the flow now builds (run 35b), placement gives -16.7 ps (TNS -0.3 ns), the tree -272.0 ps of setup and -295.3 ps of hold before repair, and the global route 8,757 overflow; 18 of its 92 floorplan checks fail on 1,429 cells outside their regions.
 - The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
 - The top's router needs 43 GB of the machine's 47 for its first pass and one repair iteration (3.5 hours) and left 107,208 violations, three quarters of them in the coalescer's region at the spine centre. Run 29's global route, with less of M2 to M4 offered to it, shows the shortage instead (354,941 overflow, mostly on M6); runs 31 to 35b brought the overflow on the same capacity down to 8,757 (strips for the centre merges, a 196 um spine, the coalescer spread evenly, and the release's centre stage east of the coalescer so that the release line no longer crosses it twice), which the flow now builds; what remains lies at the spine's edges under the inner columns' pins. No top on this floorplan is routed yet.
-- The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Less insertion is the next lever for the port paths.
+- The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. Run 37's global route, with the repaired tree and its hold buffers, leaves 8,834 overflow (run 35b: 8,757). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Less insertion is the next lever for the port paths.
 - Flat timing with both levels' routed netlists and SPEF (run 24 with slice pass 8) fails at SS and FF (setup -580.2 ps, hold -243.7 ps at SS, the store line into slice 0 -456.1 ps) and leaves 12,174 top drivers without parasitics, which the check counts as a failure (`runs/top_route.rst`); the kernel's out-of-memory killer had stopped the first two SS sessions while sign-off ran beside them.
 - The slice (pass 10, a 0.54 um gap between each column's SRAMs) routes with no violation but misses setup by 30.0 ps (182 endpoints in the store path's packing stages), hold by 1.7 ps (2 port paths at FF), the data slew on 134 pins at SS (142.2 ps) and, by the project's own clock check, clock skew and transition at SS (49.3 ps, 72.3 ps). Its timing ECO did not route: the router stopped on a flop's scan pin without an access point, then on another once the first had moved, and a retry in the same session restarted every net and stayed at 629 violations; the ECO stage now stops and names such a cell for `ECO_NUDGE`, which lists both flops but has not been run. The slice's timing views, flat timing and the scan-shift simulation are still those of pass 8.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
@@ -114,5 +114,5 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
 `make ci` passed in CI with an empty HOME at commit 6f127ac, in 17 minutes, and in fresh clones on this machine with an empty environment: commit d0898f8 (the third RTL round) in 23 minutes and commit 6065543 in 22 minutes.
-Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
+Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco`, `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS and runs `signoff` and the checks.
 `build/` holds every result and is rebuilt from the committed files.
