@@ -114,6 +114,9 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     utl::report "ECO: port [$bterm getName] buffered by $name"
 }
+set ::port_net_names_sourced 1
+source [file join [file dirname [info script]] port_net_names.tcl]
+port_net_names $block
 global_connect
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
