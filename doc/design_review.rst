@@ -103,7 +103,8 @@ the README, or says that it has not run yet.
        60 detailed-route violations at the west end of the port band, none at the SRAM pin
        edges; pass 9 (a sparse corner there) and its timing ECO route with 2 violations,
        where each column's upper SRAM's lowest pin meets the lower SRAM, none at the pin
-       edges; pass 10 (0.54 um between each column's SRAMs) routes with no violation
+       edges; pass 10 (0.54 um between each column's SRAMs) and its timing ECO route with
+       no violation, and `signoff`'s routing, drc and lvs pass on the ECO
        (`runs/slice_route.rst`)
    * - R10
      - A texel SRAM accessed every cycle drew about 3.9 mW, over the 3.5 mW budget.
@@ -150,7 +151,9 @@ the README, or says that it has not run yet.
        quarters of its violation markers at the coalescer in the spine centre, and 1,267 of
        49,313 on M6 (`runs/top_route.rst`); on the current floorplan (run 35b) the global
        route leaves 8,757 overflow, 3,625 of it on M6, mostly at the spine's edges under the
-       inner columns' pins (`runs/top_place.rst`)
+       inner columns' pins (`runs/top_place.rst`); its first detailed route (run 36, first
+       pass) leaves 72,349 violations, 2,184 of the listed markers on M6, spread over the
+       spine centre, the spine's edges and the port strips (`runs/top_route.rst`)
    * - R15
      - A core reset alone dropped `cfg_ack` while `cfg_req` was still high, so the held
        request was taken again and repeated the write.

@@ -557,6 +557,17 @@ the tree's root, because sign-off drives the port with a small buffer; at the to
 repeaters that the builder adds along that net are BUFx16f.
 Clock drivers whose load pins exceed 52 ps of transition at SS are upsized in up to three
 rounds, which leaves 8 ps of margin to the 60 ps clock limit before routing.
+Size cannot reach that where the wire is long: the builder's level buffers land where
+legalization puts them, up to 230 um from their loads, and one of them drives the south port
+strip's leaf buffers across a slice (337 ps at SS).
+The flow can put a BUFx12f repeater every 60 um on the way to such loads, off the slices,
+before the groups are balanced (`TOP_TREE_REACH`), but it is off: it brought the transition
+to 104 ps and left the groups behind the repeaters about 100 ps after the others, which the
+balance does not take back, so skew and setup at the top got worse.
+At the top, after hold repair, each endpoint on a path from an input port or at a scan
+input that still misses hold takes a chain of BUFx2 ahead of its pin, as far as its setup
+slack allows, since the repair keeps a hold buffer only where its driver's slew does not
+rise and so stops after one buffer on such paths.
 Small register groups that load together share a gate with a select per entry, as the
 offset table does, because a gate per 24-flop entry gave a clock tree per entry that
 blocked the routing over the table.

@@ -40,13 +40,15 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_MAKE) finish
 
-# timing ECO on the routed slice, finished in its own variant folder
+# timing ECO on the routed slice, finished in its own variant folder, with the synthesized netlist
+# that sign-off's size, equiv and gatesim checks read
 SLICE_ECO_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco
 
 .PHONY: slice-eco
 slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO_RESULTS)/
 	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=10 DETAILED_ROUTE_END_ITERATION=20 run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2 \

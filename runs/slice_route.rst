@@ -489,3 +489,58 @@ wanted each column's SRAMs abutting (`sram_west`, `sram_east`). The check now re
 `SLICE_SRAM_GAP` and accepts the gap within the 0.048 um macro grid (0.54 is placed as
 0.528 um); on pass 10's placed database it passes, and on pass 9's (abutting SRAMs, 0 um
 between them) it fails both items, as it should.
+
+
+Timing ECO on pass 10, fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both flops of the earlier attempts in `ECO_NUDGE` (each moved 0.216 um west before the
+route) and otherwise the `make slice-eco` settings (8 threads), the ECO stage routed
+(`build/slice-p10-eco.log`, 34 minutes, 29.6 GB, beside the top's global route)::
+
+    ECO: clock net clknet_0_clk_regs split, 4 of 8 loads to clkbuf_0_clk_regs_split
+    ECO: port scan_out[5] buffered by scan_out_5_port_buffer
+    ECO: port scan_out[6] buffered by scan_out_6_port_buffer
+    repair_timing -setup: 322 endpoints, 277 cells resized, 153 pins swapped; WNS +5.001 on its estimates
+    repair_timing -hold:  70 endpoints, 75 hold buffers; WNS +2.045
+    ECO: 491 cells new, resized or moved, 99202 removed, 1060 nets to reroute
+    [INFO DRT-0199]   Number of violations = 0.
+
+The scan-shift simulation on its first `6_final` then read chain 6 as broken (8,894 of 9,703
+flops shifted, `scan_out[6]` unknown): the port buffer had moved `scan_out[6]` to a new net, and
+the old net, which kept the name `scan_out[6]`, was written into the netlist as the port itself,
+so the buffer's input and output became one net. The old net is now renamed `scan_out_6_core`
+(`flow/scripts/port_net_names.tcl`, run alone on the routed database and sourced by the ECO stage
+after its port buffers from now on), and the finish ran again: the netlist reads
+`scan_out_6_port_buffer (.A(scan_out_6_core), .Y(scan_out_6_port_buffer_net))`, and the
+simulation shifts 9,703 of 9,703 flops through 12 chains.
+
+The project's own checks on it with its SPEF (`build/checks/lsu_slice_p10eco`): utilization
+52.4%, SLVT 9.7%, hold buffers 3.30%, and the clock check passes at both corners: skew at the
+1,760 port registers 44.6 ps at SS and 27.7 ps at FF (limit 47 ps), clock transition 57.7 ps at
+SS and 51.1 ps at FF (limit 60 ps), insertion 340.6 ps mean at SS.
+
+`signoff run signoff/lsu_slice.toml -D results=build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco
+--only timing,layout,logic,gatesim,decks -j 5` (`build/signoff/slice-p10eco`, 25 minutes 50
+seconds, 10.5 GB)::
+
+    PASS  placement, structure, grid, crossings, lvs (7 of 7), parasitics, corners, macros, power,
+          ir, routing (6 of 6), exceptions, constrained, clocks, sdc, rtl, drc (3 of 3)
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.025967 ns, u_store_path.lane_pack[3].slot_pack[0].beat_select[3]$_DFF_P_/QN
+                 to u_store_path.lane_pack[3].slot_pack[0].u_pack.stage_bits[11]$_DFF_P_/D; 71 of 20500 endpoints miss, by 0.5019 ns in all
+            fail hold/func/SS: -0.005106 ns, u_load_path.extract_offsets[21]$_DFF_P_/QN to
+                 u_load_path.lane_path[1].raw[104]$_DFF_P_/SI; 1 of 20500 endpoints miss (and at TT and FF, and in shift)
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 13 pins over; worst _116160_/B1 0.1565 ns (at most 0.12); slew/func/TT: 4 pins over (and in shift)
+    ERROR size, equiv, gatesim: there is no file .../eco/1_2_yosys.v
+    figures: power_mw=30.45 setup_slack_ns=-0.025967 hold_slack_ns=-0.005106
+
+The ECO folder lacked the synthesized netlist that the size, equivalence and gate-level
+simulation checks read; `make slice-eco` now copies it there, and those three ran again in a
+folder of their own (`build/signoff/slice-p10eco-logic`, figures below). Against pass 10
+without an ECO the setup miss falls from 30.0 ps (182 endpoints, TNS -1.31 ns) to 26.0 ps (71,
+-0.50 ns), the data slew from 134 pins over to 13, `scan_out[5]` gets its port buffer, and the
+hold miss moves from two port paths at FF (-1.7 ps) to one scan input at every corner (-5.1 ps).
+The repair met its own margins on its estimates (+5.0 ps setup, +2.0 ps hold) and the route then
+took about 31 ps of setup and 7 ps of hold from them.

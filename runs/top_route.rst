@@ -306,3 +306,66 @@ registers' mean at SS, and 8 clock pins on the pass-through's second stage see 2
 transition at TT.
 With these and the decks (above), every group of `signoff` has run on the routed top in both
 modes and has a verdict, except the layout group's routing check.
+
+
+Run 36: the first route of the frozen floorplan
+-----------------------------------------------
+
+.. image:: images/top_route_36.png
+
+Run 36's tree database (run 35b's placement, top RTL of f51c66a, the balanced tree with setup and
+hold repair, `runs/top_place.rst`) went through global route, the router's first pass alone, fill,
+the final report and GDS in this session (`build/s12_chain.sh`, scratch).
+
+- Global route (4 threads, 45 minutes, 14.1 GB): 9,084 overflow, 3,746 on M6 (run 37 on the same
+  placement: 8,834).
+- Detailed route, first pass only (`TOP_ROUTE_ITER` = 0, 8 threads, 1 hour 32 minutes, 41.0 GB
+  resident at its peak)::
+
+      [INFO DRT-0199]   Number of violations = 72349.
+      [INFO DRT-0267] cpu time = 09:39:22, elapsed time = 01:17:32, memory = 35599.84 (MB), peak = 40064.32 (MB)
+      Elapsed 1:31:41 peak 41025868 kB
+
+  Run 24's first pass on the old floorplan left 195,065 (its second iteration 107,208).
+- Fill, final report with extraction and GDS: 9 minutes 23 seconds, 8.1 GB (`6_final.odb`,
+  `6_final.spef`, `6_final.gds` in `build/flow/cheadle_lsu/results/asap7/cheadle_lsu/r36`).
+
+The router's report lists 45,826 of the markers (each type capped at 10,000;
+`flow/scripts/drc_summary.py`)::
+
+    type and layer:  7688 Lef58EolKeepOut M2, 4297 Short M2, 4033 Metal Spacing M3,
+                     3103 Recheck M3, 3062 Recheck M2, 2911 Recheck M4, 2604 Lef58SpacingEndOfLine M2
+    100 um bins:     4969 x 500 to 600, y 200 to 300; 4047 x 500 to 600, y 100 to 200;
+                     2784 x 400 to 500, y 200 to 300; 2207 x 600 to 700, y 100 to 200
+
+The markers are spread more widely than run 24's (three quarters at the coalescer there): the
+spine centre still holds the largest share, and the rest lies along the spine's edges under the
+inner columns' pins, in the north and south port strips and in the east strip (the congestion
+picture, `images/top_route_36_congestion.png`, and the markers in the picture above). Most are M2
+to M4 spacing, end-of-line and short markers, the layers of pin access and local wiring.
+
+.. image:: images/top_route_36_congestion.png
+
+The project's checks on run 36's `6_final` with its SPEF (`build/checks/cheadle_lsu_r36_final`,
+6 minutes 32 seconds, 4.7 GB): utilization 18.4% of the core outside the slices, SLVT 0.0% and
+hold buffers 5.46% pass; `clk` skew at the 10,078 port registers 175.5 ps at SS and 133.8 ps at
+FF, clock transition 348.9 ps at SS on 1,146 pins (worst at `clkbuf_leaf_134_clk/A`), `reg_clk`
+skew 88.0 ps at SS, all failing their limits (47 ps, 60 ps). Routed wires did not lower the
+estimate's clock transition (337.3 ps on run 36's tree database).
+
+Flat timing at SS (`make check-flat-timing FLAT_CORNERS=slow`, run 36's `6_final` with the slice's
+pass 10 timing ECO, `build/checks/flat_r36`)::
+
+    PASS flat_timing_slow SDC every constraint matches (limit 0 unmatched)
+    FAIL flat_timing_slow parasitics 12021 drivers without SPEF (limit 0)
+    FAIL flat_timing_slow setup WNS -649.1 ps (limit 0 ps), TNS -2316949.6 ps, u_return.rel_data[52]$_DFF_P_/QN to u_slice_0/u_load_path.release_data[52]$_DFF_P_/D
+    FAIL flat_timing_slow hold WNS -185.1 ps (limit 0 ps), scan_in[106] to u_issue.request_layer[1]$_DFF_P_/SI
+    FAIL flat_timing_slow setup into slices -649.1 ps (limit 0 ps)
+    PASS flat_timing_slow hold into slices 96.0 ps (limit 0 ps)
+    FAIL flat_timing_slow setup out of slices -145.0 ps (limit 0 ps)
+
+The routed top misses setup by 649.1 ps at SS on the release line into slice 0, the farthest
+slice from the return buffer at the spine centre (the tree study on the same tree before routing
+read -162.4 ps), and hold by 185.1 ps on the scan inputs and the store data, the paths that the
+flow's hold repair left. `signoff` has not run on run 36 (its timing group alone took run 24 more
+than six hours over two attempts); the flat timing at FF has not run.

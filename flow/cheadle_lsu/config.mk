@@ -123,6 +123,18 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # TOP_TREE_BALANCE = 0 builds the stock tree with the CTS_BUF_* settings above.
 export TOP_TREE_BALANCE ?= 1
 export TOP_TREE_TARGET_PCT ?= 80
+# With TOP_TREE_REACH (um) set, tree nets whose loads still see more than CLOCK_SLEW_TARGET after the
+# slew step get a repeater every TOP_TREE_REACH um on the way to each far group of loads, kept off the
+# slices (top_tree_reach.tcl). Run 38 (60 um): 288 repeaters took the clock transition at SS from
+# run 36's 337.3 ps (474 pins over 60 ps) to 104.4 ps (100 pins), but the groups behind them, most of
+# u_return, came 100 ps after the balance's target, which moves no group earlier: skew at the port
+# registers 194.1 ps (run 36: 109.9 ps) and setup -179.8 ps (run 36: -162.4 ps) at SS. Off until the
+# balance can take late groups.
+export TOP_TREE_REACH ?= 0
+# After hold repair, endpoints on paths from input ports or at scan inputs take BUFx2 chains
+# (top_port_hold.tcl; TOP_PORT_HOLD = 0 leaves them). Read alone on run 36's tree: hold at SS
+# -125.2 to -47.5 ps, failing endpoints 2,786 to 290, 8,436 buffers.
+export TOP_PORT_HOLD ?= 1
 ifeq ($(TOP_TREE_BALANCE),1)
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
 	-distance_between_buffers 120 -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"

@@ -10,6 +10,9 @@ if {[env_var_equals TOP_TREE_BALANCE 1]} {
     source [file join [file dirname $::env(POST_CTS_TCL)] top_root_run.tcl]
 }
 source [file join [file dirname $::env(POST_CTS_TCL)] top_slice_trunk.tcl]
+if {[env_var_equals TOP_TREE_BALANCE 1]} {
+    source [file join [file dirname $::env(POST_CTS_TCL)] top_tree_reach.tcl]
+}
 source [file join [file dirname $::env(POST_CTS_TCL)] top_clock_balance.tcl]
 report_clock_skew -setup
 report_clock_skew -hold
@@ -33,6 +36,9 @@ if {[env_var_equals TOP_REPAIR_HOLD 1]} {
     set before [llength [[ord::get_db_block] getInsts]]
     repair_timing_helper -hold
     puts "hold repair: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] instances added"
+    if {![env_var_equals TOP_PORT_HOLD 0]} {
+        source [file join [file dirname $::env(POST_CTS_TCL)] top_port_hold.tcl]
+    }
     report_worst_slack -max
     report_worst_slack -min
     report_tns
