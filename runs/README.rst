@@ -312,6 +312,34 @@ Slack is setup at SS unless named; hold at FF.
      - 8,834 (3,674 on M6)
      - not run
      - 36,467 hold buffers (5.25%); clock check skew 98.0 ps SS, transition 337.3 ps
+   * - `top_route` run 36 (run 36's tree; router alone, first pass)
+     - top
+     - global route (45 min, 14.1 GB), detailed route first pass (1 h 32 min, 41.0 GB), fill,
+       final report, GDS
+     - -649.1 (flat timing, SS, with slice pass 10's ECO)
+     - -2,316.9 (flat timing, SS)
+     - -185.1 at SS, -201.8 at FF (flat timing)
+     - 9,084 (3,746 on M6)
+     - 72,349 router violations after the first pass
+     - clock check skew 175.5 ps SS, transition 348.9 ps; hold buffers 5.46%; utilization 18.4%
+   * - `top_place` run 38 (as run 36, with tree reach and port hold)
+     - top
+     - clock tree with repair and the port-hold step (1 h 28 min)
+     - -305.8 after the tree; -167.3 after repair (tree step); -179.8 (study, SS)
+     - -145.1 (study)
+     - -265.9 after the tree; -88.7 after repair and port hold (tree step); -79.7 at SS (study)
+     - not run
+     - not run
+     - 35,111 + 19,256 hold buffers (7.62%); clock check skew 194.1 ps SS, transition 104.4 ps
+   * - `slice_route` pass 10 timing ECO, fourth attempt (both flops moved)
+     - slice
+     - routed ECO (34 min, 29.6 GB), finished twice (port net renamed), `signoff`
+     - -26.0 (signoff, SS, 71 endpoints)
+     - -0.50
+     - -5.1 at SS, -4.6 at FF (one scan input)
+     - 
+     - 0 router violations; drc, lvs, routing pass
+     - 86,203 cells; slew 13 pins over; clock check and scan shift pass
    * - `slice_route` pass 10 timing ECO, three attempts
      - slice
      - routed ECO: stopped twice on DRT-1231, third (retry in session) stuck at 629 violations

@@ -367,5 +367,16 @@ pass 10 timing ECO, `build/checks/flat_r36`)::
 The routed top misses setup by 649.1 ps at SS on the release line into slice 0, the farthest
 slice from the return buffer at the spine centre (the tree study on the same tree before routing
 read -162.4 ps), and hold by 185.1 ps on the scan inputs and the store data, the paths that the
-flow's hold repair left. `signoff` has not run on run 36 (its timing group alone took run 24 more
-than six hours over two attempts); the flat timing at FF has not run.
+flow's hold repair left. At FF (`FLAT_CORNERS=fast`, the same folder)::
+
+    FAIL flat_timing_fast parasitics 12021 drivers without SPEF (limit 0)
+    FAIL flat_timing_fast setup WNS -169.2 ps (limit 0 ps), TNS -45621.4 ps, u_return.rel_data[52]$_DFF_P_/QN to u_slice_0/u_load_path.release_data[52]$_DFF_P_/D
+    FAIL flat_timing_fast hold WNS -201.8 ps (limit 0 ps), u_slice_5/lane_address[1].u_address.address[8]$_DFF_P_/QN to u_coalescer.u_queue.entry[2].lines[716]$_DFF_P_/D
+    PASS flat_timing_fast hold into slices 65.6 ps; PASS setup out of slices 292.9 ps
+    FAIL flat_timing_fast hold out of slices -201.8 ps (limit 0 ps)
+
+The worst hold at FF leaves a slice: run 36 balanced each slice's clock pin by the insertion delay
+of pass 8's slow view, while the flat timing reads pass 10's ECO netlist, whose registers are
+clocked at its own insertion (196.7 ps mean at FF by the clock check); the top has not been
+rebuilt with pass 10's views (`build/views_p10`). `signoff` has not run on run 36 (its timing
+group alone took run 24 more than six hours over two attempts).

@@ -65,7 +65,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top constraints and clocks, `signoff` clocks, sdc, constrained, exceptions | pass | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass; clocks 11 of 16: port skew 161.6 ps at SS (limit 47.15 ps), clock transition 238.7 ps at TT on 8 pins, missed | `signoff` (4 h 40 min), run 24 |
 | top gate-level simulation | all pass | 22 of 22 (11 bench runs on the synthesized and the final netlist, four starts each) | `signoff` gatesim, run 24 |
 | top logic | pass | equiv, rtl, crossings and structure pass; size open (2.7 times the plan) | `signoff` logic, run 24 |
-| flat timing across both levels | at least 0 | run 36 with slice pass 10's ECO: SS setup -649.1 ps (release line into slice 0), hold -185.1 ps (scan inputs), out of slices -145.0 ps; 12,021 top drivers without parasitics, missed; FF: see the run record (run 24 with pass 8: SS -580.2 / -243.7 ps) | `make check-flat-timing`, run 36 |
+| flat timing across both levels | at least 0 | run 36 with slice pass 10's ECO: SS setup -649.1 ps (release line into slice 0), hold -185.1 ps (scan inputs), out of slices -145.0 ps; 12,021 top drivers without parasitics, missed; FF setup -169.2 ps, hold -201.8 ps (slice 5 into the coalescer's queue; the top balanced its slice pins for pass 8's view) (run 24 with pass 8: SS -580.2 / -243.7 ps) | `make check-flat-timing`, run 36 |
 | top utilization outside the slices | 52% | 18.4% routed (50,805.0 um2 of cells over 276,794.2 um2 of core outside the slices) | `make check-utilization`, run 36 `6_final` |
 ## Open items
 
@@ -73,7 +73,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
 - The top's router needs 41 to 43 GB of the machine's 47, so nothing else can run beside it. Run 36, the first route of the floorplan that the flow builds (run 35b's placement, the balanced and repaired tree), leaves 72,349 violations after its first pass (1 hour 32 minutes), against run 24's 195,065 on the old floorplan; its global route reports 9,084 overflow, 3,746 on M6. The markers lie at the spine centre, along the spine's edges under the inner columns' pins, and in the north, south and east port strips (`runs/top_route.rst`). No repair iteration has run on it, and `signoff` has not run on it.
 - The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. Run 37's global route, with the repaired tree and its hold buffers, leaves 8,834 overflow (run 35b: 8,757). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Routed, run 36's clock transition is 348.9 ps and its skew at the port registers 175.5 ps at SS. The flow's hold repair stops after one buffer on paths from input ports and at scan inputs, since the resizer keeps a buffer only where its driver's slew does not rise; the port-hold step (on by default) gives those paths BUFx2 chains, which took run 36's hold at SS from -125.2 to -47.5 ps read alone and run 38's to -79.7 ps (hold buffers 7.62% with it, limit 8%). Repeaters on the tree's long nets (run 38, `TOP_TREE_REACH`, off by default) took the clock transition to 104.4 ps but left `u_return` about 100 ps after the other registers, which the balance does not take back: skew 194.1 ps and setup -179.8 ps at SS. A balance that can move late groups earlier, and less insertion for the port paths, are the next levers; run 38 is not routed.
-- Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data, and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
+- Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data; at FF setup -169.2 ps and hold -201.8 ps out of slice 5, since the top balanced its slice clock pins for pass 8's view; and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
 - The slice (pass 10 with its timing ECO) routes with no violation and passes LVS, DRC, gate-level simulation, equivalence and the project's clock check, but misses setup by 26.0 ps (71 endpoints in the store path's packing stages), hold by 5.1 ps (one scan input, at every corner) and the data slew on 13 pins at SS (156.5 ps). Its ECO routed once both flops that had stopped the router were moved (`ECO_NUDGE`); the first netlist that it wrote looped `scan_out[6]`'s new port buffer onto itself, which the scan-shift simulation caught (chain 6 broken), and the old net is now renamed. A second ECO round on it with wider margins (30 ps setup, 8 ps hold) stopped once on another flop's scan pin (DRT-1231) and was run again with that flop moved (see the run record for its outcome). The slice's timing views are written from pass 10 with its ECO (`build/views_p10`, one run a corner) but the top's runs still read pass 8's.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 24 of 30 on f51c66a (limit 85%); none of the six survivors changes a port under allowed inputs by bench runs on mutated copies, two of them and two control survivors are proved so on their modules by k-induction in a scratch area that is not in the repository, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
