@@ -56,12 +56,15 @@ ci-top-flow:
 # project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT := build/signoff
 
+# The slice's database is its second timing ECO (flow/flow.mk, slice-eco2).
+SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco2
+
 signoff:
-	$(MAKE) slice-final
-	$(MAKE) slice-views
+	$(MAKE) slice-eco2
+	$(MAKE) slice-views VIEWS_SLICE_RESULTS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS) SLICE_VIEW_STAGE=6_final
 	$(MAKE) top-final
 	status=0; \
-	signoff run signoff/lsu_slice.toml -j 8 --out $(SIGNOFF_OUT)/lsu_slice || status=1; \
+	signoff run signoff/lsu_slice.toml -D results=$(SLICE_SIGNOFF_RESULTS) -j 8 --out $(SIGNOFF_OUT)/lsu_slice || status=1; \
 	signoff run signoff/cheadle_lsu.toml -j 8 --out $(SIGNOFF_OUT)/cheadle_lsu || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
@@ -72,9 +75,9 @@ SLICE_FINAL_CHECKS = check-utilization check-vt-mix check-hold-buffers check-clo
 checks:
 	status=0; \
 	$(MAKE) -k $(SLICE_FINAL_CHECKS) CHECK_CONFIG=flow/lsu_slice/config.mk CHECK_OUT=build/checks/lsu_slice \
-		CHECK_DB=$(SLICE_RESULTS)/6_final.odb CHECK_SPEF=$(SLICE_RESULTS)/6_final.spef || status=1; \
+		CHECK_DB=$(SLICE_SIGNOFF_RESULTS)/6_final.odb CHECK_SPEF=$(SLICE_SIGNOFF_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) -k $(SLICE_FINAL_CHECKS) CHECK_CONFIG=flow/cheadle_lsu/config.mk CHECK_OUT=build/checks/cheadle_lsu \
 		CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) check-flat-timing FLAT_STAGE=final CHECK_OUT=build/checks/flat || status=1; \
+	$(MAKE) check-flat-timing FLAT_STAGE=final FLAT_SLICE_RESULTS=$(SLICE_SIGNOFF_RESULTS) CHECK_OUT=build/checks/flat || status=1; \
 	$(MAKE) -f tests/xcheck/xcheck.mk xcheck || status=1; \
 	exit $$status

@@ -103,8 +103,8 @@ the README, or says that it has not run yet.
        60 detailed-route violations at the west end of the port band, none at the SRAM pin
        edges; pass 9 (a sparse corner there) and its timing ECO route with 2 violations,
        where each column's upper SRAM's lowest pin meets the lower SRAM, none at the pin
-       edges; pass 10 (0.54 um between each column's SRAMs) and its timing ECO route with
-       no violation, and `signoff`'s routing, drc and lvs pass on the ECO
+       edges; pass 10 (0.54 um between each column's SRAMs) and its two timing ECO rounds
+       route with no violation, and `signoff`'s routing, drc and lvs pass on the second
        (`runs/slice_route.rst`)
    * - R10
      - A texel SRAM accessed every cycle drew about 3.9 mW, over the 3.5 mW budget.

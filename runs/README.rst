@@ -331,6 +331,24 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 35,111 + 19,256 hold buffers (7.62%); clock check skew 194.1 ps SS, transition 104.4 ps
+   * - `slice_route` pass 10, second timing ECO (30 ps setup margin; second attempt)
+     - slice
+     - routed ECO (39 min, 29.5 GB; first attempt stopped on DRT-1231), finish, `signoff`
+     - -24.0 (signoff, SS, 30 endpoints)
+     - -0.24
+     - +0.6 (every corner)
+     - 
+     - 0 router violations; drc, lvs, routing pass
+     - 86,613 cells; slew 14 pins over; clock check, scan shift pass; SLVT 11.4%
+   * - `top_place` run 39 (the flow's defaults: run 36's tree with the port-hold step)
+     - top
+     - clock tree with repair and the port-hold step (1 h 28 min)
+     - -162.4 (study, SS)
+     - -80.1 (study)
+     - -47.8 at SS (study), 289 endpoints
+     - not run
+     - not run
+     - 59,299 hold buffers, 8.26% (over 8%); clock check as run 36
    * - `slice_route` pass 10 timing ECO, fourth attempt (both flops moved)
      - slice
      - routed ECO (34 min, 29.6 GB), finished twice (port net renamed), `signoff`

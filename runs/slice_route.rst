@@ -544,3 +544,53 @@ without an ECO the setup miss falls from 30.0 ps (182 endpoints, TNS -1.31 ns) t
 hold miss moves from two port paths at FF (-1.7 ps) to one scan input at every corner (-5.1 ps).
 The repair met its own margins on its estimates (+5.0 ps setup, +2.0 ps hold) and the route then
 took about 31 ps of setup and 7 ps of hold from them.
+
+
+Second timing ECO on pass 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second round ran on the first round's routed database (variant `eco2`, now `make slice-eco2`),
+with margins that cover what the first round's route took from its estimates: setup 30 ps,
+hold 8 ps, slew 20 ps, and no second split of the clock net (the first split passes the clock
+check). Its repair: 292 slew buffers, 1,853 cells resized (1,471 of them to a faster threshold
+voltage) and 512 pins swapped, setup +6.97 ps on its estimates with 180 endpoints short of the
+30 ps margin, and 118 hold buffers (+8.0 ps).
+
+- First attempt (38 minutes 46 seconds, 29.8 GB): 10,087, 893 violations, then the stage stopped
+  in the third iteration::
+
+      [ERROR DRT-1231] Pin u_load_path.lane_path\[1\].slot_path\[1\].u_unpack.stage_bits\[15\]$_DFF_P_/SI does not have access point
+      [ERROR FLW-0021] ECO: the route stopped on DRT-1231 at u_load_path.lane_path\[1\].slot_path\[1\].u_unpack.stage_bits\[15\]$_DFF_P_; add it to ECO_NUDGE and run the stage again
+
+- Second attempt, that flop in `ECO_NUDGE` (39 minutes 22 seconds, 29.5 GB)::
+
+      violations after each iteration: 9881 918 621 30 6 6 0
+
+The project's checks on its `6_final` with its SPEF (`build/checks/lsu_slice_p10eco2`):
+utilization 52.6%, SLVT 11.4%, hold buffers 3.37%, clock skew at the port registers 43.4 ps at
+SS and 27.9 ps at FF, clock transition 57.8 ps, and the scan-shift simulation 9,703 of 9,703 flops:
+all pass.
+
+`signoff run ... -D results=build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco2 --only
+timing,layout,logic,gatesim,decks -j 5` (`build/signoff/slice-p10eco2`, 28 minutes, 10.5 GB)::
+
+    PASS  placement, size, structure, crossings, equiv, grid, lvs (7 of 7), parasitics, corners,
+          macros, exceptions, clocks, constrained, sdc, power, routing (6 of 6), ir, rtl,
+          gatesim (22 of 22), drc (3 of 3)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.023982 ns, u_store_path.lane_pack[1].slot_pack[0].beat_select[1]$_DFF_P_/QN
+                 to u_store_path.lane_pack[1].slot_pack[0].u_pack.stage_bits[16]$_DFF_P_/D; 30 of 20500 endpoints miss, by 0.2388 ns in all
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 14 pins over; worst _116150_/B1 0.1642 ns (at most 0.12); slew/func/TT: 6 pins over (and in shift)
+    figures: power_mw=30.481 setup_slack_ns=-0.023982 hold_slack_ns=0.000581
+    SIGNOFF PARTIAL lsu_slice (not signed off): 20 passed; open: slack, electrical
+
+Hold now passes at every corner in both modes (+0.6 ps), setup misses by 24.0 ps on 30 endpoints
+(first round: 26.0 ps on 71), always the store path's packing stages from a beat select to the
+staged bits, which the repair's sizing and swaps no longer shorten. Twelve of the 14 pins over
+the slew limit are the B1 inputs of twelve OA22x2 cells on one net, `net41357`, driven by the
+BUFx3 long-wire repeater `wire41369` (its output reads 131.3 ps), which neither round's slew
+repair resized. Pass 10 with its second ECO
+(`build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco2`) is the slice's database; its timing
+views are written (`build/views_p10eco2`, each corner a run of its own), and the top has not
+been rebuilt on them.
