@@ -658,21 +658,20 @@ Coordinates are in um from the die's lower left corner.
      - 0.432, 0.540 to 250.560, 110.160
      - 27,784.8
    * - `cheadle_lsu`
-     - 1,089.504 by 423.900
-     - 0.432, 0.540 to 1,089.072, 423.360
-     - 461,841.3
+     - 1,085.616 by 461.160
+     - 0.432, 0.540 to 1,085.184, 460.620
+     - 500,642.7
 
-Runs 33 and later place the top on a spine of 196 um instead of 160 um, for more horizontal
-tracks where the coalescer's wiring meets the store merge chains and the release line (die
-1,085.616 by 461.160 um, core 0.432, 0.540 to 1,085.184, 460.620); the top's next routed
-pass takes that outline, and its row above follows then.
+The top's row is that of run 36, its first routed pass on a spine of 196 um instead of 160 um
+(runs 33 and later), for more horizontal tracks where the coalescer's wiring meets the store
+merge chains and the release line; run 24 routed the earlier outline, 1,089.504 by 423.900 um.
 
-The slice is routed at 52.1% utilization, so its outline is the one that the 52% target
-gives.
-The top is routed at 19.4% utilization outside the slices (46,221.7 um2 of cells over
-238,020.3 um2 of core less the slices).
-At 52% its cells would need 88,888 um2 beside the slices' 222,278.5 um2, a core of about
-311,167 um2, two thirds of the present one.
+The slice is routed at 52.6% utilization (pass 10 with its second ECO; pass 8: 52.1%), so its
+outline is the one that the 52% target gives.
+The top is routed at 18.4% utilization outside the slices (50,805.0 um2 of cells over
+276,794.2 um2 of core less the slices, run 36).
+At 52% its cells would need 97,702 um2 beside the slices' 222,278.5 um2, a core of about
+319,980 um2, about two thirds of the present one.
 The top's outline is set by the two rows of slices, the spine and the port strips rather
 than by its cell area, and the spare area belongs to the spine, whose centre is where the
 router's violations gather (see the routing record in runs/).

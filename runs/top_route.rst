@@ -375,8 +375,9 @@ flow's hold repair left. At FF (`FLAT_CORNERS=fast`, the same folder)::
     PASS flat_timing_fast hold into slices 65.6 ps; PASS setup out of slices 292.9 ps
     FAIL flat_timing_fast hold out of slices -201.8 ps (limit 0 ps)
 
-The worst hold at FF leaves a slice: run 36 balanced each slice's clock pin by the insertion delay
-of pass 8's slow view, while the flat timing reads pass 10's ECO netlist, whose registers are
-clocked at its own insertion (196.7 ps mean at FF by the clock check); the top has not been
-rebuilt with pass 10's views (`build/views_p10`). `signoff` has not run on run 36 (its timing
-group alone took run 24 more than six hours over two attempts).
+The worst hold at FF leaves a slice (slice 5's address register into the coalescer's queue).
+Run 36 balanced each slice's clock pin by the insertion delay of pass 8's views, while the flat
+timing reads pass 10's ECO netlist, but the two views' insertion delays differ by only 4.2 ps at
+FF and 8.9 ps at SS (205.3 and 201.1 ps, 351.6 and 342.7 ps), so that is not the cause; the path
+itself has not been read. `signoff` has not run on run 36 (its timing group alone took run 24
+more than six hours over two attempts).

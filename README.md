@@ -17,7 +17,7 @@ Runs 31 to 35b reshape the top's floorplan for routing, each judged at its globa
 On run 35b's placement the top's clock tree is rebuilt without the tree builder's latency padding, with its root run sized and every register group balanced to a common target (trials c1 to c9, runs 36 and 37, top RTL of f51c66a): the register mean falls from 1,048 ps to about 900 ps, and after setup and hold repair run 36 misses setup by 162.4 ps and hold by 125.2 ps at SS, its hold misses almost all on input ports (open items).
 A port-hold step (BUFx2 chains on paths from input ports and at scan inputs, where the resizer stops after one buffer) takes the hold miss at SS from -125.2 to -47.8 ps with the flow's defaults (run 39), at 8.26% of the top's cell area in hold buffers (limit 8%); repeaters on the tree's long nets (run 38) took the clock transition from 337.3 to 104.4 ps but widened the register spread (setup -179.8 ps, skew 194.1 ps), so they are off (`runs/top_place.rst`).
 Run 29 went on through its clock tree and global route, not further: the tree's spread turns the placed slack into -205.7 ps before repair, and the global route, offered less of M2 to M4 than before, reports 354,941 overflow around the coalescer and the centre columns' store contributions (open items).
-The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737; its first ECO round: the ECO stage of 2181737 with both flops in `ECO_NUDGE`, its port net renamed by 440ad71's script; its second round: 63aea0f's stage with the settings that `make slice-eco2` now names); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 39 that of f51c66a (unchanged since; runs 36 and 37 the flow of 29ccbcd and 2181737, run 38 the reach and port-hold steps as committed in a3443da with the reach on, run 39 a3443da's defaults), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit 63aea0f with an empty environment (17 minutes 27 seconds, beside the slice's second ECO sign-off and run 39's tree step).
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737; its first ECO round: the ECO stage of 2181737 with both flops in `ECO_NUDGE`, its port net renamed by 440ad71's script; its second round: 63aea0f's stage with the settings that `make slice-eco2` now names); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 39 that of f51c66a (unchanged since; runs 36 and 37 the flow of 29ccbcd and 2181737, run 38 the reach and port-hold steps as committed in a3443da with the reach on, run 39 a3443da's defaults), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit 7a3a8b9 with an empty environment (14 minutes 44 seconds; and of 63aea0f before it, 17 minutes 27 seconds beside the slice's second ECO sign-off and run 39's tree step).
 
 ![cheadle_lsu](runs/images/top_route_36.png)
 
@@ -65,7 +65,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | top constraints and clocks, `signoff` clocks, sdc, constrained, exceptions | pass | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass; clocks 11 of 16: port skew 161.6 ps at SS (limit 47.15 ps), clock transition 238.7 ps at TT on 8 pins, missed | `signoff` (4 h 40 min), run 24 |
 | top gate-level simulation | all pass | 22 of 22 (11 bench runs on the synthesized and the final netlist, four starts each) | `signoff` gatesim, run 24 |
 | top logic | pass | equiv, rtl, crossings and structure pass; size open (2.7 times the plan) | `signoff` logic, run 24 |
-| flat timing across both levels | at least 0 | run 36 with slice pass 10's ECO: SS setup -649.1 ps (release line into slice 0), hold -185.1 ps (scan inputs), out of slices -145.0 ps; 12,021 top drivers without parasitics, missed; FF setup -169.2 ps, hold -201.8 ps (slice 5 into the coalescer's queue; the top balanced its slice pins for pass 8's view) (run 24 with pass 8: SS -580.2 / -243.7 ps) | `make check-flat-timing`, run 36 |
+| flat timing across both levels | at least 0 | run 36 with slice pass 10's ECO: SS setup -649.1 ps (release line into slice 0), hold -185.1 ps (scan inputs), out of slices -145.0 ps; 12,021 top drivers without parasitics, missed; FF setup -169.2 ps, hold -201.8 ps (slice 5 into the coalescer's queue) (run 24 with pass 8: SS -580.2 / -243.7 ps) | `make check-flat-timing`, run 36 |
 | top utilization outside the slices | 52% | 18.4% routed (50,805.0 um2 of cells over 276,794.2 um2 of core outside the slices) | `make check-utilization`, run 36 `6_final` |
 ## Open items
 
@@ -73,7 +73,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
 - The top's router needs 41 to 43 GB of the machine's 47, so nothing else can run beside it. Run 36, the first route of the floorplan that the flow builds (run 35b's placement, the balanced and repaired tree), leaves 72,349 violations after its first pass (1 hour 32 minutes), against run 24's 195,065 on the old floorplan; its global route reports 9,084 overflow, 3,746 on M6. The markers lie at the spine centre, along the spine's edges under the inner columns' pins, and in the north, south and east port strips (`runs/top_route.rst`). No repair iteration has run on it, and `signoff` has not run on it.
 - The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. Run 37's global route, with the repaired tree and its hold buffers, leaves 8,834 overflow (run 35b: 8,757). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Routed, run 36's clock transition is 348.9 ps and its skew at the port registers 175.5 ps at SS. The flow's hold repair stops after one buffer on paths from input ports and at scan inputs, since the resizer keeps a buffer only where its driver's slew does not rise; the port-hold step (on by default) gives those paths BUFx2 chains, which took run 36's hold at SS from -125.2 to -47.5 ps read alone; inside the tree step with the flow's defaults (run 39) hold reads -47.8 ps, but the step added 21,264 buffers and the top's hold buffers reach 8.26% of its cell area, over the 8% limit. Repeaters on the tree's long nets (run 38, `TOP_TREE_REACH`, off by default) took the clock transition to 104.4 ps but left `u_return` about 100 ps after the other registers, which the balance does not take back: skew 194.1 ps and setup -179.8 ps at SS. A balance that can move late groups earlier, and less insertion for the port paths, are the next levers; run 38 is not routed.
-- Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data; at FF setup -169.2 ps and hold -201.8 ps out of slice 5, since the top balanced its slice clock pins for pass 8's view; and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
+- Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data; at FF setup -169.2 ps and hold -201.8 ps out of slice 5 into the coalescer's queue (not from the slice views' insertion delays, which differ by 4.2 ps at FF; the path has not been read); and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
 - The slice (pass 10 with two timing ECO rounds, `make slice-eco2`) routes with no violation and passes LVS, DRC, IR, gate-level simulation, equivalence, hold at every corner and the project's clock, scan-shift, utilization and SLVT checks, but misses setup by 24.0 ps (30 endpoints in the store path's packing stages, from a beat select to the staged bits) and the data slew on 14 pins at SS (164.2 ps), 12 of them on one net driven by a BUFx3 long-wire repeater (`wire41369`) that neither round's slew repair resized. Each round's route stopped once on a flop's scan pin without an access point (DRT-1231) and went through with that flop moved (`ECO_NUDGE`); the first round's netlist looped `scan_out[6]`'s new port buffer onto itself, which the scan-shift simulation caught, and the old net is now renamed. The slice's timing views are written from it (`build/views_p10eco2`, one run a corner), but the top's runs still read pass 8's.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 24 of 30 on f51c66a (limit 85%); none of the six survivors changes a port under allowed inputs by bench runs on mutated copies, two of them and two control survivors are proved so on their modules by k-induction in a scratch area that is not in the repository, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
@@ -86,11 +86,11 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 ## RTL freeze
 
 The RTL is frozen at the state that the first full pass routed: the top RTL of commit 9f9e9dc (run 24) and the slice RTL of commit 599ba7c (pass 8).
-The outlines are those of `doc/specification.rst`, section Outlines: the slice's die is 250.992 by 110.700 um (core 0.432, 0.540 to 250.560, 110.160), the top's die 1,089.504 by 423.900 um (core 0.432, 0.540 to 1,089.072, 423.360).
-At the 52% utilization target the slice keeps its die of 27,784.8 um2, since it is routed at 52.1% (pass 8), 52.5% (pass 9 with its ECO), 52.2% (pass 10) and 52.6% (pass 10 with its second ECO), and the top's cells would need a core of about 311,167 um2 against its 460,298.8.
+The outlines are those of `doc/specification.rst`, section Outlines: the slice's die is 250.992 by 110.700 um (core 0.432, 0.540 to 250.560, 110.160), the top's die 1,085.616 by 461.160 um (core 0.432, 0.540 to 1,085.184, 460.620), the outline of its first routed pass on the current floorplan (run 36; run 24 routed 1,089.504 by 423.900 um).
+At the 52% utilization target the slice keeps its die of 27,784.8 um2, since it is routed at 52.1% (pass 8), 52.5% (pass 9 with its ECO), 52.2% (pass 10) and 52.6% (pass 10 with its second ECO), and the top's cells would need a core of about 319,980 um2 against its 499,072.7 (run 36: 50,805.0 um2 of cells outside the slices).
 A later RTL change needs a reason from a report, a review or a failing test.
 The first such change is the third round of top RTL changes (commit e76d61e), for the paths that run 23's tree left, followed by the rounds of commits 78d6137, 5b1c3b4 and f51c66a for the placed paths of runs 25, 26 and 28 (`runs/top_place.rst`).
-Runs 26 to 29 place the top on a die of 1,089.072 by 425.250 um, since its bands follow the units' synthesized area; the outline above stays that of the routed run 24 until the top is routed again.
+Runs 26 to 29 placed the top on a die of 1,089.072 by 425.250 um, since its bands follow the units' synthesized area; runs 33 and later take the 196 um spine and the outline above, which run 36 routed.
 
 ## Layout of the repository
 
