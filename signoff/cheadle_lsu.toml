@@ -2,10 +2,14 @@ include = ["signoff/cheadle_lsu.limits.toml", "signoff/cheadle_lsu.bumps.toml"]
 design = "designs/cheadle_lsu.json"
 patience = 4
 
+# the top's flow variant whose results are judged (make signoff builds base)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/cheadle_lsu/results/asap7/cheadle_lsu/base/1_2_yosys.v"
-odb = "build/flow/cheadle_lsu/results/asap7/cheadle_lsu/base/6_final.odb"
-gds = "build/flow/cheadle_lsu/results/asap7/cheadle_lsu/base/6_final.gds"
+synth = "build/flow/cheadle_lsu/results/asap7/cheadle_lsu/$variant/1_2_yosys.v"
+odb = "build/flow/cheadle_lsu/results/asap7/cheadle_lsu/$variant/6_final.odb"
+gds = "build/flow/cheadle_lsu/results/asap7/cheadle_lsu/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

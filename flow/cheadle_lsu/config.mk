@@ -131,9 +131,10 @@ export TOP_TREE_TARGET_PCT ?= 80
 # registers 194.1 ps (run 36: 109.9 ps) and setup -179.8 ps (run 36: -162.4 ps) at SS. Off until the
 # balance can take late groups.
 export TOP_TREE_REACH ?= 0
-# After hold repair, endpoints on paths from input ports or at scan inputs take BUFx2 chains
-# (top_port_hold.tcl; TOP_PORT_HOLD = 0 leaves them). Read alone on run 36's tree: hold at SS
-# -125.2 to -47.5 ps, failing endpoints 2,786 to 290, 8,436 buffers.
+# After hold repair, endpoints on paths from input ports or at scan inputs take chains of the kit's
+# hold buffers HB1xp67 to HB4xp67 (top_port_hold.tcl, TOP_PORT_HOLD_CELLS; TOP_PORT_HOLD = 0 leaves
+# them). Read alone on run 36's tree: hold at SS -125.2 to -47.5 ps with 4,212 cells (320.1 um2);
+# the step's first cell, BUFx2, took 8,436 (615 um2) to the same slack.
 export TOP_PORT_HOLD ?= 1
 ifeq ($(TOP_TREE_BALANCE),1)
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -no_insertion_delay \

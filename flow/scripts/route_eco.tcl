@@ -1,6 +1,7 @@
 # timing ECO on a routed database
 # Reads the routed database with its extracted parasitics at each corner; splits the clock nets named
-# in ECO_CLOCK_SPLIT, buffers output ports that have none, repairs slew, setup and then hold;
+# in ECO_CLOCK_SPLIT, buffers output ports that have none, resizes the cells named in ECO_RESIZE,
+# delays the clock gates named in ECO_CLOCK_DELAY, repairs slew, setup and then hold;
 # legalizes the new and resized cells with every other cell locked, and reroutes the nets whose pins
 # moved or changed and the nets named in the last detailed route's violations (ECO_DRC_REPORT).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -117,7 +118,69 @@ foreach bterm [$block getBTerms] {
 set ::port_net_names_sourced 1
 source [file join [file dirname [info script]] port_net_names.tcl]
 port_net_names $block
+
+# Cells named in ECO_RESIZE (instance=master, instance names as glob patterns) take the new master
+# before the repairs: on pass 10's second round, a BUFx3 repeater that the round's own slew repair
+# had added (wire41369) drove 12 loads over 44 um, which the round timed without parasitics.
+if {[env_var_exists_and_non_empty ECO_RESIZE]} {
+    foreach entry $::env(ECO_RESIZE) {
+        if {![regexp {^(.+)=(\S+)$} $entry -> pattern master_name]} { utl::error FLW 22 "ECO: cannot read ECO_RESIZE entry $entry" }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { utl::error FLW 23 "ECO: no master $master_name" }
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            utl::report "ECO: [$inst getName] resized from [[$inst getMaster] getName] to $master_name"
+            $inst swapMaster $master
+            incr found
+        }
+        if {$found == 0} { utl::error FLW 24 "ECO: no instance matches $pattern" }
+    }
+}
+
+# Useful skew: ECO_CLOCK_DELAY lists gate=master*count, and each clock gate whose name matches
+# the glob pattern gets count buffers of that master between its output and the net that it drove,
+# which clocks its registers that much later. Used where the paths into those registers miss setup
+# and the paths out of them have room (runs/slice_route.rst).
+set clock_delay_count 0
+if {[env_var_exists_and_non_empty ECO_CLOCK_DELAY]} {
+    foreach entry $::env(ECO_CLOCK_DELAY) {
+        if {![regexp {^(.+)=(\S+)\*(\d+)$} $entry -> pattern master_name count]} { utl::error FLW 25 "ECO: cannot read ECO_CLOCK_DELAY entry $entry" }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { utl::error FLW 23 "ECO: no master $master_name" }
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} { lappend gates $inst }
+        }
+        if {[llength $gates] == 0} { utl::error FLW 26 "ECO: no clock gate matches $pattern" }
+        foreach gate $gates {
+            set out [$gate findITerm GCLK]
+            lassign [$gate getLocation] gx gy
+            for {set i 0} {$i < $count} {incr i} {
+                set loads_net [$out getNet]
+                set name clock_delay_$clock_delay_count
+                set net [odb::dbNet_create $block ${name}_net]
+                $net setSigType CLOCK
+                set buffer [odb::dbInst_create $block $master $name]
+                $out disconnect
+                $out connect $net
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $loads_net
+                $buffer setLocation $gx $gy
+                $buffer setPlacementStatus PLACED
+                incr clock_delay_count
+            }
+            utl::report "ECO: $count $master_name after [$gate getName]"
+        }
+    }
+}
 global_connect
+if {$clock_delay_count > 0} {
+    # new nets carry no parasitics until they are routed
+    utl::report "ECO: after the clock delays (new nets without parasitics)"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
