@@ -56,13 +56,14 @@ ci-top-flow:
 # project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT := build/signoff
 
-# The slice's database is its second timing ECO (flow/flow.mk, slice-eco2).
-SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco2
+# The slice's database is its third timing ECO (flow/flow.mk, slice-eco3); the top merges that
+# database's GDS, the one that sign-off's library names (signoff/cheadle_lsu.toml)
+SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco3
 
 signoff:
-	$(MAKE) slice-eco2
+	$(MAKE) slice-eco3
 	$(MAKE) slice-views VIEWS_SLICE_RESULTS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS) SLICE_VIEW_STAGE=6_final
-	$(MAKE) top-final
+	$(MAKE) top-final SLICE_GDS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/lsu_slice.toml -D results=$(SLICE_SIGNOFF_RESULTS) -j 8 --out $(SIGNOFF_OUT)/lsu_slice || status=1; \
 	signoff run signoff/cheadle_lsu.toml -j 8 --out $(SIGNOFF_OUT)/cheadle_lsu || status=1; \

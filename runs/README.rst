@@ -349,6 +349,15 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 59,299 hold buffers, 8.26% (over 8%); clock check as run 36
+   * - `slice_route` pass 10, third timing ECO (clock delays after the store convert and product gates; second attempt)
+     - slice
+     - routed ECO (26 min, 29.9 GB; first attempt stopped on DRT-1231), finish, whole `signoff` twice
+     - +8.0 (signoff, SS)
+     - 0
+     - +6.8 (FF; +15.7 at SS)
+     - 
+     - 0 router violations; drc, lvs, routing pass
+     - 11,153.3 um2; SIGNOFF PASS (27 checks); slew, clock check, scan shift pass; SLVT 11.4%, hold buffers 3.42%
    * - `slice_route` pass 10 timing ECO, fourth attempt (both flops moved)
      - slice
      - routed ECO (34 min, 29.6 GB), finished twice (port net renamed), `signoff`

@@ -594,3 +594,89 @@ repair resized. Pass 10 with its second ECO
 (`build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco2`) is the slice's database; its timing
 views are written (`build/views_p10eco2`, each corner a run of its own), and the top has not
 been rebuilt on them.
+
+
+Third timing ECO on pass 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round's misses were read on its sign-off database with sign-off's extraction and the
+functional constraints, in a probe session of one corner (OpenROAD, not part of the flow):
+
+- The 22 store-path endpoints that miss setup (-24.0 ps at worst) are registers of the store
+  convert clock gate (`u_store_path.u_convert_clock_gate`, 284 registers). Their paths are 28
+  cells deep from a beat select, and their capture clock comes through the gate 31 ps before the
+  launching register's clock (1.2444 ns against 0.3325 ns plus the period). The paths out of the
+  same registers have 183.4 ps of setup slack at SS, and hold into them is 19.4 ps at SS and
+  10.8 ps at FF at worst, all at scan inputs.
+- The other 8 endpoints (-10.9 ps at worst) are the address products behind each lane's product
+  clock gate (`lane_address[N].u_address.u_product_clock_gate`), from the index pitch registers;
+  the paths out of the products have 50.5 ps at SS, hold into them 25.4 ps at SS.
+- The 12 OA22x2 B1 pins over the slew limit share `net41357`, which the BUFx3 repeater
+  `wire41369` drives over 44 by 23 um; the second round's slew repair had added that repeater,
+  and the round's timing had no parasitics for the new net, so it saw no slew there. The 14th pin,
+  `place30958/A`, is driven by the BUFx2 `load_slew41206` over 22 um.
+
+Each round's repair also timed every net that it had created without parasitics, which is one
+reason why its route then took about 30 ps of setup from its estimates.
+So the third round (`make slice-eco3`, `flow/flow.mk`) clocks the registers behind those gates
+later instead of shortening their paths: two BUFx4f after the store convert gate's output and
+one after each product gate's output (`ECO_CLOCK_DELAY`, `flow/scripts/route_eco.tcl`), and it
+sizes up the two repeaters (`ECO_RESIZE`: `wire41369` to BUFx12f, `load_slew41206` to BUFx4f);
+its repairs run with margins of 20 ps setup, 8 ps hold and 20 ps slew.
+
+- First attempt (`build/slice-p10-eco3-attempt1.log`): the repairs as below, then the route
+  stopped in its third iteration with DRT-1231 on `lane_address[3].u_address.row[8]`'s scan input.
+- Second attempt, that flop in `ECO_NUDGE` (25 minutes 44 seconds, 29.9 GB, beside the top's
+  sign-off runs)::
+
+      ECO: wire41369 resized from BUFx3_ASAP7_75t_L to BUFx12f_ASAP7_75t_L
+      ECO: load_slew41206 resized from BUFx2_ASAP7_75t_SL to BUFx4f_ASAP7_75t_L
+      ECO: 2 BUFx4f_ASAP7_75t_L after u_store_path.u_convert_clock_gate.u_icg
+      ECO: 1 BUFx4f_ASAP7_75t_L after lane_address\[0\].u_address.u_product_clock_gate.u_icg   (and lanes 1 to 3)
+      worst slack max 1.9, min -14.6 after the clock delays (from -24.0 and +0.6, new nets without parasitics)
+      repair_design: 21 buffers in 22 nets; repair_timing -setup: 37 cells resized, 84 pins swapped, +18.9 ps;
+      repair_timing -hold: 83 hold buffers, +8.0 ps
+      ECO: 148 cells new, resized or moved, 317 nets rerouted
+      violations after each iteration: 1139 147 131 0
+
+The project's checks on its `6_final` with its SPEF (`build/checks/lsu_slice_p10eco3`,
+`build/checks/lsu_slice_p10eco3_scan`): utilization 52.6%, SLVT 11.4%, hold buffers 3.42%, clock
+skew at the 1,760 port registers 44.1 ps at SS and 27.7 ps at FF, clock transition 57.7 ps at SS
+(0 of 14,393 clock pins over 60 ps), insertion 340.9 ps mean at SS, and the scan-shift simulation
+9,703 of 9,703 flops through 12 chains: all pass.
+
+A whole `signoff run signoff/lsu_slice.toml -D results=build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco3
+--record -j 5` (`build/signoff/slice-p10eco3`, 31 minutes)::
+
+    PASS  lock, placement, size, structure, design, grid, lvs (7 of 7), equiv, macros, parasitics,
+          corners, bench (14 of 14), crossings, power, routing (6 of 6), coverage, ir, exceptions,
+          constrained, clocks (10 of 10), sdc, gatesim (22 of 22), rtl, drc (3 of 3), mutants
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row lsu_slice:electrical: remove the row
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row lsu_slice:slack: remove the row
+    figures: power_mw=30.488 setup_slack_ns=0.007983 hold_slack_ns=0.006752
+    SIGNOFF FAIL lsu_slice (not signed off): 25 passed; failed: slack, electrical
+
+Every timing and electrical item now passes: setup +8.0 ps at SS (the index pitch into the
+address products), hold +15.7 ps at SS and +6.8 ps at FF (scan inputs in the address unit),
+data slew 116.5 ps at worst (no pin over 120 ps; `net41357`'s loads 100.4 ps at TT), port skew
+28.3 ps at SS, IR drop 0.31% on VSS; the two checks fail only on their pending rows, which were
+then removed. The slice's timing views are written from it one corner a run
+(`build/views_p10eco3`); its boundary arcs moved by up to 31.9 ps against the second round's
+views (the setup and hold arcs of `rel_id[0]`); which of the round's changes moved them has not been
+traced.
+
+With the two rows removed, the whole run again (`build/signoff/slice-p10eco3b`, 28 minutes 39
+seconds, 11.8 GB, with `--record`, which wrote the slice's figures to `runs/signoff.csv`)::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, macros, lvs, equiv, parasitics,
+          electrical, slack, corners, power, ir, coverage, routing, bench, rtl, gatesim,
+          exceptions, constrained, clocks, sdc, drc, mutants
+    N/A   frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: power_mw=30.488 period_ns=0.943 setup_slack_ns=0.007983 hold_slack_ns=0.006752
+    SIGNOFF PASS lsu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Pass 10 with its third ECO (`build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco3`,
+`make slice-eco3`) is signed off, and is the slice's database for `make signoff`, the top's
+sign-off GDS (`signoff/cheadle_lsu.toml`) and the top's views from now on.

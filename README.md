@@ -7,7 +7,7 @@ It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_l
 
 The design is not signed off.
 It has had its first full pass at both levels, and the results are far from clean.
-The slice is routed to GDS (pass 10 with two timing ECO rounds, `runs/slice_route.rst`) with no router violation, and `signoff` has run on it in both modes: 20 checks pass, among them LVS, DRC, routing, IR, gate-level simulation (22 of 22), equivalence, clocks, constraints and hold at every corner; setup misses by 24.0 ps (30 endpoints) and the data slew on 14 pins, 12 of them on one net behind a BUFx3 repeater; the project's clock check, scan-shift simulation (9,703 of 9,703 flops), utilization, SLVT and hold-buffer checks pass on it.
+The slice `lsu_slice` is signed off: pass 10 with three timing ECO rounds (`make slice-eco3`, `runs/slice_route.rst`) routes with no router violation, and a whole `signoff` run on it gives SIGNOFF PASS (27 checks, both modes, every corner; `build/signoff/slice-p10eco3b`), with setup +8.0 ps at SS and hold +6.8 ps at FF; the project's clock check, scan-shift simulation (9,703 of 9,703 flops), utilization, SLVT and hold-buffer checks pass on it. Its third round clocks the registers behind the store convert gate and the four address product gates later by buffers after the gates (useful skew, where the paths out of those registers had 183 ps and 50 ps of room) and sizes up the repeater whose net broke the slew limit.
 The top on the frozen floorplan and the RTL of f51c66a is routed in run 36 (`runs/top_route.rst`): the router's first pass alone (1 hour 32 minutes, 41.0 GB) leaves 72,349 violations, spread over the spine centre, the spine's edges and the port strips, and flat timing with the slice's ECO misses setup by 649.1 ps (the release line into slice 0) and hold by 185.1 ps at SS; `signoff` has not run on it.
 The top was routed first in run 24 (`runs/top_route.rst`): run 23's database (top RTL of 7bbec8d with the 44 scan chains of 9f9e9dc) went through the router alone, without the flow's Liberty and timing graph that had taken run 21 past the machine's memory, for its first pass and one repair iteration (3.5 hours, 43.3 GB), and then through fill, extraction and GDS.
 The router left 107,208 violations, three quarters of its report's markers in the coalescer's region at the spine centre, and no timing repair has run on the top, so it misses setup, hold and the clock limits by wide margins; `signoff` has run on it in both modes (figures below).
@@ -42,19 +42,19 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | protocol models | no error | both pass | `make model` (earlier session) |
 | slice cells | about 28,000 (size bar 84,000) | 72,895 at synthesis | `slice_route` pass 8 `signoff` logic |
 | top's own cells | about 17,000 (size bar 51,000) | 111,139 at synthesis, missed | `runs/sizing.rst` |
-| slice utilization | 52% | 52.6% routed (46% at the floorplan) | `make check-utilization`, pass 10 with its second ECO |
+| slice utilization | 52% | 52.6% routed (46% at the floorplan) | `make check-utilization`, pass 10 with its third ECO |
 | slice placed setup WNS at SS | no worse than -47 ps | -25.8 ps (pass 9; pass 8: -33.3 ps) | `slice_route` pass 9 |
-| slice routed setup / hold | at least 0 | setup -24.0 ps SS (30 endpoints, TNS -0.24 ns), missed; hold +0.6 ps, passes at every corner (first ECO: -26.0 / -5.1 ps; no ECO: -30.0 / -1.7 ps) | `signoff` timing, pass 10 with its second ECO |
-| slice slew | 120 ps data, 60 ps clock | data 164.2 ps at SS (14 pins over, 12 on one BUFx3 repeater's net; 6 at TT), missed; clock 57.8 ps at SS, passes (first ECO: 13 pins; no ECO: 134 pins, clock 72.3 ps) | `signoff` timing, `make check-clock`, pass 10 with its second ECO |
-| slice clock skew at port registers | 47 ps (5% of the period) | 43.4 ps at SS, 27.9 ps at FF, passes (no ECO: 49.3 ps at SS) | `make check-clock`, pass 10 with its second ECO |
+| slice routed setup / hold | at least 0 | setup +8.0 ps SS, hold +15.7 ps SS and +6.8 ps FF, pass (second ECO: -24.0 / +0.6 ps; first: -26.0 / -5.1 ps; no ECO: -30.0 / -1.7 ps) | `signoff`, pass 10 with its third ECO |
+| slice slew | 120 ps data, 60 ps clock | data 116.5 ps at SS, clock 57.7 ps at SS, pass (second ECO: 164.2 ps on 14 pins; no ECO: 134 pins, clock 72.3 ps) | `signoff` timing, `make check-clock`, pass 10 with its third ECO |
+| slice clock skew at port registers | 47 ps (5% of the period) | 44.1 ps at SS, 27.7 ps at FF, passes (`signoff` clocks: 28.3 ps at SS; no ECO: 49.3 ps at SS) | `make check-clock`, pass 10 with its third ECO |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps | `slice_pass_5` |
-| slice routing, DRC, LVS | clean | 0 router violations, routing 6 of 6, drc pass, lvs pass (pass 9: 2 violations at the SRAMs' shared edge; pass 8: 60 violations, 8 shorts) | `signoff`, pass 10 with its second ECO |
-| slice IR drop, power | 5% | ir pass, 30.48 mW (first ECO: 0.31%) | `signoff` layout, pass 10 with its second ECO |
-| slice gate-level simulation | all pass | 22 of 22; equiv and size pass | `signoff` gatesim, pass 10 with its second ECO (and its first, and passes 8 to 10) |
+| slice routing, DRC, LVS | clean | 0 router violations, routing 6 of 6, drc pass, lvs pass (pass 9: 2 violations at the SRAMs' shared edge; pass 8: 60 violations, 8 shorts) | `signoff`, pass 10 with its third ECO |
+| slice IR drop, power | 0.4% at the slice | 0.31% on VSS, 0.23% on VDD, 30.49 mW, pass | `signoff` layout, pass 10 with its third ECO |
+| slice gate-level simulation | all pass | 22 of 22; equiv, rtl and size pass | `signoff` gatesim, pass 10 with its third ECO (and its first two, and passes 8 to 10) |
 | scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 44 of 928 or 929 and one of 43 | `make check-scan-shift`, slice pass 8, top run 24 |
-| scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 10 with its second ECO, and its first once its port net was renamed; before, chain 6 broken); top with the slices: 118,506 of 118,506 through 141 chains, cone of the chains simulated (run 24 with slice pass 8) | `make check-scan-shift` |
-| SLVT share | at most 25% a level | slice 11.4%; top 0.0% | `make check-vt-mix`, slice pass 10 with its second ECO, top run 36 `6_final` |
-| hold-buffer area | under 8% | slice 3.37%; top 5.46% (run 36 routed, 38,035 buffers); with the port-hold step that the flow now runs, 8.26% (run 39's tree, 59,299 buffers), missed (run 38's tree: 7.62%) | `make check-hold-buffers`, slice pass 10 with its second ECO, top runs 36 `6_final`, 38 and 39 `4_cts` |
+| scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 10 with its third ECO, and its first two, the first once its port net was renamed; before, chain 6 broken); top with the slices: 118,506 of 118,506 through 141 chains, cone of the chains simulated (run 24 with slice pass 8) | `make check-scan-shift` |
+| SLVT share | at most 25% a level | slice 11.4%; top 0.0% | `make check-vt-mix`, slice pass 10 with its third ECO, top run 36 `6_final` |
+| hold-buffer area | under 8% | slice 3.42% (pass 10 with its third ECO); top 5.46% (run 36 routed, 38,035 buffers); with the port-hold step that the flow now runs, 8.26% (run 39's tree, 59,299 buffers), missed (run 38's tree: 7.62%) | `make check-hold-buffers`, slice pass 10 with its third ECO, top runs 36 `6_final`, 38 and 39 `4_cts` |
 | top placed setup WNS at SS | no worse than -47 ps | -7.2 ps, TNS -0.3 ns, no endpoint below -47 ps (run 35b on the floorplan that the flow now builds: -16.7 ps, TNS -0.3 ns; run 29 with the rectangle centred: +2.6 ps, but 3.7 times the congested bins at the coalescer; run 23 on the frozen RTL: -408.0 ps, 628 endpoints below -47 ps); 251 pins over the slew limit after placement | `top_place` run 30 (RTL of f51c66a, setup repair in placement) |
 | top clock tree | 60 ps transition, 47 ps skew | run 36 routed: `clk` skew at the port registers 175.5 ps at SS and 133.8 ps at FF, insertion mean 991.7 ps at SS, clock transition 348.9 ps (1,146 pins over), missed; run 38's tree with the reach repeaters (estimate): transition 104.4 ps (100 pins), skew 194.1 ps; run 24 routed: skew 274.1 ps, transition 337.1 ps | `make check-clock`, run 36 `6_final` with its SPEF; run 38 `4_cts`; run 24 |
 | top global route | no overflow | 9,084 after 5 extra iterations with M2 to M4 derated (3,746 on M6), missed (run 35b before the tree: 8,757; run 34: 39,280; run 30: 128,529; run 23 with a lighter derating: 1,280) | `top_route` run 36 |
@@ -74,7 +74,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The top's router needs 41 to 43 GB of the machine's 47, so nothing else can run beside it. Run 36, the first route of the floorplan that the flow builds (run 35b's placement, the balanced and repaired tree), leaves 72,349 violations after its first pass (1 hour 32 minutes), against run 24's 195,065 on the old floorplan; its global route reports 9,084 overflow, 3,746 on M6. The markers lie at the spine centre, along the spine's edges under the inner columns' pins, and in the north, south and east port strips (`runs/top_route.rst`). No repair iteration has run on it, and `signoff` has not run on it.
 - The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. Run 37's global route, with the repaired tree and its hold buffers, leaves 8,834 overflow (run 35b: 8,757). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Routed, run 36's clock transition is 348.9 ps and its skew at the port registers 175.5 ps at SS. The flow's hold repair stops after one buffer on paths from input ports and at scan inputs, since the resizer keeps a buffer only where its driver's slew does not rise; the port-hold step (on by default) gives those paths BUFx2 chains, which took run 36's hold at SS from -125.2 to -47.5 ps read alone; inside the tree step with the flow's defaults (run 39) hold reads -47.8 ps, but the step added 21,264 buffers and the top's hold buffers reach 8.26% of its cell area, over the 8% limit. Repeaters on the tree's long nets (run 38, `TOP_TREE_REACH`, off by default) took the clock transition to 104.4 ps but left `u_return` about 100 ps after the other registers, which the balance does not take back: skew 194.1 ps and setup -179.8 ps at SS. A balance that can move late groups earlier, and less insertion for the port paths, are the next levers; run 38 is not routed.
 - Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data; at FF setup -169.2 ps and hold -201.8 ps out of slice 5 into the coalescer's queue (not from the slice views' insertion delays, which differ by 4.2 ps at FF; the path has not been read); and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
-- The slice (pass 10 with two timing ECO rounds, `make slice-eco2`) routes with no violation and passes LVS, DRC, IR, gate-level simulation, equivalence, hold at every corner and the project's clock, scan-shift, utilization and SLVT checks, but misses setup by 24.0 ps (30 endpoints in the store path's packing stages, from a beat select to the staged bits) and the data slew on 14 pins at SS (164.2 ps), 12 of them on one net driven by a BUFx3 long-wire repeater (`wire41369`) that neither round's slew repair resized. Each round's route stopped once on a flop's scan pin without an access point (DRT-1231) and went through with that flop moved (`ECO_NUDGE`); the first round's netlist looped `scan_out[6]`'s new port buffer onto itself, which the scan-shift simulation caught, and the old net is now renamed. The slice's timing views are written from it (`build/views_p10eco2`, one run a corner), but the top's runs still read pass 8's.
+- The slice is signed off (pass 10 with its third ECO, SIGNOFF PASS). Each ECO round's route stopped once on a flop's scan pin without an access point (DRT-1231) and went through with that flop moved (`ECO_NUDGE`), so a fourth round would likely need the same. Each round's repair times the nets that it creates without parasitics, which is why the routes took about 30 ps of setup from the first two rounds' estimates; the third round met timing by clock delays instead of path repair. Its timing views are written (`build/views_p10eco3`, one run a corner); the top's runs so far read pass 8's.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 24 of 30 on f51c66a (limit 85%); none of the six survivors changes a port under allowed inputs by bench runs on mutated copies, two of them and two control survivors are proved so on their modules by k-induction in a scratch area that is not in the repository, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
 - The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
