@@ -103,9 +103,9 @@ the README, or says that it has not run yet.
        60 detailed-route violations at the west end of the port band, none at the SRAM pin
        edges; pass 9 (a sparse corner there) and its timing ECO route with 2 violations,
        where each column's upper SRAM's lowest pin meets the lower SRAM, none at the pin
-       edges; pass 10 (0.54 um between each column's SRAMs) and its two timing ECO rounds
-       route with no violation, and `signoff`'s routing, drc and lvs pass on the second
-       (`runs/slice_route.rst`)
+       edges; pass 10 (0.54 um between each column's SRAMs) and its three timing ECO rounds
+       route with no violation, and a whole `signoff` run on the third passes, routing,
+       drc and lvs among its checks (`runs/slice_route.rst`)
    * - R10
      - A texel SRAM accessed every cycle drew about 3.9 mW, over the 3.5 mW budget.
      - medium
@@ -113,7 +113,9 @@ the README, or says that it has not run yet.
        writeback is free.
      - power report of the workload at both levels
      - slice 30.2 mW under the workload with each SRAM charged its 3.5 mW budget (pass 8
-       `signoff` layout group); the SRAMs' own activity is not reported apart; top not run
+       `signoff` layout group; 30.49 mW on pass 10 with its third ECO); top 356.75 mW, each
+       slice counted with the 30.48 mW of its own run (run 36, `signoff` power); the SRAMs'
+       own activity is not reported apart
    * - R11
      - Converter collision: with `CONVERTERS` = 2, load A (lanes 0 to 15 in its first
        line, 16 to 31 in its second) and load B (even lanes first, odd second) released

@@ -349,6 +349,24 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 59,299 hold buffers, 8.26% (over 8%); clock check as run 36
+   * - `top_route` run 36, `signoff` one part a run (slice views of pass 10's second ECO)
+     - top
+     - timing (48 min), decks (1 h 36 min), logic, function and project (17 min), layout (30 min), ir (55 min); LVS stopped by the out-of-memory killer three times, clock audit and routing check stopped unfinished
+     - -638.5 (signoff, SS)
+     - -1,675
+     - -189.8 (FF); -137.2 at SS
+     - 
+     - 9,551 judged DRC markers in 23 rules; LVS no verdict
+     - slew over 120 ps on 12,460 pins; IR 6.1% VSS, 2.88% VDD; crossings fail
+   * - `top_place` run 40 (the flow's defaults with the port-hold step's hold cells; slice views of pass 10's third ECO)
+     - top
+     - clock tree with repair and the port-hold step (58 min)
+     - -162.4 (study, SS)
+     - -76.5 (study)
+     - -47.4 at SS (study), 302 endpoints
+     - not run
+     - not run
+     - 39,940 + 13,370 hold cells (7.32%); clock check skew 109.9 ps SS, transition 337.3 ps
    * - `slice_route` pass 10, third timing ECO (clock delays after the store convert and product gates; second attempt)
      - slice
      - routed ECO (26 min, 29.9 GB; first attempt stopped on DRT-1231), finish, whole `signoff` twice

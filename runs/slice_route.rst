@@ -599,6 +599,11 @@ been rebuilt on them.
 Third timing ECO on pass 10
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+.. image:: images/slice_route_10_eco3.png
+
+Pass 10 with its third ECO, routed (the flow's final picture, reduced): the two SRAM columns at the
+slice's short ends with their pin edges facing the lane logic, the port band along the south edge.
+
 The second round's misses were read on its sign-off database with sign-off's extraction and the
 functional constraints, in a probe session of one corner (OpenROAD, not part of the flow):
 

@@ -379,5 +379,141 @@ The worst hold at FF leaves a slice (slice 5's address register into the coalesc
 Run 36 balanced each slice's clock pin by the insertion delay of pass 8's views, while the flat
 timing reads pass 10's ECO netlist, but the two views' insertion delays differ by only 4.2 ps at
 FF and 8.9 ps at SS (205.3 and 201.1 ps, 351.6 and 342.7 ps), so that is not the cause; the path
-itself has not been read. `signoff` has not run on run 36 (its timing group alone took run 24
-more than six hours over two attempts).
+was read in the sign-off run below.
+
+
+Sign-off on run 36
+------------------
+
+`signoff run signoff/cheadle_lsu.toml -D variant=r36`, one part of the checks a run, each with
+its own `--out`, on run 36's `6_final` (top RTL of f51c66a) with the slice's views, LEF and GDS of
+pass 10 with its second ECO (`build/views`, the slice's `eco2` folder); the decks first with the
+machine to themselves while they cut their windows, the others beside them
+(`build/top36_decks.sh`, `build/top36_signoff.sh`, scratch).
+
+Decks (`--only drc,lvs -j 10`, `build/signoff-top36-decks`, 1 hour 36 minutes, 20.3 GB peak in
+one process)::
+
+    OPEN  lvs          1 of 3 items passed, 546 s
+            fail gds/cells: 1 cells differ between the GDS and the database: lsu_slice is not drawn as in its library
+            error run: the connections were not traced, since the cells differ
+    OPEN  drc          2 of 26 items passed, 5741 s
+            fail gds/cells: (as in lvs)
+            fail rule/M6.W.2: 2020 of 'Max. vertical width of M6 : 640nm'; rule/M4.AUX.3: 1987; rule/M4.S.1: 1754;
+                 rule/M4.S.2: 738; rule/M6.AUX.3: 602; rule/V6.S.1-2-3: 550; rule/V4.S.1-2-3: 445; ... 23 rules in all
+            note: the deck ran on 1025 of the die's 5123 windows; --seed draws others
+    figures: drc_violations=9551 drc_stock_markers=474476
+
+Run 36's GDS holds the slice as the flow merged it then, from the slice's `base` folder (pass 8's
+build), while sign-off's library names pass 10's second ECO, so the slice cell differs and the LVS
+run stops before tracing. The flow's `make signoff` merged the same way; its top now takes the
+GDS of the slice database that sign-off names (`SLICE_GDS`, `Makefile`).
+The DRC markers are the top's own (every one "in cheadle_lsu"): 9,551 judged markers in 23 rules
+on 1,025 drawn windows (run 24: 19,193 in 21 rules on 938 windows), the largest 100 um bins
+x 500 to 600 um, y 100 to 300 um (2,486, the coalescer) and then 300 to 700 um along the spine,
+as the router's markers lie.
+
+Timing without the clock audit (`--only parasitics,slack,electrical,corners -j 4`,
+`build/signoff-top36-timing`, 48 minutes, 8.3 GB; extraction at three corners, then both modes at
+SS, TT and FF)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+            fail slew/func/SS: 12460 pins over; worst u_south_hold_7/_0630_/A 0.4135 ns (at most 0.12)
+            fail slew/func/TT: 5193 pins over; slew/func/FF: 3318 pins over, worst u_l1_request/u_final_merge/_1261_/B 0.3473 ns,
+                 clkbuf_leaf_134_clk/A 0.3456 ns (and the same in shift)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[140]
+    OPEN  slack        19 of 30 items passed
+            fail setup/func/SS: -0.63853 ns, u_return/rel_data[52]$_DFF_P_/QN to u_slice_0/rel_data[52]; 12033 of 89210 endpoints miss, by 1675 ns in all
+            fail setup/func/TT: -0.34696 ns (3657 endpoints); setup/func/FF: -0.17114 ns (409 endpoints), the same path
+            fail hold/func/SS: -0.13718 ns, u_slice_2/sc_data[266] to u_north_merge_2/merged_data[266]$_DFF_P_/D; 7555 of 89198 endpoints miss
+            fail hold/func/TT: -0.16679 ns (11798 endpoints); hold/func/FF: -0.18975 ns (14640 endpoints), the same path
+            fail output_hold/func/FF: -0.007057 ns, u_writeback/lane_group[0].u_group/head_fields[73]$_DFF_P_/QN to wb_data[73]; 33 of 2390 endpoints miss
+            (hold and output hold alike in shift; shift setup passes)
+    PASS  corners      11 of 11 items passed
+    figures: period_ns=0.943 setup_slack_ns=-0.63853 hold_slack_ns=-0.18975
+
+The setup miss is the one that flat timing showed (-649.1 ps there, with the slice's first ECO
+netlist; -638.5 ps here with the second ECO's views). The worst hold path runs from slice 2's
+`sc_data[266]` into `u_north_merge_2`: at FF the slice's clock pin is reached at 347.9 ps through
+the slice trunk (its last stretch twelve BUFx4 delay cells, `slice_delay_18` to `_29`), the view
+adds 216.4 ps to the output, and the merge register is clocked at 782.9 ps, through the tree, four
+of the tree step's delay buffers (`tree_delay_*`) and the merge's own stage gate; at SS the same
+path reads 550.8 + 384.4 = 935.2 ps against 1,137.4 ps (-137.2 ps). So the merge registers are
+clocked about 200 ps after the slices' registers at both corners, a group later than the balance's
+target that the balance does not move earlier (`runs/top_place.rst`, run 38); the routed database
+still misses after the tree step's hold repair. Flat timing's FF hold miss out of slice 5 into the
+coalescer's queue (-201.8 ps: 491.4 against 779.0 ps) has the same form.
+
+Logic, function and project groups (`--only logic,function,project -j 4`,
+`build/signoff-top36-logic`, 17 minutes, 12.5 GB)::
+
+    PASS  lock, design (14 of 14), structure, equiv, bench (15 of 15), coverage, gatesim (22 of 22), rtl, goals (4 of 4)
+    OPEN  size         fail cells: 1.6017e+05 cells (at most 51000), buffers and ties aside
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+    FAIL  crossings    6 of 7 items passed
+            fail reset/rst_n: rst_n to u_reset.u_core_clk.sync_meta: stage 1 of 2 (u_reset.u_core_clk.sync_meta) must
+                 feed one flip-flop of its own clock and nothing else, and feeds u_reset.u_core_clk.sync_out, u_reset_l1.sync_out
+    FAIL  levels       fail lsu_slice: build/signoff/slice-p10eco2/report.json says PARTIAL
+    ERROR record       error run: runs/signoff.csv has no row for cheadle_lsu: run once with --record, and commit it
+
+The crossing check fails on the L1 end's copy of the core reset synchronizer's last stage, which
+the third round of RTL changes added for timing (open items); this is the first run of the check
+on RTL after that round. `levels` failed because the slice had then no whole sign-off run (it has
+one now, `runs/slice_route.rst`, SIGNOFF PASS), and `record` because the project had no record
+file yet (`runs/signoff.csv` is now written by `--record`).
+
+Layout group without the routing check (`--only placement,macros,grid,antenna,power,ir --record
+-j 4`, `build/signoff-top36-layout`, 30 minutes, 10.1 GB)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  power        4 of 4 items passed (356.75 mW, each slice counted with the 30.48 mW of its own run)
+    PASS  grid         7 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+            error drop/VSS: power.sources: ['M9', 1085.432, 32.0] lies on no wire of VSS
+            error drop/VDD: power.sources: ['M9', 15.432, 12.0] lies on no wire of VDD
+    FAIL  macros       6 of 7 items passed
+            fail lef/lsu_slice: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    N/A   antenna      the kit has no antenna rules
+
+The bump sources (`signoff/cheadle_lsu.bumps.toml`) had been written from run 24's floorplan,
+whose M9 straps lie elsewhere; they are now written again from the current floorplan (`make
+top-bumps` on run 35b's `2_floorplan.odb`: 324 VDD and 297 VSS bumps, 2,808 and 2,673 feed points
+on 108 M9 straps each). The slice's abstract that run 36 was built on (pass 8) differs from pass
+10's in the height of 11 obstruction rectangles (110.291 against 110.339 um), the whole difference
+between the two files.
+
+The drop analysis again with the new bump sources (`--only ir -j 4`, `build/signoff-top36-ir`,
+55 minutes, 12.6 GB)::
+
+    OPEN  ir           0 of 2 items passed, 3320 s
+            fail drop/VSS: 6.1 % (at most 1.6), 42.7 mV at output4650 (790.533, 0.54)
+            fail drop/VDD: 2.8831 % (at most 1.6), 20.2 mV at u_slice_1 (393.232, 385.02)
+
+Against run 24 (15.9% and 11.3%, worst on the spine's outermost rails, which the flow's grid now
+joins through its 0.4 um halo), the drop fell to 6.1% and 2.9%. The worst VSS point is on the
+core's lowest row (y 0.54 um) in the south port strip near x 790 um, where run 24 already read
+46.2 mV on the bottom rail; how that rail reaches the M8 and M9 mesh has not been read in the
+layout yet, and the top's grid needs a shorter path there. The worst VDD point is slice 1's
+supply connection.
+
+LVS on run 36 again, with run 36's GDS merged anew around the slice's third ECO GDS (`do-gds` with
+`SLICE_GDS` naming it, 57 seconds; the earlier GDS kept as `6_final_slice_base.gds`): the kernel's
+out-of-memory killer stopped all three attempts (`--only lvs -j 4`, `build/signoff-top36-lvs`),
+beside the clock audit, the drop analysis, the slice's sign-off and tree step runs, at 18.3 GB
+(10 minutes), 30.3 GB (17 minutes) and 41.0 GB (18 minutes, with only the clock audit and one
+tree step beside it). So the top's LVS needs the machine to itself, as run 24's decks did, and has
+no verdict on run 36; run 24's (3,401 shorts, 0 of 282,178 nets open) is the last. The same
+killer also stopped two of run 40's tree steps and the first routing check (14.6 GB, 3 minutes).
+
+The clock audit (`--only clocks,sdc,constrained,exceptions -j 4`, `build/signoff-top36-audit`)
+read the three corners of both modes in 48 minutes, finished its audit of the functional mode at
+SS in 2 hours 13 minutes (18:44 to 20:57) and was in the shift mode at SS after 1 hour 44 minutes
+more when it was stopped, 4 hours 45 minutes after its start, so that the session could land
+between runs; the routing check (`--only routing -j 4`, `build/signoff-top36-routing`, its second
+run after the out-of-memory killer stopped the first) was stopped with it after 1 hour 14 minutes,
+in its tiles. signoff gives its verdicts only at the end of a run, so clocks, sdc, constrained,
+exceptions and routing have no verdict on run 36; run 24's stand for the old floorplan (the four
+audit checks: 4 hours 40 minutes on their own; its routing check: stopped after nearly two hours).
+With these and the LVS above, every check of `signoff` has run on run 36 in both modes except LVS,
+the four audit checks and the routing check, which ran without reaching a verdict.

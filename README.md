@@ -5,19 +5,19 @@ It takes a 32-lane image load or store, computes each lane's address from its 16
 A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
-The design is not signed off.
-It has had its first full pass at both levels, and the results are far from clean.
+The top level is not signed off; the slice is.
+The design has had its first full pass at both levels, and the top's results are far from clean.
 The slice `lsu_slice` is signed off: pass 10 with three timing ECO rounds (`make slice-eco3`, `runs/slice_route.rst`) routes with no router violation, and a whole `signoff` run on it gives SIGNOFF PASS (27 checks, both modes, every corner; `build/signoff/slice-p10eco3b`), with setup +8.0 ps at SS and hold +6.8 ps at FF; the project's clock check, scan-shift simulation (9,703 of 9,703 flops), utilization, SLVT and hold-buffer checks pass on it. Its third round clocks the registers behind the store convert gate and the four address product gates later by buffers after the gates (useful skew, where the paths out of those registers had 183 ps and 50 ps of room) and sizes up the repeater whose net broke the slew limit.
-The top on the frozen floorplan and the RTL of f51c66a is routed in run 36 (`runs/top_route.rst`): the router's first pass alone (1 hour 32 minutes, 41.0 GB) leaves 72,349 violations, spread over the spine centre, the spine's edges and the port strips, and flat timing with the slice's ECO misses setup by 649.1 ps (the release line into slice 0) and hold by 185.1 ps at SS; `signoff` has not run on it.
+The top on the frozen floorplan and the RTL of f51c66a is routed in run 36 (`runs/top_route.rst`): the router's first pass alone (1 hour 32 minutes, 41.0 GB) leaves 72,349 violations, spread over the spine centre, the spine's edges and the port strips, and flat timing with the slice's ECO misses setup by 649.1 ps (the release line into slice 0) and hold by 185.1 ps at SS. `signoff` has run on run 36 in both modes, one part of the checks a run (`runs/top_route.rst`, section Sign-off on run 36): setup -638.5 ps at SS, hold -189.8 ps at FF (the slices' outputs into the merges, whose registers are clocked about 200 ps after the slices'), slew over 120 ps on 12,460 pins; DRC 9,551 judged markers where the router stopped; crossings fail on the L1 end's copy of the core reset synchronizer (an RTL change that this calls for and that has not been made); placement, power, grid, parasitics, corners, structure, equivalence, the bench, gate-level simulation (22 of 22) and coverage pass; IR reads 6.1% on VSS against 1.6%; LVS, the clock audit (clocks, sdc, constrained, exceptions) and the routing check have no verdict on run 36 (out of memory beside other runs, or stopped unfinished at the session's end).
 The top was routed first in run 24 (`runs/top_route.rst`): run 23's database (top RTL of 7bbec8d with the 44 scan chains of 9f9e9dc) went through the router alone, without the flow's Liberty and timing graph that had taken run 21 past the machine's memory, for its first pass and one repair iteration (3.5 hours, 43.3 GB), and then through fill, extraction and GDS.
 The router left 107,208 violations, three quarters of its report's markers in the coalescer's region at the spine centre, and no timing repair has run on the top, so it misses setup, hold and the clock limits by wide margins; `signoff` has run on it in both modes (figures below).
 RTL freeze is declared on the RTL that run 24 and slice pass 8 route (top RTL of commit 9f9e9dc, slice RTL of 599ba7c), with the outlines in `doc/specification.rst` (section Outlines).
 The changes after the freeze have their reasons in the placed paths of runs 23 to 28 (`runs/top_place.rst`): four rounds of top RTL changes and a placement step that repairs setup against the functional constraints take the top's placed WNS at SS from -408.0 ps (run 23) to +2.6 ps with no failing endpoint (run 29, top RTL of commit f51c66a), and to -7.2 ps with no endpoint below -47 ps on the current floorplan (run 30, commit 316000a), which keeps the coalescer off slice 6's store contribution.
 Runs 31 to 35b reshape the top's floorplan for routing, each judged at its global route (`runs/top_place.rst`): with the second merge of each row as a strip along its spine edge (run 32), a spine of 196 um instead of 160 um (run 33, die 1,085.616 by 461.160 um), the coalescer's cells spread evenly over its region (run 34) and the release's centre stage east of the coalescer (run 35b), the overflow falls from run 30's 128,529 to 8,757, with the placed WNS at -16.7 ps (TNS -0.3 ns); the flow's defaults now build run 35b's floorplan.
 On run 35b's placement the top's clock tree is rebuilt without the tree builder's latency padding, with its root run sized and every register group balanced to a common target (trials c1 to c9, runs 36 and 37, top RTL of f51c66a): the register mean falls from 1,048 ps to about 900 ps, and after setup and hold repair run 36 misses setup by 162.4 ps and hold by 125.2 ps at SS, its hold misses almost all on input ports (open items).
-A port-hold step (BUFx2 chains on paths from input ports and at scan inputs, where the resizer stops after one buffer) takes the hold miss at SS from -125.2 to -47.8 ps with the flow's defaults (run 39), at 8.26% of the top's cell area in hold buffers (limit 8%); repeaters on the tree's long nets (run 38) took the clock transition from 337.3 to 104.4 ps but widened the register spread (setup -179.8 ps, skew 194.1 ps), so they are off (`runs/top_place.rst`).
+A port-hold step (chains of hold cells on paths from input ports and at scan inputs, where the resizer stops after one buffer) takes the hold miss at SS from -125.2 to -47.4 ps with the flow's defaults (run 40, on the signed-off slice's views), at 7.32% of the top's cell area in hold buffers with the kit's HB1xp67 to HB4xp67 (limit 8%; 8.26% with BUFx2 chains, run 39); repeaters on the tree's long nets (run 38) took the clock transition from 337.3 to 104.4 ps but widened the register spread (setup -179.8 ps, skew 194.1 ps), so they are off (`runs/top_place.rst`).
 Run 29 went on through its clock tree and global route, not further: the tree's spread turns the placed slack into -205.7 ps before repair, and the global route, offered less of M2 to M4 than before, reports 354,941 overflow around the coalescer and the centre columns' store contributions (open items).
-The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737; its first ECO round: the ECO stage of 2181737 with both flops in `ECO_NUDGE`, its port net renamed by 440ad71's script; its second round: 63aea0f's stage with the settings that `make slice-eco2` now names); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 39 that of f51c66a (unchanged since; runs 36 and 37 the flow of 29ccbcd and 2181737, run 38 the reach and port-hold steps as committed in a3443da with the reach on, run 39 a3443da's defaults), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit 7a3a8b9 with an empty environment (14 minutes 44 seconds; and of 63aea0f before it, 17 minutes 27 seconds beside the slice's second ECO sign-off and run 39's tree step).
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737; its first ECO round: the ECO stage of 2181737 with both flops in `ECO_NUDGE`, its port net renamed by 440ad71's script; its second round: 63aea0f's stage with the settings that `make slice-eco2` now names; its third round: `make slice-eco3` of 73d4261); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 40 that of f51c66a (unchanged since; runs 36 and 37 the flow of 29ccbcd and 2181737, run 38 the reach and port-hold steps as committed in a3443da with the reach on, run 39 a3443da's defaults, run 40 the defaults of 73d4261 with the slice views of the third ECO; run 36's sign-off runs the configuration of this commit with `-D variant=r36` and the slice views of the second ECO), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit a0127ad with an empty environment (15 minutes 3 seconds, beside the top's sign-off runs; and of 7a3a8b9 before it, 14 minutes 44 seconds).
 
 ![cheadle_lsu](runs/images/top_route_36.png)
 
@@ -54,17 +54,17 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 | scan chains | at most 1,000 flops | slice 12 of 808 or 809; top 44 of 928 or 929 and one of 43 | `make check-scan-shift`, slice pass 8, top run 24 |
 | scan shift | every flop | slice: 9,703 of 9,703 through 12 chains (pass 10 with its third ECO, and its first two, the first once its port net was renamed; before, chain 6 broken); top with the slices: 118,506 of 118,506 through 141 chains, cone of the chains simulated (run 24 with slice pass 8) | `make check-scan-shift` |
 | SLVT share | at most 25% a level | slice 11.4%; top 0.0% | `make check-vt-mix`, slice pass 10 with its third ECO, top run 36 `6_final` |
-| hold-buffer area | under 8% | slice 3.42% (pass 10 with its third ECO); top 5.46% (run 36 routed, 38,035 buffers); with the port-hold step that the flow now runs, 8.26% (run 39's tree, 59,299 buffers), missed (run 38's tree: 7.62%) | `make check-hold-buffers`, slice pass 10 with its third ECO, top runs 36 `6_final`, 38 and 39 `4_cts` |
+| hold-buffer area | under 8% | slice 3.42% (pass 10 with its third ECO); top 7.32% with the port-hold step's hold cells (run 40's tree, 53,310 cells: 39,915 BUFx2 of the flow's repair, 13,370 HB1xp67 to HB4xp67 of the step), passes before routing; with BUFx2 chains 8.26% (run 39), missed; run 36 routed without the step 5.46% | `make check-hold-buffers`, slice pass 10 with its third ECO, top runs 40, 39 `4_cts` and 36 `6_final` |
 | top placed setup WNS at SS | no worse than -47 ps | -7.2 ps, TNS -0.3 ns, no endpoint below -47 ps (run 35b on the floorplan that the flow now builds: -16.7 ps, TNS -0.3 ns; run 29 with the rectangle centred: +2.6 ps, but 3.7 times the congested bins at the coalescer; run 23 on the frozen RTL: -408.0 ps, 628 endpoints below -47 ps); 251 pins over the slew limit after placement | `top_place` run 30 (RTL of f51c66a, setup repair in placement) |
 | top clock tree | 60 ps transition, 47 ps skew | run 36 routed: `clk` skew at the port registers 175.5 ps at SS and 133.8 ps at FF, insertion mean 991.7 ps at SS, clock transition 348.9 ps (1,146 pins over), missed; run 38's tree with the reach repeaters (estimate): transition 104.4 ps (100 pins), skew 194.1 ps; run 24 routed: skew 274.1 ps, transition 337.1 ps | `make check-clock`, run 36 `6_final` with its SPEF; run 38 `4_cts`; run 24 |
 | top global route | no overflow | 9,084 after 5 extra iterations with M2 to M4 derated (3,746 on M6), missed (run 35b before the tree: 8,757; run 34: 39,280; run 30: 128,529; run 23 with a lighter derating: 1,280) | `top_route` run 36 |
 | top routing, GDS | clean | run 36: 72,349 router violations after the first pass (1 h 32 min, 41.0 GB); GDS written (run 24 on the old floorplan: 195,065 after its first pass, 107,208 after one repair iteration) | `top_route` run 36 |
-| top DRC, LVS, `signoff` decks | clean | DRC 19,193 markers in 21 of 24 judged rules on 938 of 4,687 windows (12,541 at the coalescer); LVS 3,401 shorts, 0 of 282,178 nets open; GDS and database agree, missed | `signoff` decks (1 h 30 min), run 24 |
-| top setup / hold, `signoff` timing | at least 0 | setup -580.2 ps at SS (4,705 endpoints), -3.6 ps at FF; hold -243.7 ps at SS, -162.1 ps at FF, in both modes; slew 356.6 ps (14,332 pins over 120 ps at SS), missed | `signoff` timing, run 24 |
-| top IR drop | 1.6% at the top | VSS 15.9%, VDD 11.3% (15.8% and 11.0% with 16 um bump pads), missed, the worst on the spine's outermost rails that the flow's grid now connects; power, grid, placement and macros pass | `signoff` layout and `--only ir`, run 24 |
-| top constraints and clocks, `signoff` clocks, sdc, constrained, exceptions | pass | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass; clocks 11 of 16: port skew 161.6 ps at SS (limit 47.15 ps), clock transition 238.7 ps at TT on 8 pins, missed | `signoff` (4 h 40 min), run 24 |
-| top gate-level simulation | all pass | 22 of 22 (11 bench runs on the synthesized and the final netlist, four starts each) | `signoff` gatesim, run 24 |
-| top logic | pass | equiv, rtl, crossings and structure pass; size open (2.7 times the plan) | `signoff` logic, run 24 |
+| top DRC, LVS, `signoff` decks | clean | run 36: DRC 9,551 judged markers in 23 rules on 1,025 of 5,123 windows, all in the top's own cells (2,486 at the coalescer); LVS without a verdict (its runs on run 36 met a stale slice cell in the GDS and then, three times, the out-of-memory killer at up to 41.0 GB beside other runs); run 24: DRC 19,193 markers, LVS 3,401 shorts with 0 of 282,178 nets open; missed | `signoff` decks (1 h 36 min), run 36 |
+| top setup / hold, `signoff` timing | at least 0 | run 36: setup -638.5 ps at SS (12,033 endpoints), -171.1 ps at FF; hold -137.2 ps at SS, -189.8 ps at FF (14,640 endpoints), in both modes; output hold -7.1 ps at FF; slew 413.5 ps (12,460 pins over 120 ps at SS), missed (run 24: -580.2 / -243.7 ps) | `signoff` timing (48 min), run 36 |
+| top IR drop | 1.6% at the top | run 36: VSS 6.1% (42.7 mV on the core's bottom row at x 790 um), VDD 2.88%, missed (run 24: VSS 15.9%, VDD 11.3%); power 356.75 mW, grid, placement pass on run 36; macros fail on run 36's slice abstract (pass 8's) | `signoff` layout and `--only ir`, run 36 |
+| top constraints and clocks, `signoff` clocks, sdc, constrained, exceptions | pass | run 36: no verdict (the audit finished the functional mode at SS in 2 h 13 min and was stopped in the shift mode after 1 h 44 min, 4 h 45 min in all); run 24: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass, clocks 11 of 16 (port skew 161.6 ps at SS, clock transition 238.7 ps at TT), missed | `signoff`, runs 36 and 24 |
+| top gate-level simulation | all pass | 22 of 22 (11 bench runs on the synthesized and the final netlist, four starts each) | `signoff` gatesim, run 36 (and run 24) |
+| top logic | pass | equiv, rtl, structure pass; crossings fail (the L1 end's copy of the core reset synchronizer's last stage shares its first stage); size open (2.7 times the plan); levels and record failed then for want of a whole slice run and a record file, both since written | `signoff` logic, function and project, run 36 |
 | flat timing across both levels | at least 0 | run 36 with slice pass 10's ECO: SS setup -649.1 ps (release line into slice 0), hold -185.1 ps (scan inputs), out of slices -145.0 ps; 12,021 top drivers without parasitics, missed; FF setup -169.2 ps, hold -201.8 ps (slice 5 into the coalescer's queue) (run 24 with pass 8: SS -580.2 / -243.7 ps) | `make check-flat-timing`, run 36 |
 | top utilization outside the slices | 52% | 18.4% routed (50,805.0 um2 of cells over 276,794.2 um2 of core outside the slices) | `make check-utilization`, run 36 `6_final` |
 ## Open items
@@ -72,15 +72,15 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The top meets the placed-timing limit (run 30: -7.2 ps, TNS -0.3 ns at SS; run 29: +2.6 ps) only with a setup repair in the placement step, and 251 pins exceed the 120 ps slew limit after placement, for the tree step's design repair (run 29's repair split the `wb_ready` tree and left slews up to 408 ps). 17 of run 30's 90 floorplan checks fail on 1,822 cells outside their regions, because the detailed placer runs with the regions down. Run 30's tree and global route ran (-317.9 ps setup and -205.3 ps hold after the tree, 128,529 overflow), not further. On the floorplan that the flow now builds (run 35b), placement gives -16.7 ps (TNS -0.3 ns), the tree -272.0 ps of setup and -295.3 ps of hold before repair, and the global route 8,757 overflow; 18 of its 92 floorplan checks fail on 1,429 cells outside their regions.
 - The routed top (run 24, frozen RTL) has no timing repair after its tree: `clk` skew at the port registers is 274.1 ps at SS and its clock transition reaches 337.1 ps. Run 19's hold repair on an older tree ran out of buffers, so hold waits for a tree that balances a unit's gated and ungated branches.
 - The top's router needs 41 to 43 GB of the machine's 47, so nothing else can run beside it. Run 36, the first route of the floorplan that the flow builds (run 35b's placement, the balanced and repaired tree), leaves 72,349 violations after its first pass (1 hour 32 minutes), against run 24's 195,065 on the old floorplan; its global route reports 9,084 overflow, 3,746 on M6. The markers lie at the spine centre, along the spine's edges under the inner columns' pins, and in the north, south and east port strips (`runs/top_route.rst`). No repair iteration has run on it, and `signoff` has not run on it.
-- The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. Run 37's global route, with the repaired tree and its hold buffers, leaves 8,834 overflow (run 35b: 8,757). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Routed, run 36's clock transition is 348.9 ps and its skew at the port registers 175.5 ps at SS. The flow's hold repair stops after one buffer on paths from input ports and at scan inputs, since the resizer keeps a buffer only where its driver's slew does not rise; the port-hold step (on by default) gives those paths BUFx2 chains, which took run 36's hold at SS from -125.2 to -47.5 ps read alone; inside the tree step with the flow's defaults (run 39) hold reads -47.8 ps, but the step added 21,264 buffers and the top's hold buffers reach 8.26% of its cell area, over the 8% limit. Repeaters on the tree's long nets (run 38, `TOP_TREE_REACH`, off by default) took the clock transition to 104.4 ps but left `u_return` about 100 ps after the other registers, which the balance does not take back: skew 194.1 ps and setup -179.8 ps at SS. A balance that can move late groups earlier, and less insertion for the port paths, are the next levers; run 38 is not routed.
-- Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data; at FF setup -169.2 ps and hold -201.8 ps out of slice 5 into the coalescer's queue (not from the slice views' insertion delays, which differ by 4.2 ps at FF; the path has not been read); and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
-- The slice is signed off (pass 10 with its third ECO, SIGNOFF PASS). Each ECO round's route stopped once on a flop's scan pin without an access point (DRT-1231) and went through with that flop moved (`ECO_NUDGE`), so a fourth round would likely need the same. Each round's repair times the nets that it creates without parasitics, which is why the routes took about 30 ps of setup from the first two rounds' estimates; the third round met timing by clock delays instead of path repair. Its timing views are written (`build/views_p10eco3`, one run a corner); the top's runs so far read pass 8's.
+- The top's tree is now built without the tree builder's latency padding, with the root run sized and every register group balanced to a common target (`runs/top_place.rst`, tree trials c1 to c9 and runs 36 and 37 on run 35b's placement): the register mean falls from 1,048 ps to about 900 ps and setup TNS after the tree, before repair, from -166.0 ns to -101.8 ns (trial c8, tree study at SS). After setup and hold repair, run 36 (buffers 120 um apart) still misses setup by 162.4 ps and hold by 125.2 ps at SS (tree study), almost all of its hold misses on input ports, whose budgets carry the 5% early and late derating of about 900 ps of clock path at both ends; hold repair added 38,035 buffers (5.46% of the top's cell area). The project's clock check reads 109.9 ps of `clk` skew at the port registers at SS and 337.3 ps of clock transition on 474 pins, the worst where one tree buffer above the south row of slices drives leaf buffers in the south port strip 115 to 130 um away; with buffers 60 um apart (run 37) the same pin reads the same, and slack after repair is worse (-167.6 ps setup, -151.8 ps hold), so 120 um stays the default. Run 37's global route, with the repaired tree and its hold buffers, leaves 8,834 overflow (run 35b: 8,757). The worst setup paths are clock-gate enables (`l1_req_ready` into the L1 request entries' gates, the coalescer's head gate), where a gate's clock pin leads its registers by its own tree. Routed, run 36's clock transition is 348.9 ps and its skew at the port registers 175.5 ps at SS. The flow's hold repair stops after one buffer on paths from input ports and at scan inputs, since the resizer keeps a buffer only where its driver's slew does not rise; the port-hold step (on by default) gives those paths chains of hold cells, which took run 36's hold at SS from -125.2 to -47.5 ps read alone; inside the tree step with the flow's defaults hold reads -47.4 ps, and with the kit's hold buffers HB1xp67 to HB4xp67 in place of BUFx2 the top's hold buffers fall from 8.26% (run 39) to 7.32% of its cell area (run 40), under the 8% limit. Repeaters on the tree's long nets (run 38, `TOP_TREE_REACH`, off by default) took the clock transition to 104.4 ps but left `u_return` about 100 ps after the other registers, which the balance does not take back: skew 194.1 ps and setup -179.8 ps at SS. A balance that can move late groups earlier, and less insertion for the port paths, are the next levers; run 38 is not routed.
+- Flat timing with both levels' routed netlists and SPEF (run 36 with slice pass 10's ECO) fails at SS: setup -649.1 ps on the release line from the return buffer into slice 0, the farthest slice (the tree study before routing read -162.4 ps), hold -185.1 ps on the scan inputs and store data; at FF setup -169.2 ps and hold -201.8 ps out of slice 5 into the coalescer's queue, whose register is clocked 288 ps after slice 5's (779.0 against 491.4 ps), as `signoff` reads for the merges (below); and 12,021 top drivers without parasitics, which the check counts as a failure (run 24 with pass 8: -580.2 ps, -243.7 ps, 12,174 drivers).
+- The slice is signed off (pass 10 with its third ECO, SIGNOFF PASS). Each ECO round's route stopped once on a flop's scan pin without an access point (DRT-1231) and went through with that flop moved (`ECO_NUDGE`), so a fourth round would likely need the same. Each round's repair times the nets that it creates without parasitics, which is why the routes took about 30 ps of setup from the first two rounds' estimates; the third round met timing by clock delays instead of path repair. Its timing views are written (`build/views_p10eco3`, one run a corner); run 40's tree reads them, while the routed top (run 36) was built on pass 8's abstract and views.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 24 of 30 on f51c66a (limit 85%); none of the six survivors changes a port under allowed inputs by bench runs on mutated copies, two of them and two control survivors are proved so on their modules by k-induction in a scratch area that is not in the repository, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
-- The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; sign-off's `crossings` check has not run on that RTL, and its rule that a synchronizer's first stage feeds only the next flop will flag the copy.
+- The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; `signoff`'s crossings check fails on it (run 36's netlist, `build/signoff-top36-logic`). The RTL change that this calls for has not been made: one synchronizer output for the core, with the L1 request head's data fields left without a reset so that the reset reaches only its valid and control state at the east end (the copy was added because 616 reset bits there missed setup by 242.9 ps in run 23).
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
-- At the top, the layout group's routing check was stopped unfinished after nearly two hours and has no result on run 24; every other group of `signoff` has a verdict on run 24 in both modes. The timing group's clocks, sdc, constrained and exceptions checks took 4 hours 40 minutes on their third attempt: the constraints pass, and the clocks fail on port skew and clock transition as the project's own clock check does. `signoff`'s gate-level simulation passes on run 24's synthesized and final netlists (22 of 22). The decks fail on the router's unfinished work (third attempt, 1 hour 30 minutes with the machine to themselves, peak 43.7 GB: the DRC writes each of its 938 drawn 10 um windows to disk and holds the whole layout in one process, and its first two attempts filled the disk and met the out-of-memory killer): DRC 19,193 judged markers in 21 of 24 rules, 12,541 of them at the coalescer, and LVS 3,401 shorts with no open net (`runs/top_route.rst`). The timing group ran both modes at SS, TT and FF.
+- At the top, `signoff` has run on run 36 one part a run (`runs/top_route.rst`, Sign-off on run 36): timing (setup -638.5 ps at SS, hold -189.8 ps at FF, slew on 12,460 pins), the decks' DRC (9,551 markers), logic, function and project (crossings fail, size and mutants open), layout (placement, power, grid pass; macros fail on run 36's pass-8 abstract) and IR (6.1% and 2.88%). The top's LVS has no verdict on run 36: its first run met the slice's base build in run 36's GDS, and three runs on the GDS merged anew were stopped by the out-of-memory killer (up to 41.0 GB beside other runs), so it needs the machine alone. The clock audit (clocks, sdc, constrained, exceptions) ran 4 hours 45 minutes, finished the functional mode at SS and was stopped in the shift mode at the session's end; the routing check was stopped after 1 hour 14 minutes in its tiles; neither has a verdict on run 36. Run 24's verdicts (old floorplan) are in the same record.
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
