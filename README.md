@@ -17,7 +17,7 @@ Runs 31 to 35b reshape the top's floorplan for routing, each judged at its globa
 On run 35b's placement the top's clock tree is rebuilt without the tree builder's latency padding, with its root run sized and every register group balanced to a common target (trials c1 to c9, runs 36 and 37, top RTL of f51c66a): the register mean falls from 1,048 ps to about 900 ps, and after setup and hold repair run 36 misses setup by 162.4 ps and hold by 125.2 ps at SS, its hold misses almost all on input ports (open items).
 A port-hold step (chains of hold cells on paths from input ports and at scan inputs, where the resizer stops after one buffer) takes the hold miss at SS from -125.2 to -47.4 ps with the flow's defaults (run 40, on the signed-off slice's views), at 7.32% of the top's cell area in hold buffers with the kit's HB1xp67 to HB4xp67 (limit 8%; 8.26% with BUFx2 chains, run 39); repeaters on the tree's long nets (run 38) took the clock transition from 337.3 to 104.4 ps but widened the register spread (setup -179.8 ps, skew 194.1 ps), so they are off (`runs/top_place.rst`).
 Run 29 went on through its clock tree and global route, not further: the tree's spread turns the placed slack into -205.7 ps before repair, and the global route, offered less of M2 to M4 than before, reports 354,941 overflow around the coalescer and the centre columns' store contributions (open items).
-The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737; its first ECO round: the ECO stage of 2181737 with both flops in `ECO_NUDGE`, its port net renamed by 440ad71's script; its second round: 63aea0f's stage with the settings that `make slice-eco2` now names; its third round: `make slice-eco3` of 73d4261); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 40 that of f51c66a (unchanged since; runs 36 and 37 the flow of 29ccbcd and 2181737, run 38 the reach and port-hold steps as committed in a3443da with the reach on, run 39 a3443da's defaults, run 40 the defaults of 73d4261 with the slice views of the third ECO; run 36's sign-off runs the configuration of this commit with `-D variant=r36` and the slice views of the second ECO), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit a0127ad with an empty environment (15 minutes 3 seconds, beside the top's sign-off runs; and of 7a3a8b9 before it, 14 minutes 44 seconds).
+The slice figures come from the slice RTL of commit 599ba7c (its units are unchanged since); slice passes 8 to 10 use the flow of their commits (pass 9 and its ECO: 024046c and 844513f; pass 10: a776a94 with its two floorplan settings on make's command line, the defaults since 2181737; its first ECO round: the ECO stage of 2181737 with both flops in `ECO_NUDGE`, its port net renamed by 440ad71's script; its second round: 63aea0f's stage with the settings that `make slice-eco2` now names; its third round: `make slice-eco3` of 73d4261); runs 23 and 24 use the top RTL of 7bbec8d and runs 29 to 40 that of f51c66a (unchanged since; runs 36 and 37 the flow of 29ccbcd and 2181737, run 38 the reach and port-hold steps as committed in a3443da with the reach on, run 39 a3443da's defaults, run 40 the defaults of 73d4261 with the slice views of the third ECO; run 36's sign-off runs the configuration of this commit with `-D variant=r36` and the slice views of the second ECO), whose function figures come from `signoff run --only lock,design,bench,mutants,coverage` on that commit with the bench of d84ace5 (`build/signoff-fn-r29`: bench 15 of 15, coverage 99.6% and 99.5%, mutants 24 of 30 with the survivors listed in `signoff/pending`), and `.ci/run` (`make ci`) passes in a fresh clone of commit 200c885 with an empty environment (17 minutes 25 seconds; and of a0127ad before it, 15 minutes 3 seconds, beside the top's sign-off runs). The figures of this README come from the runs named at commit 200c885 and its successor that only records this CI run.
 
 ![cheadle_lsu](runs/images/top_route_36.png)
 
