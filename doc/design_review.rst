@@ -164,3 +164,18 @@ the README, or says that it has not run yet.
        only unacknowledged requests are sent again after the reset.
      - bench `test=reg_reset` (master holding `cfg_req` through the reset)
      - bench passes
+   * - R16
+     - The L1 end's duplicate of the core reset synchronizer's last stage loaded the same
+       first stage, so a metastable first stage could let the L1 request queue, the
+       outstanding queue and the return buffer enter or leave reset one cycle apart from
+       the other units (found by `signoff`'s crossings check on run 36's netlist).
+     - high
+     - One synchronizer output for the core: the duplicate is gone, and the L1 end's units
+       take the synchronizer output like the others; the L1 request head still clears with
+       `l1_req_valid` in the third cycle, so the net reaches its 616 bits through the buffer
+       tree that the flow's repair builds.
+     - `signoff` crossings; bench `test=core_reset`, `test=resets` (zero outputs from the
+       fourth cycle of a core reset); top setup from the synchronizer to the head
+     - crossings pass on run 41's placed netlist with its scan chains (`signoff` crossings
+       and structure, `build/signoff-r41p-crossings`; on run 36's, with the duplicate, they
+       failed); bench passes; run 41's setup from the synchronizer to the head not yet read

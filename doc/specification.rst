@@ -491,11 +491,8 @@ registers are cleared only by the register-port reset.
 
 Each reset pin drives one two-flop synchronizer in each clock domain.
 The first stage of a synchronizer is a plain flop; every other flop is a scan flop.
-The core reset's `clk` synchronizer has a duplicate of its last stage, loaded from the
-same first stage and placed beside the L1 request head, so that both change in the same
-cycle.
-The L1 request queue, the outstanding queue and the return buffer take the duplicate as
-their synchronizer output.
+The core reset's `clk` synchronizer has one output, its last stage, and its first stage
+feeds nothing else.
 Every register that is reset has a synchronous reset from a synchronized reset.
 The synchronized core reset is registered once more in each unit of the top (issue,
 rectangle, layer offset, request queue, scoreboard, coalescer, L1 request, outstanding
@@ -507,13 +504,13 @@ rise only once the unit itself is out of reset.
 The L1 request head and the tag and mask bits of the writeback head clear with them, by
 either copy, because those outputs must read zero while nothing waits from the third
 cycle of a core reset.
+At the east end the synchronizer output, which stands at the spine centre, therefore
+reaches the 616 bits of the L1 request head in one cycle, through the buffer tree that
+the flow's repair builds for the net.
 The writeback's lane data is not reset.
 The register-port logic on the `clk` side takes the synchronizer output directly.
 Besides these, the synchronizer output drives only the units' registered copies and the
 slices, so each unit's own fanout hangs from a register beside it.
-The duplicate stands at the east end, far from the first stage, so a metastable first
-stage has less time to resolve before the duplicate samples it than before the last stage
-beside it.
 
 CONTROL.HOLD is a register that `iss_ready` reads in the next cycle, and the load, store
 and stall events, IDLE and the pending count are registered in the register unit before
@@ -620,8 +617,7 @@ The slice's long side and its pin edge face the spine.
        the slices without crossing the coalescer; L1 pins on the east edge centred on the spine
    * - register port and synchronizers
      - spine west end, but the core reset's `clk` synchronizer at the spine centre near
-       `rst_n` and its loads, and the duplicate of its last stage at the east end beside the
-       L1 request head; `cfg_*` and `reg_clk` pins on the west edge
+       `rst_n` and its loads; `cfg_*` and `reg_clk` pins on the west edge
    * - id-table write stage
      - spine, each mask bit between its column's issue registers and writeback group
    * - `clk`

@@ -61,7 +61,6 @@ module cheadle_lsu (
 
     // resets, each pin synchronized into both clocks
     wire core_rst_n;
-    wire core_rst_n_first;
     wire register_rst_n_clk;
     wire core_rst_n_reg;
     wire register_rst_n_reg;
@@ -72,25 +71,14 @@ module cheadle_lsu (
         .rst_n(rst_n),
         .reg_rst_n(reg_rst_n),
         .core_rst_n_clk(core_rst_n),
-        .core_rst_n_first(core_rst_n_first),
         .reg_rst_n_clk(register_rst_n_clk),
         .core_rst_n_reg(core_rst_n_reg),
         .reg_rst_n_reg(register_rst_n_reg)
     );
 
+    // One synchronizer output resets the whole core, the L1 end's units included: a second
+    // flop on its first stage could resolve a metastable value one cycle apart from it.
     wire core_reset = !core_rst_n;
-
-    // The L1 end takes its own copy of the synchronizer's last stage, placed beside the L1
-    // request head, which clears in the third cycle of a core reset like the other ports.
-    wire core_rst_n_l1;
-
-    sync_copy u_reset_l1 (
-        .clk(clk),
-        .first(core_rst_n_first),
-        .q(core_rst_n_l1)
-    );
-
-    wire core_reset_l1 = !core_rst_n_l1;
 
     // issue register, ids and credits
     wire hold;
@@ -553,7 +541,7 @@ module cheadle_lsu (
     // east end: L1 request queue, outstanding queue, return buffer and release
     lsu_l1_request u_l1_request (
         .clk(clk),
-        .reset(core_reset_l1),
+        .reset(core_reset),
         .scan_en(scan_en),
         .line_valid(line_valid),
         .line_l1(line_l1),
@@ -586,7 +574,7 @@ module cheadle_lsu (
 
     lsu_outstanding u_outstanding (
         .clk(clk),
-        .reset(core_reset_l1),
+        .reset(core_reset),
         .scan_en(scan_en),
         .line_valid(line_valid),
         .line_l1(line_l1),
@@ -617,7 +605,7 @@ module cheadle_lsu (
 
     lsu_return u_return (
         .clk(clk),
-        .reset(core_reset_l1),
+        .reset(core_reset),
         .scan_en(scan_en),
         .l1_rsp_valid(l1_rsp_valid),
         .l1_rsp_ready(l1_rsp_ready),

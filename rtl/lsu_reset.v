@@ -4,18 +4,15 @@ module lsu_reset (
     input  wire rst_n,
     input  wire reg_rst_n,
     output wire core_rst_n_clk,
-    output wire core_rst_n_first,
     output wire reg_rst_n_clk,
     output wire core_rst_n_reg,
     output wire reg_rst_n_reg
 );
 
-    // The first stage also feeds a duplicate of the last stage beside distant loads.
-    sync_2ff_copied u_core_clk (
+    sync_2ff u_core_clk (
         .clk(clk),
         .d(rst_n),
-        .q(core_rst_n_clk),
-        .first(core_rst_n_first)
+        .q(core_rst_n_clk)
     );
 
     sync_2ff u_register_clk (

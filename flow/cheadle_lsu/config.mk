@@ -123,6 +123,11 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # TOP_TREE_BALANCE = 0 builds the stock tree with the CTS_BUF_* settings above.
 export TOP_TREE_BALANCE ?= 1
 export TOP_TREE_TARGET_PCT ?= 80
+# An early group takes no more delay than the setup slack through its registers' outputs allows
+# (TOP_TREE_LAUNCH_ROOM, top_tree_balance.tcl): run 36's worst routed setup path (-638.5 ps at SS,
+# u_return's release data into slice 0) was launched 180 ps late by seven of the balance's buffers.
+# Read on run 40's tree: 22 of 641 groups have no room, u_return's centre group -60.7 ps.
+export TOP_TREE_LAUNCH_ROOM ?= 1
 # With TOP_TREE_REACH (um) set, tree nets whose loads still see more than CLOCK_SLEW_TARGET after the
 # slew step get a repeater every TOP_TREE_REACH um on the way to each far group of loads, kept off the
 # slices (top_tree_reach.tcl). Run 38 (60 um): 288 repeaters took the clock transition at SS from

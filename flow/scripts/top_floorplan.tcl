@@ -73,7 +73,7 @@ set coalescer_units {u_coalescer u_coalescer_queue}
 set merge_centre_units {u_north_merge_2 u_south_merge_6}
 set centre_units [concat $scoreboard_units $rectangle_units $coalescer_units $merge_centre_units]
 set merge_units {u_north_merge_3 u_south_merge_7 u_north_hold_3 u_south_hold_7}
-set east_units {u_l1_request u_outstanding u_return u_reset_l1}
+set east_units {u_l1_request u_outstanding u_return}
 set west_units {u_register_port u_registers u_reset}
 set passthrough_unit u_passthrough
 

@@ -15,6 +15,11 @@ set step_delay 24e-12
 set tolerance 9e-12
 set target_pct [expr {[env_var_exists_and_non_empty TOP_TREE_TARGET_PCT] ? $::env(TOP_TREE_TARGET_PCT) : 80}]
 set max_hops [expr {[env_var_exists_and_non_empty TOP_TREE_HOPS] ? $::env(TOP_TREE_HOPS) : 0}]
+# With TOP_TREE_LAUNCH_ROOM = 1 an early group takes no more delay than the setup slack of the paths
+# that its registers launch allows (the worst slack through their outputs, in the round's timing):
+# on run 36, routed, the worst setup path at SS (-638.5 ps) was launched by u_return's centre group
+# 180 ps late through seven of this step's buffers.
+set launch_room [env_var_equals TOP_TREE_LAUNCH_ROOM 1]
 
 proc tb_is_register {inst} {
     set master [[$inst getMaster] getName]
@@ -103,6 +108,21 @@ proc tb_insert {block master loads name} {
     return $inst
 }
 
+# worst setup slack through the registers' outputs, in seconds; "" where none is constrained
+proc tb_launch_room {registers} {
+    set room ""
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {![string is double -strict $slack]} continue
+            set slack [expr {$slack * 1e-12}]
+            if {$room eq "" || $slack < $room} { set room $slack }
+        }
+    }
+    return $room
+}
+
 proc tb_mean {registers} {
     set sum 0.0
     set count 0
@@ -147,10 +167,28 @@ for {set round 1} {$round <= 2} {incr round} {
     set target [tb_weighted_pct $rows $target_pct]
     set round_added 0
     set round_hops 0
+    # each early group's launch room, read before this round's buffers change the timing
+    set rooms [dict create]
+    set limited 0
+    set withheld 0
+    if {$launch_room} {
+        foreach group $measured {
+            lassign $group kind handle registers mean
+            if {$mean < $target - $tolerance} { dict set rooms $handle [tb_launch_room $registers] }
+        }
+    }
     foreach group $measured {
         lassign $group kind handle registers mean
         if {$mean < $target - $tolerance} {
             set steps [expr {int(round(($target - $mean) / $step_delay))}]
+            if {[dict exists $rooms $handle] && [dict get $rooms $handle] ne ""} {
+                set allowed [expr {max(0, int(floor([dict get $rooms $handle] / $step_delay)))}]
+                if {$allowed < $steps} {
+                    incr limited
+                    incr withheld [expr {$steps - $allowed}]
+                    set steps $allowed
+                }
+            }
             if {$steps < 1} continue
             # Each buffer goes between the loads and the buffer before it; the last one, next to a
             # leaf's registers, drives them all.
@@ -193,8 +231,8 @@ for {set round 1} {$round <= 2} {incr round} {
             incr round_hops
         }
     }
-    puts [format "tree balance: round %d, %d groups, target %.1f ps (%s%% of registers by group mean), %d delay buffers, %d gates moved up" \
-        $round [llength $measured] [expr {$target * 1e12}] $target_pct $round_added $round_hops]
+    puts [format "tree balance: round %d, %d groups, target %.1f ps (%s%% of registers by group mean), %d delay buffers, %d gates moved up, %d groups held short by their launch room (%d steps)" \
+        $round [llength $measured] [expr {$target * 1e12}] $target_pct $round_added $round_hops $limited $withheld]
 }
 global_connect
 estimate_parasitics -placement

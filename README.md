@@ -77,7 +77,7 @@ Layout figures rest on the typical-only SRAM model and are estimates in that res
 - The slice is signed off (pass 10 with its third ECO, SIGNOFF PASS). Each ECO round's route stopped once on a flop's scan pin without an access point (DRT-1231) and went through with that flop moved (`ECO_NUDGE`), so a fourth round would likely need the same. Each round's repair times the nets that it creates without parasitics, which is why the routes took about 30 ps of setup from the first two rounds' estimates; the third round met timing by clock delays instead of path repair. Its timing views are written (`build/views_p10eco3`, one run a corner); run 40's tree reads them, while the routed top (run 36) was built on pass 8's abstract and views.
 - The design is 2.7 times the planned cell count at `CONVERTERS` = 2, the lowest value that the throughput allows (`runs/sizing.rst`); the top misses the `size` bar of its locked limits.
 - Top mutants are 24 of 30 on f51c66a (limit 85%); none of the six survivors changes a port under allowed inputs by bench runs on mutated copies, two of them and two control survivors are proved so on their modules by k-induction in a scratch area that is not in the repository, one is proved equivalent by Yosys on its module, and one marks dead store-path logic. The bench cannot see which slice's staging report the coalescer reads, since the slices report alike; `make lint` catches a staging bus driven from two slices.
-- The third round's duplicate of the core reset synchronizer's last stage (`u_reset_l1`) takes the same first stage across about half the die, so a metastable first stage can let the L1 end enter or leave reset one cycle apart from the other units; `signoff`'s crossings check fails on it (run 36's netlist, `build/signoff-top36-logic`). The RTL change that this calls for has not been made: one synchronizer output for the core, with the L1 request head's data fields left without a reset so that the reset reaches only its valid and control state at the east end (the copy was added because 616 reset bits there missed setup by 242.9 ps in run 23).
+- The core reset has one synchronizer output (the fifth round of top RTL changes after the freeze, for `signoff`'s crossings check on run 36): the third round's duplicate of its last stage at the L1 end (`u_reset_l1`), which took the same first stage, is gone, and `signoff`'s crossings check, which failed on run 36's netlist, passes on run 41's placed netlist with its scan chains (`build/signoff-r41p-crossings`). The L1 request head still clears with `l1_req_valid` in the third cycle of a core reset, so the synchronizer output reaches its 616 bits in one cycle through the flow's buffer tree (in run 23, without repair, that path missed setup by 242.9 ps). A first form that left the head's data without a reset failed the bench (`core_reset`, `reg_reset`, `resets`: `l1_req_write` high with no request waiting in the fourth cycle of a core reset) and was dropped.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - A load and a one-beat store reach the L1 in 11 cycles, and two- and four-beat stores in 12 and 14, each at its limit, so those paths have no cycle to spare for another register stage.
 - At the top, `signoff` has run on run 36 one part a run (`runs/top_route.rst`, Sign-off on run 36): timing (setup -638.5 ps at SS, hold -189.8 ps at FF, slew on 12,460 pins), the decks' DRC (9,551 markers), logic, function and project (crossings fail, size and mutants open), layout (placement, power, grid pass; macros fail on run 36's pass-8 abstract) and IR (6.1% and 2.88%). The top's LVS has no verdict on run 36: its first run met the slice's base build in run 36's GDS, and three runs on the GDS merged anew were stopped by the out-of-memory killer (up to 41.0 GB beside other runs), so it needs the machine alone. The clock audit (clocks, sdc, constrained, exceptions) ran 4 hours 45 minutes, finished the functional mode at SS and was stopped in the shift mode at the session's end; the routing check was stopped after 1 hour 14 minutes in its tiles; neither has a verdict on run 36. Run 24's verdicts (old floorplan) are in the same record.
@@ -89,7 +89,7 @@ The RTL is frozen at the state that the first full pass routed: the top RTL of c
 The outlines are those of `doc/specification.rst`, section Outlines: the slice's die is 250.992 by 110.700 um (core 0.432, 0.540 to 250.560, 110.160), the top's die 1,085.616 by 461.160 um (core 0.432, 0.540 to 1,085.184, 460.620), the outline of its first routed pass on the current floorplan (run 36; run 24 routed 1,089.504 by 423.900 um).
 At the 52% utilization target the slice keeps its die of 27,784.8 um2, since it is routed at 52.1% (pass 8), 52.5% (pass 9 with its ECO), 52.2% (pass 10) and 52.6% (pass 10 with its second ECO), and the top's cells would need a core of about 319,980 um2 against its 499,072.7 (run 36: 50,805.0 um2 of cells outside the slices).
 A later RTL change needs a reason from a report, a review or a failing test.
-The first such change is the third round of top RTL changes (commit e76d61e), for the paths that run 23's tree left, followed by the rounds of commits 78d6137, 5b1c3b4 and f51c66a for the placed paths of runs 25, 26 and 28 (`runs/top_place.rst`).
+The first such change is the third round of top RTL changes (commit e76d61e), for the paths that run 23's tree left, followed by the rounds of commits 78d6137, 5b1c3b4 and f51c66a for the placed paths of runs 25, 26 and 28 (`runs/top_place.rst`), and by the core reset's single synchronizer output, for the crossings check that failed on run 36's netlist (the duplicate of its last stage that the third round added took the same first stage; top RTL of run 41).
 Runs 26 to 29 placed the top on a die of 1,089.072 by 425.250 um, since its bands follow the units' synthesized area; runs 33 and later take the 196 um spine and the outline above, which run 36 routed.
 
 ## Layout of the repository
