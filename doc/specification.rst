@@ -504,9 +504,12 @@ rise only once the unit itself is out of reset.
 The L1 request head and the tag and mask bits of the writeback head clear with them, by
 either copy, because those outputs must read zero while nothing waits from the third
 cycle of a core reset.
-At the east end the synchronizer output, which stands at the spine centre, therefore
-reaches the 616 bits of the L1 request head in one cycle, through the buffer tree that
-the flow's repair builds for the net.
+The synchronizer output, which stands at the spine centre, therefore reaches the 616
+bits of the L1 request head at the east end in one cycle.
+Before design repair the flow hangs each far group of its pins (the L1 end, the register
+port and registers at the west end, the writeback and store data along the south strip)
+from a buffer of its own at the group's centre, so that each group's branch is a two-pin
+net that repair buffers on a straight line rather than one branch of a die-wide tree.
 The writeback's lane data is not reset.
 The register-port logic on the `clk` side takes the synchronizer output directly.
 Besides these, the synchronizer output drives only the units' registered copies and the

@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-place-from-synth top-place-from-iop top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
+.PHONY: top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -64,6 +64,9 @@ top-place-from-synth:
 
 top-place-from-iop:
 	$(TOP_MAKE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-place-from-gp:
+	$(TOP_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts-from-place:
 	$(TOP_MAKE) do-4_1_cts do-4_cts

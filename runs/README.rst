@@ -376,6 +376,24 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - 0 router violations; drc, lvs, routing pass
      - 11,153.3 um2; SIGNOFF PASS (27 checks); slew, clock check, scan shift pass; SLVT 11.4%, hold buffers 3.42%
+   * - `top_place` run 41 (RTL of 1120fe5: one core reset synchronizer output; tree balance with launch room; from synthesis on the slice views of pass 10's third ECO)
+     - top
+     - synthesis to the tree step (48 min + 48 min, 8 threads), global route
+     - -259.2 placed; -113.4 (tree study, SS)
+     - -143.0 placed; -53.7 (study)
+     - -72.4 at SS (study), 611 endpoints
+     - see `top_route` run 41
+     - see `top_route` run 41
+     - hold buffers 6.89%; clock check skew 237.6 ps SS, transition 307.4 ps; crossings and structure pass on the placed netlist
+   * - `top_place` run 42 (run 41's global placement with the core reset's fanout by region)
+     - top
+     - resize, detailed placement and setup repair (49 min, 4 threads)
+     - -50.3 placed (reset into the L1 request head -46.8)
+     - -14.2 placed
+     - not read
+     - not run
+     - not run
+     - 
    * - `slice_route` pass 10 timing ECO, fourth attempt (both flops moved)
      - slice
      - routed ECO (34 min, 29.6 GB), finished twice (port net renamed), `signoff`

@@ -100,6 +100,12 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_restore_regions.tcl
 export TOP_PLACE_REPAIR ?= 1
+# The core reset's far groups of pins (the L1 end, the register port's west end, the south strip's
+# writeback and store data) hang from a buffer each before design repair (top_reset_fanout.tcl;
+# TOP_RESET_FANOUT = 0 leaves one net). Run 42 on run 41's global placement: the reset into the L1
+# request head -259.2 to -46.8 ps, into l1_req_valid -187.3 to +17.8 ps, into the west end's
+# registers -118.3 to +100.8 ps, placed WNS -259.2 to -50.3 ps and TNS -143.0 to -14.2 ns at SS.
+export TOP_RESET_FANOUT ?= 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
