@@ -176,6 +176,8 @@ the README, or says that it has not run yet.
        tree that the flow's repair builds.
      - `signoff` crossings; bench `test=core_reset`, `test=resets` (zero outputs from the
        fourth cycle of a core reset); top setup from the synchronizer to the head
-     - crossings pass on run 41's placed netlist with its scan chains (`signoff` crossings
-       and structure, `build/signoff-r41p-crossings`; on run 36's, with the duplicate, they
-       failed); bench passes; run 41's setup from the synchronizer to the head not yet read
+     - crossings pass on run 41's placed netlist with its scan chains and on its routed
+       netlist (`signoff` crossings, `build/signoff-r41p-crossings`,
+       `build/signoff-top41-logic`; on run 36's, with the duplicate, they failed); bench
+       passes; the synchronizer into the head missed setup by 259.2 ps on run 41's placement
+       and by 46.8 ps with the reset's fanout split by region (run 42, not routed)

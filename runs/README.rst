@@ -394,6 +394,15 @@ Slack is setup at SS unless named; hold at FF.
      - not run
      - not run
      - 
+   * - `top_route` run 41 (router alone, first pass; slice views and GDS of pass 10's third ECO)
+     - top
+     - global route (41 min, 14.3 GB), detailed route first pass (1 h 34 min, 41.4 GB), fill, final report, GDS; `signoff` timing, logic, function and project, layout
+     - -428.9 (signoff, SS; flat timing the same)
+     - -879
+     - -163.9 (FF); -97.2 at SS
+     - 9,395 (3,787 on M6)
+     - 74,158 router violations after the first pass; decks not run
+     - slew over 120 ps on 12,585 pins; crossings, macros, placement, power, grid pass; clock check skew 264.0 ps SS, transition 416.5 ps; hold buffers 6.89%
    * - `slice_route` pass 10 timing ECO, fourth attempt (both flops moved)
      - slice
      - routed ECO (34 min, 29.6 GB), finished twice (port net renamed), `signoff`

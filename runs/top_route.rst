@@ -517,3 +517,120 @@ exceptions and routing have no verdict on run 36; run 24's stand for the old flo
 audit checks: 4 hours 40 minutes on their own; its routing check: stopped after nearly two hours).
 With these and the LVS above, every check of `signoff` has run on run 36 in both modes except LVS,
 the four audit checks and the routing check, which ran without reaching a verdict.
+
+Run 41: the rebuilt top on the signed-off slice
+-----------------------------------------------
+
+Run 41 (`runs/top_place.rst`: top RTL of 1120fe5 with one core reset synchronizer output, built
+from synthesis on the slice views of pass 10's third ECO, tree balance with launch room) went on
+from its tree step in the flow of the same commit, without the reset fanout step that run 42
+tried afterwards:
+
+- Global route at 8 threads (40 minutes 43 seconds, 14.3 GB)::
+
+      Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+      M2             5393510       2504613           46.44%             2 /  0 / 648
+      M3             7434816       3184508           42.83%             1 /  4 / 1766
+      M4             5915832       2454135           41.48%             3 /  0 / 922
+      M5             7149429       2191432           30.65%             1 /  4 / 1161
+      M6             7830729       1824291           23.30%             5 /  0 / 3787
+      M7            12140092       1776684           14.63%             0 /  4 / 1111
+      Total         45864408       13935663           30.38%            12 / 12 / 9395
+
+  against run 36's 9,084 (3,746 on M6).
+- The router alone, first pass only (`make -f flow/top.mk top-route-lean TOP_ROUTE_ITER=0`,
+  8 threads, with nothing else running)::
+
+      [INFO DRT-0199]   Number of violations = 74158.
+      [INFO DRT-0267] cpu time = 09:54:48, elapsed time = 01:19:56, memory = 36728.30 (MB), peak = 40385.12 (MB)
+      Elapsed 1:33:53 peak 41354364 kB
+
+  (run 36: 72,349). Its report lists 46,159 markers (`flow/scripts/drc_summary.py`)::
+
+      type and layer:  7629 Lef58EolKeepOut M2, 4313 Short M2, 4103 Metal Spacing M3,
+                       3273 Recheck M2, 3111 Recheck M3, 2772 Recheck M4, 2682 Lef58SpacingEndOfLine M2
+      100 um bins:     5201 x 500 to 600, y 200 to 300; 4483 x 500 to 600, y 100 to 200;
+                       2758 x 400 to 500, y 200 to 300; 2265 x 600 to 700, y 100 to 200
+
+  the same places as run 36's: the spine centre, with the coalescer, holds the largest share.
+- Fill, final report with extraction and GDS merged with the signed-off slice's GDS
+  (`SLICE_GDS` of pass 10's third ECO): 12 minutes, 8.1 GB (`6_final.odb`, `6_final.spef`,
+  `6_final.gds` in `build/flow/cheadle_lsu/results/asap7/cheadle_lsu/r41`).
+
+.. image:: images/top_route_41.png
+
+`cheadle_lsu` run 41 routed (the router's first pass, violation markers in white).
+
+Sign-off on run 41
+~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/cheadle_lsu.toml -D variant=r41`, one part a run, each with its own
+`--out`, three side by side after the final report:
+
+- timing (`--only parasitics,slack,electrical,corners -j 4`, `build/signoff-top41-timing`,
+  1 hour 5 minutes)::
+
+      OPEN  electrical   6 of 13 items passed, 3876 s
+      PASS  parasitics   3 of 3 items passed, 3884 s
+      OPEN  slack        19 of 30 items passed, 3890 s
+      PASS  corners      11 of 11 items passed, 3890 s
+      fail setup/func/SS: -0.42894 ns (at least 0), u_south_merge_6/merged_data[0]$_DFF_P_/QN to u_l1_request/head[64]$_SDFF_PP0_/D; 9601 of 89202 endpoints miss, by 879 ns in all
+      fail setup/func/TT: -0.16753 ns (at least 0), u_south_merge_6/merged_data[0]$_DFF_P_/QN to u_l1_request/head[64]$_SDFF_PP0_/D; 656 of 89202 endpoints miss, by 24.32 ns in all
+      fail setup/func/FF: -0.013522 ns (at least 0), u_issue/request_id[2]$_DFF_P_/QN to u_slice_4/iss_id[2]; 3 of 89202 endpoints miss, by 0.02749 ns in all
+      fail hold/func/SS: -0.097177 ns (at least 0), u_coalescer/candidate_lines[223]$_DFF_P_/QN to u_coalescer/candidate_lines[16]$_DFF_P_/SI; 2435 of 89190 endpoints miss, by 62.45 ns in all
+      fail hold/func/FF: -0.16386 ns (at least 0), u_slice_6/sc_data[2] to u_south_merge_6/merged_data[2]$_DFF_P_/D; 8695 of 89190 endpoints miss, by 431.3 ns in all
+      fail output_hold/func/FF: -0.002184 ns (at least 0), u_writeback/lane_group[0].u_group/head_fields[90]$_DFF_P_/QN to wb_data[90]; 8 of 2390 endpoints miss, by 0.009305 ns in all
+      fail slew/func/SS: 12585 pins over; worst u_slice_0/iss_id[3] 0.8295 ns (at most 0.12), wire49640/A 0.8168 ns (at most 0.12)
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[140]
+
+  The shift mode reads the same hold misses. Against run 36 (-638.5 ps setup at SS, 12,033
+  endpoints; -189.8 ps hold at FF, 14,640 endpoints) the worst setup path is no longer the
+  release line into slice 0 but the south row's last merge into the L1 request head, and the
+  worst hold path is still a slice's store contribution into its row's merge.
+- logic, function and project (`--only logic,function,project -j 4`,
+  `build/signoff-top41-logic`, 19 minutes)::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      OPEN  size         1 of 2 items passed, 57 s
+      PASS  design       14 of 14 items passed, 64 s
+      PASS  structure    7 of 7 items passed, 272 s
+      PASS  equiv        6 of 6 items passed, 376 s
+      PASS  bench        15 of 15 items passed, 392 s
+      PASS  crossings    7 of 7 items passed, 481 s
+      PASS  coverage     3 of 3 items passed, 492 s
+      PASS  gatesim      22 of 22 items passed, 742 s
+      PASS  rtl          6 of 6 items passed, 811 s
+      OPEN  mutants      1 of 2 items passed, 1102 s
+      FAIL  levels       0 of 1 items passed, 0 s
+              fail lsu_slice: build/signoff/slice-p10eco3b/report.json says PASS, but changed since: rtl/cheadle_lsu.v, rtl/lsu_reset.v
+      PASS  goals        4 of 4 items passed, 0 s
+      FAIL  record       0 of 1 items passed, 0 s
+              fail listed: 4 figures are not in runs/signoff.csv (--record writes them): bench_issue_to_l1_cycles, bench_load_interval_cycles, bench_passthrough_cycles, synth_cells
+
+  Crossings pass on the routed netlist. The slice's sign-off reads the top-level bench, whose
+  files include `rtl/cheadle_lsu.v` and `rtl/lsu_reset.v`, so the reset change made its PASS
+  stale; the slice's whole sign-off was run again (`build/signoff/slice-p10eco3c`, below).
+- layout (`--only placement,macros,grid,antenna,power -j 4`, `build/signoff-top41-layout`,
+  40 minutes): placement 4 of 4, power 4 of 4 (355.25 mW, each slice counted with its own
+  30.49 mW), grid 7 of 7 pass, antenna not applicable, and macros passes on the current abstract
+  ("nothing fails under the pending row cheadle_lsu:macros: remove the row"; removed).
+
+Not run on run 41: the decks (DRC and LVS; the top's LVS has needed more than the machine could
+give beside other runs), IR, the clock audit (clocks, sdc, constrained, exceptions: about five
+hours) and the routing check, for the machine's memory and the session's length.
+
+The project's checks on run 41's `6_final` with its SPEF (`build/checks/cheadle_lsu_r41_final`):
+utilization 18.6% of the core outside the slices, SLVT 0.0%, hold buffers 6.89% pass; `clk` skew
+at the port registers 264.0 ps at SS and 190.5 ps at FF, clock transition 416.5 ps at SS (1,036
+pins over), missed (run 36: 175.5 ps, 133.8 ps, 348.9 ps). Flat timing with slice pass 10's third
+ECO (`build/checks/flat_r41`)::
+
+    FAIL flat_timing_slow setup WNS -428.9 ps (limit 0 ps), TNS -1433627.3 ps, u_south_merge_6.merged_data[0]$_DFF_P_/QN to u_l1_request.head[64]$_SDFF_PP0_/D
+    FAIL flat_timing_slow hold WNS -100.9 ps (limit 0 ps), u_slice_6/u_store_path.sc_data[13]$_DFF_P_/QN to u_south_merge_6.merged_data[13]$_DFF_P_/D
+    FAIL flat_timing_slow setup into slices -420.9 ps (limit 0 ps), u_return.rel_format[6]$_DFF_P_/QN to u_slice_4/u_load_path.release_format[6]$_DFF_P_/D
+    FAIL flat_timing_slow setup out of slices -265.2 ps (limit 0 ps), u_slice_4/u_store_path.sc_data[255]$_DFF_P_/QN to u_south_merge_6.merged_data[255]$_DFF_P_/D
+    FAIL flat_timing_fast setup WNS -15.5 ps (limit 0 ps), TNS -28.1 ps, u_issue.request_id[2]$_DFF_P_/QN to u_slice_4/issue_id[2]$_DFF_P_/D
+    FAIL flat_timing_fast hold WNS -176.5 ps (limit 0 ps), u_slice_6/u_store_path.sc_data[13]$_DFF_P_/QN to u_south_merge_6.merged_data[13]$_DFF_P_/D
+
+and 12,002 top drivers without SPEF at both corners. The fast corner's first attempt was stopped
+by the kernel's out-of-memory killer (14.1 GB, beside the three sign-off runs) and was run again.
