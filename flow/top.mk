@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
+.PHONY: top-regrid top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -123,6 +123,18 @@ top-tree-study:
 		TOP_REPORT_DIR=$(TOP_STUDY_DIR) SIGNOFF_MODE=func \
 		TOP_REPORT_SDC=$(TOP_PROJECT_DIR)/flow/constraints/cheadle_lsu_func.sdc
 	python3 $(TOP_PROJECT_DIR)/flow/scripts/tree_arrivals.py $(TOP_STUDY_DIR)/arrivals.tsv > $(TOP_STUDY_DIR)/arrivals_summary.txt
+
+# the supply grid built again on a saved stage, for a variant whose grid predates the current
+# top_pdn.tcl (flow/scripts/top_regrid.tcl): TOP_REGRID_FROM names the variant whose TOP_REGRID_STAGE
+# database is read, and the result is that stage of FLOW_VARIANT
+TOP_REGRID_STAGE ?= 4_cts
+TOP_REGRID_FROM ?= $(TOP_VARIANT)
+top-regrid:
+	mkdir -p $(TOP_VARIANT_RESULTS)
+	cp -n $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/$(TOP_REGRID_FROM)/$(TOP_REGRID_STAGE).sdc $(TOP_VARIANT_RESULTS)/ 2>/dev/null || true
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/top_regrid.tcl RUN_LOG_NAME_STEM=regrid_$(TOP_REGRID_STAGE) \
+		TOP_REGRID_IN=$(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/$(TOP_REGRID_FROM)/$(TOP_REGRID_STAGE).odb \
+		TOP_REGRID_OUT=$(TOP_VARIANT_RESULTS)/$(TOP_REGRID_STAGE).odb
 
 # supply bumps for sign-off's drop analysis, from the top's power grid
 top-bumps:

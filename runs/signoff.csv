@@ -1,8 +1,12 @@
 name,figure,value
+cheadle_lsu,bench_issue_to_l1_cycles,11
+cheadle_lsu,bench_load_interval_cycles,2
+cheadle_lsu,bench_passthrough_cycles,2
 cheadle_lsu,cell_area_um2,50805
 cheadle_lsu,core_area_um2,499073
 cheadle_lsu,die_area_um2,500643
 cheadle_lsu,power_mw,356.751
+cheadle_lsu,synth_cells,173011
 lsu_slice,bench_issue_to_l1_cycles,11
 lsu_slice,bench_load_interval_cycles,2
 lsu_slice,bench_passthrough_cycles,2

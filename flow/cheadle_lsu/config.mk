@@ -65,6 +65,9 @@ export MACRO_ROWS_HALO_X = $(TOP_SLICE_HALO)
 export MACRO_ROWS_HALO_Y = $(TOP_SLICE_HALO)
 export TOP_PDN_HALO_Y = 0.4
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+# strap pairs added in the channels between slices, and M3 stubs to the core's edge rails where
+# pdngen cut a strap short of them at the port pins (runs/top_route.rst, Drop on run 41)
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -157,7 +160,10 @@ export SETUP_SLACK_MARGIN = 0
 # depth and distance. After the tree it works on the worst fifth of the failing endpoints only,
 # and only where TOP_REPAIR_TIMING is 1.
 export TNS_END_PERCENT = 20
-export TOP_REPAIR_TIMING ?= 0
+# Runs 36, 41 and 42 repair setup and then hold after the balanced tree (45 to 48 minutes), and
+# the flow builds the same by default.
+export TOP_REPAIR_TIMING ?= 1
+export TOP_REPAIR_HOLD ?= 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl

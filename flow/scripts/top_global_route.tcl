@@ -1,3 +1,8 @@
+# grid additions
+# A database whose grid was built before the channel straps or the rail-end stubs
+# (top_post_pdn.tcl) gets them here; on one built with them, the steps add nothing.
+source [file join [file dirname [info script]] top_post_pdn.tcl]
+
 # layer capacities
 # Run 23's global route kept 1,280 overflow with M2 to M4 a third used and M5 to M7 at 18%, 15%
 # and 9%, and the detailed router then left 107,208 violations on M2 to M4 (run 24), three quarters

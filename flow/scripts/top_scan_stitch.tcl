@@ -72,9 +72,14 @@ dict for {chain flops} $chains {
     }
 }
 
-# The net that a chain starts from: behind the input port's buffer where it has one.
+# The net that a chain starts from: behind the input port's buffer. A scan input that the RTL
+# leaves unread gets no buffer from the flow's port buffering, so it gets one here, at the core
+# edge beside its pin (signoff's port_buffers check failed on scan_in[140], the register-port
+# chain's input, on runs 36 and 41).
 proc chain_start {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
@@ -84,7 +89,23 @@ proc chain_start {port} {
             }
         }
     }
-    return $net
+    if {[llength $loads]} {
+        return $net
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+    set out [odb::dbNet_create $block ${name}_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set core [$block getCoreArea]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::report "Scan stitch: $port had no buffer, [$buffer getName] added at its pin"
+    return $out
 }
 
 source [file join [file dirname [info script]] scan_ports.tcl]
