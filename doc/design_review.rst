@@ -180,4 +180,21 @@ the README, or says that it has not run yet.
        netlist (`signoff` crossings, `build/signoff-r41p-crossings`,
        `build/signoff-top41-logic`; on run 36's, with the duplicate, they failed); bench
        passes; the synchronizer into the head missed setup by 259.2 ps on run 41's placement
-       and by 46.8 ps with the reset's fanout split by region (run 42, not routed)
+       and by 46.8 ps with the reset's fanout split by region (run 42's placement); after
+       run 42's tree and repair no head endpoint fails at SS (tree study, not routed)
+   * - R17
+     - The top's supply grid left three weak spots that sign-off's drop analysis finds on run
+       41: the core's edge rails, which pdngen's straps stopped one rail short of at the port
+       pins; the slices' supply pins, whose current the analysis draws at each pin's middle,
+       9.7 um from the nearest M8 strap of VDD in the north row; and the channels between
+       slices, with one strap pair for their rows' cells.
+     - medium
+     - M3 stubs from each cut strap end to the rail that it missed; M8 straps in VDD/VSS
+       pairs at a pitch that puts a pair across each slice row's middle; each channel's strap
+       pair copied half a pitch to each side (`flow/scripts/top_pdn.tcl`,
+       `top_post_pdn.tcl`).
+     - `signoff` ir on run 41's database with each change added in turn (probes r41s, r41m,
+       r41c); the next routed run with the grid
+     - VSS 6.49% to 3.94% to 1.83% to 1.83%, VDD 2.88% to 2.88% to 2.26% to 1.78% (limit
+       1.6%, missed); the remaining points lie on the port strips' outermost rows
+       (`runs/top_route.rst`, Drop on run 41); no routed run has the grid yet

@@ -55,6 +55,10 @@ Every larger `CONVERTERS` gives more (see the sizing record in runs/), so the va
 at 2, the least that the throughput target allows.
 The planned size of 28,000 cells a slice and 17,000 at the top is corrected to these
 counts.
+On the current RTL (top RTL of run 41), `signoff`'s size check counts 160,160 cells of the
+top's own at synthesis, buffers and ties aside and the slices' cells not counted (the rounds of
+top RTL changes after the freeze added register stages and copies), and the top's planned size
+is corrected to that count.
 The slice started at 52% utilization (222.9 by 110.7 um), which failed global routing
 on its four routing layers at the offset table and the release data pins, so it is
 sized at 46%, defined as standard-cell area (flops at their scan twin's area) over core

@@ -634,3 +634,117 @@ ECO (`build/checks/flat_r41`)::
 
 and 12,002 top drivers without SPEF at both corners. The fast corner's first attempt was stopped
 by the kernel's out-of-memory killer (14.1 GB, beside the three sign-off runs) and was run again.
+
+
+The remaining checks on run 41
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/cheadle_lsu.toml -D variant=r41`, one part a run, each with its own `--out`,
+beside run 42's tree and global route and the drop probes below:
+
+- decks' DRC (`--only drc -j 4`, `build/signoff-top41-drc`): cut its 1,025 windows and had
+  checked 654 of them after 3 hours 22 minutes when the kernel's out-of-memory killer stopped it
+  (11.6 GB), beside two drop analyses, the clock audit and a sign-off routing check; no verdict.
+  Its out-of-memory score (800) lay below the probes' (900), so that they would go first, but the
+  kernel adds the score to each process's size, and the probes were small between their large
+  phases at the time.
+- routing check (`--only routing -j 4`, `build/signoff-top41-routing`): stopped by the same
+  killer after 20 minutes at 15.6 GB (its score was set to go first); no verdict.
+- LVS (`--only lvs -j 4`, `build/signoff-top41-lvs`): started with the clock audit as the only other run (its two processes 8 GB), stopped
+  by the out-of-memory killer after 27 minutes at 40.9 GB while it traced the layout; no
+  verdict. The top's LVS needs the machine to itself.
+- clock audit (`--only clocks,sdc,constrained,exceptions -j 3`, `build/signoff-top41-audit`):
+  its functional mode's audit at SS took 3 hours, beside the DRC, the drop probes and run 42's
+  tree step, and the shift mode's was past half-way, 5 hours after the run's start, when this
+  record was written; signoff gives its verdicts at the end of a run, so none is in this record.
+- record: `--only lock,design,bench,size --record` (`build/signoff-top41-record`, 7 minutes)
+  wrote the top's bench and synthesis figures to `runs/signoff.csv`, which run 41's logic run
+  lacked (bench 15 of 15; issue to L1 11 cycles, load interval 2, pass-through 2, 173,011 cells
+  at synthesis with the slices' boxes; size stays open).
+
+Drop on run 41, and the grid's three changes
+--------------------------------------------
+
+`signoff run signoff/cheadle_lsu.toml -D variant=r41 --only ir -j 2` (`build/signoff-top41-ir`,
+1 hour 17 minutes, 12.8 GB), on run 41's grid, which is run 36's::
+
+    OPEN  ir           0 of 2 items passed, 4605 s
+    fail drop/VSS: 6.4857 % (at most 1.6), 45.4 mV at output4659 (791.397, 0.54)
+    fail drop/VDD: 2.8831 % (at most 1.6), 20.2 mV at u_slice_1 (393.232, 385.02)
+
+(run 36: 6.1% and 2.88%). Three causes read from the run's maps and the database
+(`ir/NET.voltage.csv`, `ir/NET.current.csv`, the grid's shapes by odb):
+
+- The core's lowest rail. pdngen cuts an M5 strap back where it would come too close to a port
+  pin on M5 at the south or north edge, to the last rail of its net that it can still reach:
+  86 of the VSS straps start at the second VSS rail (y 1.08 um), not the first (y 0.54 um),
+  and 71 end one VSS rail short of the top rail (y 460.62 um). The first rail then reaches the
+  mesh only through the straps that kept their end, and the output port buffers on it read
+  31 to 45 mV.
+- The slices' supply pins. The analysis draws each slice's current at the middle of each of its
+  48 M5 supply pins a net (y 385.02 um in the north row, 78.30 um in the south row), and from
+  there it runs along the 0.12 um pin (3.9 ohm a micron in sign-off's resistances) to the nearest
+  M8 strap of its net: in the north row the VSS strap crosses the middle (6.9 mV at the slices'
+  nodes) and the VDD straps cross 9.7 um away (20.2 mV); in the south row, mirrored, 12.3 mV on
+  VDD and 19.2 mV on VSS. The via stacks under the M8 straps carry 0.19 mA at most (282 over
+  slice 1 on VDD, 43.8 mA in all).
+- The channels between the slices of a row, about 10 um wide, hold one strap pair, and their
+  cells reach it along the 18 nm rails: 27.6 mV on VSS at a repeater 4 um from the strap between
+  slices 6 and 7, once the edge rails were joined.
+
+The flow's grid gains a step for each (`flow/scripts/top_pdn.tcl`, `top_post_pdn.tcl`):
+
+- rail ends (`top_pdn_rail_ends.tcl`): an M3 stub under each strap end that stops short of a
+  rail of its net within 0.6 um, from the strap's last M2-M3 via to that rail, with a via of the
+  same kind there (157 stubs on run 41's grid);
+- M8 in pairs (`top_pdn.tcl`): one strap of each net 0.8 um apart, the pairs at a pitch of
+  20.448 um (the rows' distance, 306.72 um, over 15), placed so that a pair crosses each slice
+  row at its middle;
+- channel straps (`top_pdn_channel_straps.tcl`): each channel's strap pair copied half a pitch
+  to each side, with its rail vias and M8 stacks, over the slice row's height (18 copies in the
+  six channels).
+
+Each was judged by the drop analysis on run 41's routed database with its grid replaced, a probe
+through a variant folder whose `6_final.odb` is the changed copy and whose other files are run
+41's (the analysis reads only the grid, the cells' places and the power; the copies' new shapes
+were not checked against run 41's signal wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe (`--only ir`, run 41's database)
+     - VSS
+     - VDD
+   * - run 41's grid (`build/signoff-top41-ir`)
+     - 6.49%, 45.4 mV at an output buffer on the core's lowest rail (791.4, 0.54 um)
+     - 2.88%, 20.2 mV at the north slices' pin middles
+   * - with the rail-end stubs (`r41s`, `build/signoff-top41s-ir`, 1 h 31 min)
+     - 3.94%, 27.6 mV at a repeater in the channel between slices 6 and 7 (787.8, 76.1 um);
+       20,514 cells over 1.6%, most along the south port strip
+     - 2.88%, as before
+   * - stubs and M8 pairs (`r41m`, `build/signoff-top41m-ir`, 1 h 18 min)
+     - 1.83%, 12.8 mV at an input buffer on the top rail (262.5, 460.1 um); 1,530 cells over
+       1.6%, the slices' nodes at 8.9 mV
+     - 2.26%, 15.8 mV in the channel between slices 6 and 7 (787.8, 74.8 um); 424 cells over
+       1.6%, the slices' nodes at 7.9 mV
+   * - stubs, M8 pairs and channel straps (`r41c`, `build/signoff-top41c-ir`, 1 h 18 min)
+     - 1.83%, 12.8 mV at a hold buffer on the top rail above the gap between slices 0 and 1
+       (262.5, 460.1 um); 1,406 cells over 1.6%, 1,086 of them on the south port strip's
+       lowest rows at x 340 to 380 um (the store data unit, up to 12.5 mV)
+     - 1.78%, 12.5 mV at an input buffer on the top row (263.0, 460.4 um); 131 cells over
+       1.6%; the channels no longer among the worst, the slices' nodes at 7.9 mV
+
+The first attempt of the `r41m` probe lost its VSS analysis to the kernel's out-of-memory killer
+beside the other runs and was run again. The three changes are the flow's grid from this commit
+on (the floorplan step, `POST_PDN_TCL`); run 42's tree has the new grid as variant `r42g`
+(`make -f flow/top.mk top-regrid FLOW_VARIANT=r42g TOP_REGRID_FROM=r42`, whose shape counts
+equal a floorplan-step grid's but for 42 of 815,105 shapes), not yet routed. Picture of the new grid on
+run 42's tree (`r42g`, x 700 to 880 um, y 0 to 140 um: slices 6 and 7 with the channel between
+them, M5 straps in red, M8 in purple; `openroad -gui` with the supply shapes alone):
+
+.. image:: images/top_grid_r42g_channel.png
+
+Both remaining
+spots lie on the port strips' outermost rows, 10 to 15 um from the nearest M8 strap of their
+net: the drop still misses its 1.6% limit by about 1.6 mV, and M8 pairs along the core's edges
+are the next change to judge.

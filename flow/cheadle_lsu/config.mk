@@ -68,6 +68,8 @@ export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 # strap pairs added in the channels between slices, and M3 stubs to the core's edge rails where
 # pdngen cut a strap short of them at the port pins (runs/top_route.rst, Drop on run 41)
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_post_pdn.tcl
+# an M8 pair along each of the core's long edges (top_pdn.tcl), off until its drop is read
+export TOP_M8_EDGE_PAIRS ?= 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

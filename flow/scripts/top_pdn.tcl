@@ -35,6 +35,17 @@ set m8_offset [expr {fmod($south_middle - $core_bottom - ($m8_width + $m8_spacin
 utl::report [format "M8 pairs: pitch %.3f um, offset %.3f um, slice rows' middles at %.3f and %.3f um" \
     $m8_pitch $m8_offset $south_middle $north_middle]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+# With TOP_M8_EDGE_PAIRS = 1, one more pair along each of the core's long edges, 4 um inside it,
+# for the port strips' outer rows: with the pairs above alone the drop analysis read its worst
+# points there, 10 to 15 um from the nearest M8 strap of their net (run 41's grid with the three
+# changes: 12.8 mV on VSS, 12.5 mV on VDD). Off until its own drop analysis has read it.
+if {[info exists ::env(TOP_M8_EDGE_PAIRS)] && $::env(TOP_M8_EDGE_PAIRS) == 1} {
+    set core_top [expr {[[[ord::get_db_block] getCoreArea] yMax] / double($dbu)}]
+    set edge_inset 4.0
+    set edge_pitch [expr {$core_top - $core_bottom - 2 * $edge_inset}]
+    add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $edge_pitch \
+        -offset [expr {$edge_inset - ($m8_width + $m8_spacing) / 2.0}]
+}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
