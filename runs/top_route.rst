@@ -655,8 +655,9 @@ beside run 42's tree and global route and the drop probes below:
   verdict. The top's LVS needs the machine to itself.
 - clock audit (`--only clocks,sdc,constrained,exceptions -j 3`, `build/signoff-top41-audit`):
   its functional mode's audit at SS took 3 hours, beside the DRC, the drop probes and run 42's
-  tree step, and the shift mode's was past half-way, 5 hours after the run's start, when this
-  record was written; signoff gives its verdicts at the end of a run, so none is in this record.
+  tree step, and the shift mode's had reached about half of its rows when the run was stopped by
+  hand for the session's end, 5 hours 36 minutes after its start; signoff gives its verdicts at
+  the end of a run, so there is none.
 - record: `--only lock,design,bench,size --record` (`build/signoff-top41-record`, 7 minutes)
   wrote the top's bench and synthesis figures to `runs/signoff.csv`, which run 41's logic run
   lacked (bench 15 of 15; issue to L1 11 cycles, load interval 2, pass-through 2, 173,011 cells
@@ -746,5 +747,8 @@ them, M5 straps in red, M8 in purple; `openroad -gui` with the supply shapes alo
 
 Both remaining
 spots lie on the port strips' outermost rows, 10 to 15 um from the nearest M8 strap of their
-net: the drop still misses its 1.6% limit by about 1.6 mV, and M8 pairs along the core's edges
-are the next change to judge.
+net: the drop still misses its 1.6% limit by about 1.6 mV. An M8 pair along each of the core's
+long edges, 4 um inside it (`TOP_M8_EDGE_PAIRS`, off by default), is the next change to judge;
+its probe (`r41e`, run 41's database regridded with the pairs on) was stopped by the
+out-of-memory killer beside the LVS run and, started again, stopped by hand after 10 minutes for
+the session's end, so it has no figure.
