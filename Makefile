@@ -56,12 +56,11 @@ ci-top-flow:
 # project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT := build/signoff
 
-# The slice's database is its third timing ECO (flow/flow.mk, slice-eco3); the top merges that
-# database's GDS, the one that sign-off's library names (signoff/cheadle_lsu.toml)
-SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco3
+# the top merges the slice's final GDS, the one that sign-off's library names (signoff/cheadle_lsu.toml)
+SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/base
 
 signoff:
-	$(MAKE) slice-eco3
+	$(MAKE) slice-final
 	$(MAKE) slice-views VIEWS_SLICE_RESULTS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS) SLICE_VIEW_STAGE=6_final
 	$(MAKE) top-final SLICE_GDS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
@@ -78,7 +77,8 @@ checks:
 	$(MAKE) -k $(SLICE_FINAL_CHECKS) CHECK_CONFIG=flow/lsu_slice/config.mk CHECK_OUT=build/checks/lsu_slice \
 		CHECK_DB=$(SLICE_SIGNOFF_RESULTS)/6_final.odb CHECK_SPEF=$(SLICE_SIGNOFF_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) -k $(SLICE_FINAL_CHECKS) CHECK_CONFIG=flow/cheadle_lsu/config.mk CHECK_OUT=build/checks/cheadle_lsu \
-		CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_RESULTS)/6_final.spef || status=1; \
+		CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_RESULTS)/6_final.spef \
+		FLAT_SLICE_RESULTS=$(SLICE_SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) check-flat-timing FLAT_STAGE=final FLAT_SLICE_RESULTS=$(SLICE_SIGNOFF_RESULTS) CHECK_OUT=build/checks/flat || status=1; \
 	$(MAKE) -f tests/xcheck/xcheck.mk xcheck || status=1; \
 	exit $$status

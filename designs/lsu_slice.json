@@ -65,6 +65,9 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=reserved",
+      "+test=recovery",
+      "+test=mixed",
       "+test=formats",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -15,6 +15,7 @@ Ports
 Every data port is registered inside the unit next to its pins.
 A transfer takes place on a rising edge of the port's clock at which both valid and
 ready are high.
+A valid may fall before its transfer; only a transfer counts.
 Once the resets have acted, no valid, ready or acknowledge output is unknown, and
 neither are `wb_tag`, `wb_beat`, `wb_last`, `l1_req_write` and `l1_req_tag`.
 While no writeback beat or L1 request is waiting, `wb_tag`, `wb_mask`, `l1_req_write`,
@@ -280,7 +281,9 @@ Any other code is reserved.
 A request with a reserved code completes and keeps every ordering rule, but the data
 that it reads or writes is undefined.
 A store with a reserved code takes the data beats that its `size` and `count` give by
-the register layout below, `count` 3 counting as four channels.
+the register layout below, `count` 3 counting as four channels and `size` 3 as 32-bit
+channels.
+A load with a reserved code writes back the beats that the same rule gives.
 
 The texel size `T` is the channel size times the channel count, and 4 bytes for kinds 5
 and 6.
@@ -366,7 +369,7 @@ Narrowing rounds to nearest, ties to even.
   To UINT16 and SINT16 from 32 bits: clamped alike to the 16-bit range.
 * 32-bit channels: copied.
 
-Small-format stores read bits 15:0 of the register and ignore bits 31:16.
+A small channel of a store reads its own 16-bit half of the register.
 A SNORM store of -1.0 or below (-infinity included) gives `-(2^(b-1)-1)`, never the most
 negative code, and -0 gives 0.
 UNORM and SNORM ties (exactly half a code) round to the even code.
@@ -412,7 +415,8 @@ Because base, pitch and layer stride are aligned as stated under Ports, every te
 lies inside one 64-byte line.
 The line address is byte address bits 39:6.
 
-A surface is well formed when its rows, tile rows and layers do not overlap: `pitch`
+A surface is well formed when its rows, tile rows and layers do not overlap, also modulo
+2^40: `pitch`
 is at least the bytes of one row (or tile row) of `width` texels, and `layer_stride` is
 at least `pitch` times the number of rows (or tile rows) of `height` texels.
 
@@ -482,12 +486,13 @@ Between surfaces with different bases, L1 requests still leave in issue order.
 Throughput and latency
 ----------------------
 
-Without contention, `l1_req_valid` rises 11 cycles after the issue handshake for a load.
-For a store whose first data beat is transferred with its issue and whose other beats
-follow in the next cycles, it rises at most 11 cycles after the handshake for a one-beat
-format, and at most one cycle later for each further beat.
-Back-to-back loads of a four-byte format whose 32 lanes fall in two lines, with an L1
-that accepts every request and `wb_ready` high, complete every 2 cycles.
+Without contention, `l1_req_valid` is high from the 10th rising edge after the issue
+handshake, so that the L1 can take the line at the 11th.
+For a store, the cycles count from the issue handshake or from the transfer of its last
+data beat, whichever is later.
+Back-to-back loads of four-byte formats, in any mix, whose 32 lanes fall in two lines,
+with an L1 that accepts every request and `wb_ready` high, complete every 2 cycles.
+The rate of a stream of stores is not specified.
 
 Register port
 -------------
@@ -592,6 +597,8 @@ transfer when it takes effect:
      - `cfg_ack` falls as usual
 
 A register written during a core reset takes the value written after the reset.
+A write acknowledged within 3 `reg_clk` cycles after `rst_n` falls may have landed before
+the reset and been cleared by it.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~

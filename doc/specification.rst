@@ -282,11 +282,19 @@ The release register at the east end is followed by a second one just east of th
 centre, which drives the slices one cycle later, because slices 0 and 4 are too far from
 the east end for one cycle.
 A write acknowledge frees the store's scoreboard entry when it is the store's last line.
-A load's last line (or marker) is released at least `max(2, k)` cycles after the
-previous load's last line, where `k = ceil(n / CONVERTERS)` of the previous load and `n`
-its channel count, and in the first cycle in which it is at the head and that spacing
-is met.
+A load's last line (or marker) is released in the first cycle in which it is at the head
+and at least `max(2, s)` cycles have passed since the previous load's last line, where `s`
+is the previous load's conversion span (below).
 Other lines are released as soon as they are at the head.
+
+A load's conversion span is its conversion steps `k = ceil(n / CONVERTERS)`, with `n` its
+channel count, plus the cycles that its conversion waits in the slices.
+It is `max(k, s' + R' - e)`, where `s'` and `R'` are the previous load's span and register
+count and `e` the cycles between the two last lines.
+Each slice computes the same span from the same releases and waits `s - k` cycles before the
+first conversion step, so that a result reaches staging no sooner than `R'` cycles after the
+previous one, when the holding register gives the previous load's last beat.
+The release stage keeps its own copy of the span to pace the next last line.
 
 Slice load path
 ---------------
@@ -308,24 +316,30 @@ writes staging two cycles later, and steps follow each other every cycle.
      - extract: each matching lane takes its texel from the line at its byte offset
        into its raw register; on the last line, the raw texels (this cycle's included)
        go to the conversion registers, and the raw registers are cleared
-   * - r+3 to r+2+k
+   * - r+3 to r+2+s-k
+     - the conversion waits, for a span `s` longer than its steps `k`
+   * - r+3+s-k to r+2+s
      - conversion step `j`: channels `j*CONVERTERS` up to `j*CONVERTERS+CONVERTERS-1` of
        each lane enter the converters, and their results are written into the staging
        register one cycle later
-   * - r+4+k
+   * - r+4+s
      - staging moves to the writeback holding register if it is empty (or gives its last
        beat this cycle) and no older load waits in the texel SRAM pair; otherwise it is
        written to the texel SRAM pair at the load's id
    * - later
-     - when the holding register is empty and a load waits in the SRAM pair, that load is
-       read into it in a cycle with no staging write
+     - the oldest load in the SRAM pair is read in any cycle with no staging write, once
+       the previous read has been taken, and the holding register takes it from the SRAM
+       outputs in the cycle in which it is empty or gives its last beat
 
+The SRAMs keep their read data until the next read, so a load read ahead of time waits on
+the SRAM outputs, and the holding register gives one beat a cycle while loads wait there.
 The release spacing keeps the conversion registers and the staging register free when
-the next load needs them, and leaves the texel SRAM pair at most one write every two
-cycles, so a read always finds a free cycle.
+the next load needs them.
 Lanes that no line matched write zero into staging.
-In the throughput case every result moves straight to the holding register, and the
+While `wb_ready` is high, every result moves straight to the holding register, and the
 texel SRAMs stay idle.
+After a writeback stall the waiting loads drain from the SRAM pair at one beat a cycle,
+and younger loads follow them there until the pair is empty.
 
 Writeback
 ---------

@@ -49,7 +49,7 @@ module lsu_format_decode #(
             size_log2 = {1'b0, size} + {1'b0, count_log2};
             channels = count_value;
             half_channels = (size == 2'd0);
-            registers = (size == 2'd0) ? ((count == 2'd2) ? 3'd2 : 3'd1) : count_value;
+            registers = (size == 2'd0) ? ((count_value == 3'd4) ? 3'd2 : 3'd1) : count_value;
         end
 
         steps = (channels + CONVERTERS[2:0] - 3'd1) / CONVERTERS[2:0];

@@ -112,9 +112,58 @@ module lsu_load_path #(
 
     wire final_line = extract_valid & extract_last;
 
+    // conversion spacing
+    wire [2:0] extract_steps;
+    wire [2:0] extract_registers;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0] extract_decode_size_log2;
+    wire [2:0] extract_channels;
+    wire       extract_small;
+    wire       extract_reserved;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    lsu_format_decode u_extract_decode (
+        .format(extract_format),
+        .size_log2(extract_decode_size_log2),
+        .channels(extract_channels),
+        .registers(extract_registers),
+        .half_channels(extract_small),
+        .steps(extract_steps),
+        .reserved(extract_reserved)
+    );
+
+    // A load whose conversion would reach staging before the previous load's beats have left
+    // the holding register waits first, so that staging goes straight to the holding register.
+    // The release spacing at the top follows the same span, so the next last line never
+    // arrives before this load's steps are done.
+    reg [2:0] line_elapsed;
+    reg [2:0] previous_span;
+    reg [2:0] previous_registers;
+
+    wire [3:0] carried_span = {1'b0, previous_span} + {1'b0, previous_registers};
+    wire [2:0] carried_left = carried_span[2:0] - line_elapsed;
+    wire       convert_late = carried_span > {1'b0, line_elapsed} + {1'b0, extract_steps};
+    wire [2:0] span = convert_late ? carried_left : extract_steps;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            line_elapsed <= 3'd7;
+            previous_span <= 3'd0;
+            previous_registers <= 3'd0;
+        end else if (final_line) begin
+            line_elapsed <= 3'd1;
+            previous_span <= span;
+            previous_registers <= extract_registers;
+        end else if (line_elapsed != 3'd7) begin
+            line_elapsed <= line_elapsed + 3'd1;
+        end
+    end
+
     // conversion control
     reg       convert_active;
     reg [1:0] convert_step;
+    reg [2:0] convert_wait;
     reg [6:0] convert_format;
     reg [5:0] convert_id;
 
@@ -168,9 +217,14 @@ module lsu_load_path #(
         if (reset) begin
             convert_active <= 1'b0;
             convert_step <= 2'd0;
+            convert_wait <= 3'd0;
         end else if (final_line) begin
-            convert_active <= 1'b1;
+            convert_active <= ~convert_late;
             convert_step <= 2'd0;
+            convert_wait <= span - extract_steps;
+        end else if (convert_wait != 3'd0) begin
+            convert_active <= (convert_wait == 3'd1);
+            convert_wait <= convert_wait - 3'd1;
         end else if (convert_done) begin
             convert_active <= 1'b0;
             convert_step <= 2'd0;

@@ -66,16 +66,22 @@ module lsu_return (
 
     // release pacing after the previous load's last line
     reg [2:0] elapsed;
+    reg [2:0] previous_span;
     reg [6:0] previous_format;
-    wire [2:0] previous_steps;
+    wire [2:0] previous_registers;
+    wire [2:0] head_steps;
 
-    // only the step count sets the spacing
     /* verilator lint_off UNUSEDSIGNAL */
     wire [2:0] previous_size_log2;
     wire [2:0] previous_channels;
-    wire [2:0] previous_registers;
+    wire [2:0] previous_steps;
     wire previous_half_channels;
     wire previous_reserved;
+    wire [2:0] head_size_log2;
+    wire [2:0] head_channels;
+    wire [2:0] head_registers;
+    wire head_half_channels;
+    wire head_reserved;
     /* verilator lint_on UNUSEDSIGNAL */
 
     lsu_format_decode u_pace_decode (
@@ -88,7 +94,25 @@ module lsu_return (
         .reserved(previous_reserved)
     );
 
-    wire [2:0] gap = (previous_steps < 3'd2) ? 3'd2 : previous_steps;
+    lsu_format_decode u_head_decode (
+        .format(head_format),
+        .size_log2(head_size_log2),
+        .channels(head_channels),
+        .registers(head_registers),
+        .half_channels(head_half_channels),
+        .steps(head_steps),
+        .reserved(head_reserved)
+    );
+
+    // The slices start a load's conversion late enough that its result reaches staging no
+    // sooner than the previous load's beats have left the holding register, and this span
+    // (wait and conversion steps) is what the next load's last line has to wait for.
+    wire [3:0] carried_span = {1'b0, previous_span} + {1'b0, previous_registers};
+    wire [2:0] carried_left = carried_span[2:0] - elapsed;
+    wire [2:0] span = (carried_span > {1'b0, elapsed} + {1'b0, head_steps}) ?
+                      carried_left : head_steps;
+
+    wire [2:0] gap = (previous_span < 3'd2) ? 3'd2 : previous_span;
 
     // release stage
     wire load_end = !head_store & head_last;
@@ -164,6 +188,7 @@ module lsu_return (
             store_free <= 1'b0;
             store_free_id <= 6'd0;
             elapsed <= 3'd7;
+            previous_span <= 3'd0;
             previous_format <= 7'd0;
         end else begin
             if (push) begin
@@ -179,6 +204,7 @@ module lsu_return (
             store_free_id <= head_id;
             if (release_load & head_last) begin
                 elapsed <= 3'd1;
+                previous_span <= span;
                 previous_format <= head_format;
             end else if (elapsed != 3'd7) begin
                 elapsed <= elapsed + 3'd1;

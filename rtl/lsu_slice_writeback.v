@@ -33,21 +33,26 @@ module lsu_slice_writeback (
     // loads waiting in the texel rams, oldest first
     reg [7:0] waiting [0:63];
     reg [6:0] waiting_head;
+    reg [6:0] waiting_read;
     reg [6:0] waiting_tail;
-    reg       filling;
-    reg [5:0] fill_id;
-    reg [1:0] fill_last_beat;
+
+    // The rams keep their read data until the next read, so the head entry is read as soon as
+    // the port is free and waits on the ram outputs until the holding register can take it.
+    reg       read_valid;
+    reg [5:0] read_id;
+    reg [1:0] read_last_beat;
 
     wire waiting_empty = (waiting_head == waiting_tail);
-    wire [7:0] waiting_entry = waiting[waiting_head[5:0]];
+    wire [7:0] read_entry = waiting[waiting_read[5:0]];
 
     wire give = take & holding_full;
     wire give_last = give & (holding_beat == holding_last_beat);
-    wire holding_free = ~filling & (~holding_full | give_last);
+    wire holding_free = ~holding_full | give_last;
 
+    wire fill = read_valid & holding_free;
     wire to_holding = staging_full & waiting_empty & holding_free;
     wire to_ram = staging_full & ~to_holding;
-    wire from_ram = ~staging_full & ~waiting_empty & holding_free;
+    wire from_ram = ~staging_full & (waiting_read != waiting_tail) & (~read_valid | fill);
 
     always @(posedge clk) begin
         if (to_ram)
@@ -57,18 +62,21 @@ module lsu_slice_writeback (
     always @(posedge clk) begin
         if (reset) begin
             waiting_head <= 7'd0;
+            waiting_read <= 7'd0;
             waiting_tail <= 7'd0;
-            filling <= 1'b0;
+            read_valid <= 1'b0;
         end else begin
             if (to_ram)
                 waiting_tail <= waiting_tail + 7'd1;
             if (from_ram)
+                waiting_read <= waiting_read + 7'd1;
+            if (fill)
                 waiting_head <= waiting_head + 7'd1;
-            filling <= from_ram;
+            read_valid <= from_ram | (read_valid & ~fill);
         end
         if (from_ram) begin
-            fill_id <= waiting_entry[7:2];
-            fill_last_beat <= waiting_entry[1:0];
+            read_id <= read_entry[7:2];
+            read_last_beat <= read_entry[1:0];
         end
     end
 
@@ -79,7 +87,7 @@ module lsu_slice_writeback (
         .test_enable(scan_en),
         .access(to_ram | from_ram),
         .write(to_ram),
-        .address(to_ram ? staging_id : waiting_entry[7:2]),
+        .address(to_ram ? staging_id : read_entry[7:2]),
         .write_data(staging_data),
         .read_data(ram_data)
     );
@@ -88,10 +96,7 @@ module lsu_slice_writeback (
         if (reset) begin
             holding_full <= 1'b0;
             holding_beat <= 2'd0;
-        end else if (to_holding) begin
-            holding_full <= 1'b1;
-            holding_beat <= 2'd0;
-        end else if (filling) begin
+        end else if (to_holding | fill) begin
             holding_full <= 1'b1;
             holding_beat <= 2'd0;
         end else if (give_last) begin
@@ -103,9 +108,9 @@ module lsu_slice_writeback (
         if (to_holding) begin
             holding_id <= staging_id;
             holding_last_beat <= staging_last_beat;
-        end else if (filling) begin
-            holding_id <= fill_id;
-            holding_last_beat <= fill_last_beat;
+        end else if (fill) begin
+            holding_id <= read_id;
+            holding_last_beat <= read_last_beat;
         end
     end
 
@@ -113,7 +118,7 @@ module lsu_slice_writeback (
 
     clock_gate u_holding_clock_gate (
         .clk(clk),
-        .enable(to_holding | filling),
+        .enable(to_holding | fill),
         .test_enable(scan_en),
         .gated_clk(holding_clk)
     );

@@ -145,6 +145,7 @@ module lsu_tb;
   class request_check;
     int number;
     bit store;
+    bit reserved;
     line_check lines[$];
     int lines_left;
     int acks_left;
@@ -226,6 +227,7 @@ module lsu_tb;
   request_check l1_expect[$];
   l1_entry l1_queue[$];
   bit [511:0] ref_mem[bit [33:0]];
+  bit undefined_lines[bit [33:0]];
   bit [511:0] l1_mem[bit [33:0]];
   int l1_tag_count = 0;
   int l1_latency_min = 4;
@@ -320,13 +322,14 @@ module lsu_tb;
     int registers = register_count(request.surface.format);
     check.number = requests_issued;
     check.store = request.store;
+    check.reserved = reserved;
     requests_issued++;
     if (!request.store) begin
       load_check load = new;
       load.number = check.number;
       load.tag = request.tag;
       load.mask = empty ? 32'd0 : request.mask;
-      load.beats = reserved ? 0 : registers;
+      load.beats = registers;
       load.reserved = reserved;
       foreach (load.data[b])
         load.data[b] = '0;
@@ -367,6 +370,11 @@ module lsu_tb;
           texel[b] = request.data[b][32 * lane +: 32];
         address = texel_address(request.surface, request.layer, request.x[16 * lane +: 16],
                                 request.y[16 * lane +: 16]);
+        if (reserved) begin
+          void'(find_line(check, address[39:6]));
+          undefined_lines[address[39:6]] = 1;
+          continue;
+        end
         bytes = ((64'd1 << size) - 1) << address[5:0];
         texel_bits = 512'(pack_texel(request.surface.format, texel)) << (8 * address[5:0]);
         entry = find_line(check, address[39:6]);
@@ -544,7 +552,9 @@ module lsu_tb;
                   l1_queue[i].owner != head && (l1_queue[i].mask & l1_req_mask) != 0)
                 fail($sformatf("store %0d wrote line %h before an older store of the same bytes was acknowledged",
                                head.number, l1_req_addr));
-          if (head.store) begin
+          if (head.store && head.reserved) begin
+            // the bytes and data of a reserved store are undefined
+          end else if (head.store) begin
             if (l1_req_mask != match.bytes)
               fail($sformatf("store %0d line %h byte mask %h, expected %h", head.number,
                              l1_req_addr, l1_req_mask, match.bytes));
@@ -618,11 +628,11 @@ module lsu_tb;
         fail($sformatf("unexpected writeback beat, tag %h beat %0d", wb_tag, wb_beat));
       end else begin
         load_check load = wb_expect[0];
-        bit last = load.reserved ? wb_last : wb_index == load.beats - 1;
+        bit last = wb_index == load.beats - 1;
         if (wb_index == 0)
           first_beat_cycle = cycle;
         if (wb_tag != load.tag || wb_beat != 2'(wb_index) || wb_last != last ||
-            wb_mask != load.mask || (load.reserved && wb_index > 3))
+            wb_mask != load.mask)
           fail($sformatf("load %0d beat %0d: tag %h beat %0d last %0d mask %h, expected tag %h beat %0d last %0d mask %h",
                          load.number, wb_index, wb_tag, wb_beat, wb_last, wb_mask, load.tag,
                          wb_index, last, load.mask));
@@ -636,7 +646,7 @@ module lsu_tb;
             end
         end
         wb_index++;
-        if (last || wb_index > 3) begin
+        if (last || wb_index >= load.beats) begin
           void'(wb_expect.pop_front());
           wb_index = 0;
           loads_done++;
@@ -1006,7 +1016,7 @@ module lsu_tb;
       if (!l1_mem.exists(line))
         lines.push_back(line);
     foreach (lines[i])
-      if (l1_line(lines[i]) != ref_line(lines[i])) begin
+      if (!undefined_lines.exists(lines[i]) && l1_line(lines[i]) != ref_line(lines[i])) begin
         mismatches++;
         if (mismatches <= 3)
           fail($sformatf("line %h in L1 differs from the reference memory", lines[i]));
@@ -1252,6 +1262,147 @@ module lsu_tb;
     $display("FIGURE passthrough_cycles %0d", passthrough);
     if (passthrough != 2)
       fail("pass-through delay is not 2 cycles");
+  endtask
+
+  // reserved codes of 8-bit channels and count 3
+
+  task automatic test_reserved();
+    bit [6:0] codes[6] = '{7'h03, 7'h13, 7'h23, 7'h33, 7'h43, 7'h73};
+    no_backpressure();
+    foreach (codes[i])
+      for (int ahead = 0; ahead < 2; ahead++) begin
+        view_t view = new_view(make_format(2, 2, 0), 2'd0, 64, 8, 2, 0);
+        request_t reserved_store = new_request(view, 1, 32'hffffffff);
+        request_t reserved_load;
+        request_t store;
+        request_t load;
+        for (int lane = 0; lane < 32; lane++)
+          set_lane(reserved_store, lane, lane, 0);
+        reserved_store.surface.format = codes[i];
+        reserved_store.layer = 16'd1;
+        reserved_load = reserved_store;
+        reserved_load.store = 0;
+        store = new_request(view, 1, 32'hffffffff);
+        for (int lane = 0; lane < 32; lane++)
+          set_lane(store, lane, lane, 1);
+        store.layer = 16'd0;
+        load = store;
+        load.store = 0;
+        store_policy = ahead ? 0 : 2;
+        if (ahead) begin
+          issue_pause = 1;
+          plan_request(reserved_store);
+          wait_cycles(10);
+          issue_pause = 0;
+        end else begin
+          plan_request(reserved_store);
+        end
+        plan_request(store);
+        plan_request(load);
+        plan_request(reserved_load);
+        drain();
+      end
+    store_policy = 0;
+  endtask
+
+  // load rate with texel SRAM traffic and mixed conversion steps
+
+  task automatic stream_loads(bit [6:0] formats[$], int count, int stall_after, int first_judged,
+                              bit random_order, string what);
+    view_t views[$];
+    real interval;
+    int done;
+    foreach (formats[i])
+      views.push_back(new_view(formats[i], 2'd0, 64, 64, 1, 0));
+    load_done_cycles.delete();
+    record_loads = 1;
+    fork
+      begin
+        if (stall_after > 0) begin
+          while (load_done_cycles.size() < stall_after)
+            @(posedge clk);
+          wb_stall_until = cycle + 2;
+        end
+      end
+    join_none
+    for (int i = 0; i < count; i++) begin
+      view_t view = views[random_order ? $urandom_range(formats.size() - 1) : i % formats.size()];
+      request_t request = new_request(view, 0, 32'hffffffff);
+      for (int lane = 0; lane < 32; lane++)
+        set_lane(request, lane, lane, i % 64);
+      plan_request(request);
+      while (plan.size() > 8)
+        @(posedge clk);
+    end
+    drain();
+    record_loads = 0;
+    done = load_done_cycles.size();
+    interval = done > first_judged + 1 ?
+               real'(load_done_cycles[done - 1] - load_done_cycles[first_judged]) /
+               (done - 1 - first_judged) : 0.0;
+    $display("%s: %0d loads, one every %0.3f cycles from load %0d", what, done, interval,
+             first_judged);
+    if (done != count || interval > 2.0)
+      fail($sformatf("%s: %0d loads written back, one every %0.3f cycles from load %0d; the specification allows 2",
+                     what, done, interval, first_judged));
+  endtask
+
+  task automatic test_recovery();
+    bit [6:0] formats[$];
+    real interval;
+    no_backpressure();
+    l1_latency_min = 6;
+    l1_latency_max = 6;
+
+    // a short writeback stall within a stream of two-line loads
+    formats = '{make_format(0, 0, 2)};
+    stream_loads(formats, 260, 31, 100, 0, "RGBA8 after a stall");
+    formats = '{make_format(4, 1, 1)};
+    stream_loads(formats, 260, 31, 100, 0, "RG16F after a stall");
+
+    // every line answered while wb_ready is low, then one beat a cycle
+    begin
+      view_t view = new_view(make_format(0, 0, 2), 2'd0, 64, 64, 1, 0);
+      load_done_cycles.delete();
+      wb_stall_until = 64'h7fff_ffff_ffff;
+      for (int i = 0; i < 30; i++) begin
+        request_t request = new_request(view, 0, 32'hffffffff);
+        for (int lane = 0; lane < 32; lane++)
+          set_lane(request, lane, lane, i % 64);
+        plan_request(request);
+      end
+      wait_issued();
+      while (l1_expect.size() > 0 || l1_queue.size() > 0)
+        @(posedge clk);
+      wait_cycles(40);
+      record_loads = 1;
+      wb_stall_until = cycle;
+      drain();
+      record_loads = 0;
+      interval = load_done_cycles.size() == 30 ?
+                 real'(load_done_cycles[29] - load_done_cycles[0]) / 29 : 0.0;
+      $display("30 held loads: one every %0.3f cycles once wb_ready is high", interval);
+      if (load_done_cycles.size() != 30 || interval > 2.0)
+        fail($sformatf("30 held two-beat loads: %0d written back, one every %0.3f cycles once wb_ready rose; one beat a cycle gives 2",
+                       load_done_cycles.size(), interval));
+    end
+  endtask
+
+  task automatic test_mixed();
+    bit [6:0] formats[$];
+    no_backpressure();
+    l1_latency_min = 6;
+    l1_latency_max = 6;
+    formats = '{make_format(0, 0, 2), make_format(4, 1, 1)};
+    stream_loads(formats, 100, 0, 0, 0, "RGBA8 and RG16F alternating");
+    formats = '{make_format(5, 0, 0), make_format(0, 1, 1)};
+    stream_loads(formats, 100, 0, 0, 0, "RGB10A2 and RG16 alternating");
+    formats = '{make_format(0, 0, 2), make_format(1, 0, 2), make_format(2, 0, 2),
+                make_format(3, 0, 2), make_format(0, 1, 1), make_format(1, 1, 1),
+                make_format(2, 1, 1), make_format(3, 1, 1), make_format(4, 1, 1),
+                make_format(2, 2, 0), make_format(3, 2, 0), make_format(4, 2, 0),
+                make_format(5, 0, 0), make_format(6, 0, 0)};
+    stream_loads(formats, 200, 0, 0, 1, "random mix");
   endtask
 
   // formats and tilings
@@ -2254,6 +2405,9 @@ module lsu_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "reserved": test_reserved();
+      "recovery": test_recovery();
+      "mixed": test_mixed();
       "formats": test_formats();
       "random": test_random();
       "hazards": test_hazards();

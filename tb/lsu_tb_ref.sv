@@ -42,10 +42,11 @@ package lsu_tb_ref;
     return channel_count(format) << format[3:2];
   endfunction
 
+  // a reserved code moves its beats by size and count alone, 8-bit channels being small
   function automatic bit small_format(bit [6:0] format);
     if (format[6:4] == 3'd5 || format[6:4] == 3'd6)
       return 1'b1;
-    return format[6:4] <= 3'd3 && format[3:2] == 2'd0;
+    return format[3:2] == 2'd0;
   endfunction
 
   function automatic int register_count(bit [6:0] format);
