@@ -428,6 +428,7 @@ module lsu_store_path #(
 
     // staging register, filled from the packer or the store rams
     reg         stage_filling;
+    reg         stage_claimed;
     reg [5:0]   fill_id;
     reg [6:0]   fill_format;
     reg [511:0] stage_data;
@@ -435,7 +436,12 @@ module lsu_store_path #(
     reg [2:0]   stage_size_log2;
 
     wire stage_free = ~stg_ready & ~stage_filling;
-    wire to_stage = packed_full & stage_free & (packed_entry == store_head[2:0]);
+
+    // A store that goes straight from the packer into staging is reported with the packed
+    // register, a cycle before its data reaches staging. The coalescer registers the report
+    // once more, so the store's first line still finds its data in staging.
+    wire claim = packing_done & stage_free & (packing_entry == store_head[2:0]);
+    wire to_stage = stage_claimed | (packed_full & stage_free & (packed_entry == store_head[2:0]));
     wire fill = stage_free & head_pending & store_in_ram[store_head[2:0]];
     wire to_ram = packed_full & ~to_stage & ~fill;
     assign packed_leave = to_stage | to_ram;
@@ -478,8 +484,10 @@ module lsu_store_path #(
     always @(posedge clk) begin
         if (reset) begin
             stage_filling <= 1'b0;
+            stage_claimed <= 1'b0;
         end else begin
             stage_filling <= fill;
+            stage_claimed <= claim;
         end
         if (fill) begin
             fill_id <= store_id[store_head[2:0]];
@@ -512,6 +520,9 @@ module lsu_store_path #(
         if (reset) begin
             stg_ready <= 1'b0;
             stg_id <= 6'd0;
+        end else if (claim) begin
+            stg_ready <= 1'b1;
+            stg_id <= packing_id;
         end else if (stage_load) begin
             stg_ready <= 1'b1;
             stg_id <= load_id;

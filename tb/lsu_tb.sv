@@ -1141,51 +1141,74 @@ module lsu_tb;
 
   // latency
 
-  task automatic measure_issue(input request_t request, ref int worst);
-    int wait_count = 0;
+  // A store is timed from its issue handshake or from the transfer of its last data beat,
+  // whichever is later, because no line can leave before its data.
+  function automatic void judge_latency(request_t request, int number, string timing, ref int worst);
+    longint start = last_issue_cycle;
+    string kind = request.store ? "store" : "load";
+    string event_name = "issue handshake";
     int latency;
-    int limit;
-    int number = stores_planned;
-    drain();
-    wait_cycles(30);
-    plan_request(request);
-    wait_issued();
+    if (request.store && store_beats_left[number] != 0)
+      fail($sformatf("store %0d: first L1 request before its last data beat", number));
+    if (request.store && last_beat_cycle > start) begin
+      start = last_beat_cycle;
+      event_name = "last data beat";
+    end
+    latency = first_l1_cycle < 0 ? 1000 : int'(first_l1_cycle - start);
+    $display("%5s format %h tiling %0d mask %h%s: %0d cycles", kind, request.surface.format,
+             request.surface.tiling, request.mask, timing, latency);
+    if (request.store ? latency > 11 : latency != 11)
+      fail($sformatf("%s format %h%s: l1_req_valid rose %0d cycles after the %s, the specification gives %s11",
+                     kind, request.surface.format, timing, latency, event_name,
+                     request.store ? "at most " : "exactly "));
+    if (latency > worst)
+      worst = latency;
+  endfunction
+
+  task automatic wait_first_l1();
+    int wait_count = 0;
     while (first_l1_cycle < 0 && wait_count < 100) begin
       @(posedge clk);
       wait_count++;
     end
-    latency = first_l1_cycle < 0 ? 1000 : int'(first_l1_cycle - last_issue_cycle);
+  endtask
+
+  task automatic measure_issue(input request_t request, ref int worst);
+    int number = stores_planned;
+    string timing = "";
+    drain();
+    wait_cycles(30);
+    plan_request(request);
+    wait_issued();
+    wait_first_l1();
     if (request.store && (!store_first_beat.exists(number) ||
                           store_first_beat[number] != last_issue_cycle))
       fail($sformatf("store %0d: first data beat was not transferred with its issue", number));
-    $display("%s format %h tiling %0d mask %h: %0d cycles%s", request.store ? "store" : "load",
-             request.surface.format, request.surface.tiling, request.mask, latency,
-             request.store ? $sformatf(", last data beat %0d cycles after the issue",
-                                       last_beat_cycle - last_issue_cycle) : "");
-    // a store may take one cycle more for each beat after the first
-    limit = request.store ? 10 + register_count(request.surface.format) : 11;
-    if (request.store ? latency > limit : latency != limit)
-      fail($sformatf("%s format %h: l1_req_valid rose %0d cycles after the issue handshake, the specification gives %s%0d",
-                     request.store ? "store" : "load", request.surface.format, latency,
-                     request.store ? "at most " : "", limit));
-    if ((!request.store || register_count(request.surface.format) == 1) && latency > worst)
-      worst = latency;
+    if (request.store)
+      timing = $sformatf(", last data beat %0d cycles after the issue", last_beat_cycle - last_issue_cycle);
+    judge_latency(request, number, timing, worst);
   endtask
 
-  task automatic measure_ahead(request_t request);
+  // every beat is taken, and the store follows 5 cycles after the last
+  task automatic measure_ahead(input request_t request, ref int worst);
     int wait_count = 0;
+    int number = stores_planned;
     drain();
     issue_pause = 1;
     plan_request(request);
-    wait_cycles(30);
-    issue_pause = 0;
-    wait_issued();
-    while (first_l1_cycle < 0 && wait_count < 100) begin
+    while (store_beats_left[number] != 0 && wait_count < 100) begin
       @(posedge clk);
       wait_count++;
     end
-    $display("store format %h with its data ahead: %0d cycles", request.surface.format,
-             first_l1_cycle < 0 ? 1000 : int'(first_l1_cycle - last_issue_cycle));
+    // the issue handshake comes two cycles after the release
+    wait_cycles(3);
+    issue_pause = 0;
+    wait_issued();
+    wait_first_l1();
+    if (last_beat_cycle >= last_issue_cycle)
+      fail($sformatf("store %0d: data beats not all transferred before its issue", number));
+    judge_latency(request, number, $sformatf(", data %0d cycles ahead", last_issue_cycle - last_beat_cycle),
+                  worst);
   endtask
 
   task automatic test_latency();
@@ -1209,11 +1232,11 @@ module lsu_tb;
       measure_issue(cluster_request(view, 1, 32'h00000001), worst);
     end
 
-    // store data ahead of the issue, printed only
+    // store data ahead of the issue
     store_policy = 0;
     for (int i = 0; i < 6; i++) begin
       view_t view = new_view(formats[i], 2'd0, 64, 64, 1);
-      measure_ahead(cluster_request(view, 1, 32'hffffffff));
+      measure_ahead(cluster_request(view, 1, 32'hffffffff), worst);
     end
 
     // The release of an uncontended load waits only for the spacing after the previous load,
