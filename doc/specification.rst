@@ -22,7 +22,10 @@ Parameters
      - meaning
    * - `CONVERTERS`
      - 2 (1 to 4 accepted)
-     - converter channels per lane, in each direction
+     - converter channels per lane, in each direction; at 1, a load of four one-byte
+       channels takes 4 cycles, and a store of three or four channels reaches the L1 up to
+       13 cycles after its issue or last data beat, because each channel takes one
+       converter step
    * - issue credits
      - 6
      - requests between the issue handshake and the end of coalescing
@@ -233,11 +236,9 @@ The coalescer reads the report of slice 2, the nearest to it, and registers it b
 line loop compares the id, so a store can start in the cycle after its report rises.
 A report one cycle old is safe, because a store stays in staging until its last line has
 left the coalescer.
-A one-beat store whose data came with its issue finds its registered report in cycle 7,
-when its head first waits for it.
-The report of a store of more beats rises in the cycle in which its head waits, so the
-register delays its first line by one cycle, which the interface document's extra cycle
-for each further beat covers exactly.
+A store whose conversion takes at most two steps and whose data came before or with its
+issue finds its registered report in cycle 7, when its head first waits for it.
+A later last data beat delays its first line by the same number of cycles.
 Each cycle the coalescer takes the lowest-numbered unserved active lane as leader,
 marks every unserved active lane with the same line address, and emits the line with
 its 32-bit lane match.
@@ -406,6 +407,9 @@ and staging is free, and otherwise to the store-data SRAM pair at its id, from w
 is read into staging when it becomes the oldest.
 A staging fill has priority on the SRAM port, and the packer waits for a write.
 `stg_ready` and `stg_id` report the store in staging.
+A packed store that goes straight into staging is reported one cycle ahead, with its packed
+register, because the coalescer registers the report once more and the store's first line
+reaches the slice only after its data.
 For each store line the slice aligns its matching lanes' texels to their byte offsets,
 merges them with the highest lane winning each byte, and registers 512 data bits and 64
 byte enables.
@@ -481,7 +485,7 @@ Every output is driven from a register.
    * - `stg_ready`, `stg_id`
      - out
      - 1, 6
-     - the store with this id is packed in the staging register
+     - the store with this id is in the staging register, or enters it in the next cycle
    * - `sl_valid`, `sl_last`, `sl_match`
      - in
      - 1, 1, 4
