@@ -65,9 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reserved",
-      "+test=recovery",
-      "+test=mixed",
+      "+test=rates",
       "+test=formats",
       "+test=random +seed=1",
       "+test=random +seed=2",

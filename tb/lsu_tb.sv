@@ -1365,7 +1365,11 @@ module lsu_tb;
                (done - 1 - first_judged) : 0.0;
     $display("%s: %0d loads, one every %0.3f cycles from load %0d", what, done, interval,
              first_judged);
-    if (done != count || interval > 2.0)
+    // In a mix the first and last loads judged may differ by one conversion step and one
+    // beat, which moves their last beats by up to 2 cycles whatever the rate.
+    if (done != count || (done > first_judged + 1 &&
+        load_done_cycles[done - 1] - load_done_cycles[first_judged] >
+        2 * (done - 1 - first_judged) + (formats.size() > 1 ? 2 : 0)))
       fail($sformatf("%s: %0d loads written back, one every %0.3f cycles from load %0d; the specification allows 2",
                      what, done, interval, first_judged));
   endtask
@@ -2428,10 +2432,14 @@ module lsu_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "reserved": test_reserved();
-      "recovery": test_recovery();
-      "mixed": test_mixed();
-      "formats": test_formats();
+      "rates": begin
+        test_recovery();
+        test_mixed();
+      end
+      "formats": begin
+        test_formats();
+        test_reserved();
+      end
       "random": test_random();
       "hazards": test_hazards();
       "oneline": test_oneline();

@@ -2,7 +2,7 @@ BENCH_DIR := build/bench
 BENCH_BINARY := $(BENCH_DIR)/Vlsu_tb
 BENCH_SOURCES := tb/lsu_tb_ref.sv tb/lsu_tb_traffic.sv tb/lsu_tb.sv
 BENCH_PERIOD_NS := 0.943
-BENCH_RUNS := workload latency reserved recovery mixed formats random:1 random:2 hazards oneline core_reset \
+BENCH_RUNS := workload latency rates formats random:1 random:2 hazards oneline core_reset \
               reg_reset registers resets
 
 .PHONY: bench bench-build
