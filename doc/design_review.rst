@@ -123,7 +123,7 @@ the README, or says that it has not run yet.
      - high
      - A one-texel buffer per lane before the converters, conversion of all lanes from the
        load's last line, and the last lines of successive loads released at least
-       max(2, k) cycles apart.
+       max(2, s) cycles apart, `s` the previous load's conversion span.
      - bench `test=oneline` (split patterns)
      - bench passes
    * - R12

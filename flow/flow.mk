@@ -40,6 +40,28 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_MAKE) finish
 
+# timing ECO on the routed slice, finished in its own variant folder with the synthesized netlist
+# that sign-off's size, equiv and gatesim checks read (route_eco.tcl; settings from the routed
+# paths, runs/slice_route.rst)
+SLICE_ECO_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco
+SLICE_ECO_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/eco
+SLICE_ECO_CLOCK_DELAY ?= *u_product_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*1
+SLICE_ECO_NUDGE ?=
+
+.PHONY: slice-eco
+slice-eco: slice-final
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS)
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO_RESULTS)/
+	cp $(SLICE_REPORTS)/5_route_drc.rpt $(SLICE_ECO_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 \
+		ECO_SLEW_MARGIN=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L \
+		'ECO_CLOCK_DELAY=$(SLICE_ECO_CLOCK_DELAY)' \
+		ECO_DRC_REPORT=$(SLICE_ECO_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=4 do-finish do-gds
+
 slice-check:
 	cd $(PROJECT_DIR) && SLICE_CONFIG=flow/lsu_slice/config.mk \
 		SLICE_FLOORPLAN_DB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
