@@ -45,7 +45,8 @@ slice-final: slice-route
 # paths, runs/slice_route.rst)
 SLICE_ECO_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco
 SLICE_ECO_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/eco
-SLICE_ECO_CLOCK_DELAY ?= *u_product_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*1
+SLICE_ECO_CLOCK_DELAY ?= u_store_path.u_convert_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*2 *u_product_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*1
+SLICE_ECO_REGISTER_DELAY ?= u_load_path.release_valid*=BUFx4f_ASAP7_75t_L*2
 SLICE_ECO_NUDGE ?=
 
 .PHONY: slice-eco
@@ -58,7 +59,7 @@ slice-eco: slice-final
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 \
 		ECO_SLEW_MARGIN=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L \
-		'ECO_CLOCK_DELAY=$(SLICE_ECO_CLOCK_DELAY)' \
+		'ECO_CLOCK_DELAY=$(SLICE_ECO_CLOCK_DELAY)' 'ECO_REGISTER_DELAY=$(SLICE_ECO_REGISTER_DELAY)' \
 		ECO_DRC_REPORT=$(SLICE_ECO_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO_NUDGE)'
 	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=4 do-finish do-gds
 

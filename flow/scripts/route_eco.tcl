@@ -174,6 +174,40 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_DELAY]} {
         }
     }
 }
+# ECO_REGISTER_DELAY lists register=master*count in the same way for single registers: the buffers
+# go between the register's clock pin and its leaf net, for a port register that the tree clocks
+# far ahead of the other port registers (port skew)
+if {[env_var_exists_and_non_empty ECO_REGISTER_DELAY]} {
+    foreach entry $::env(ECO_REGISTER_DELAY) {
+        if {![regexp {^(.+)=(\S+)\*(\d+)$} $entry -> pattern master_name count]} { utl::error FLW 27 "ECO: cannot read ECO_REGISTER_DELAY entry $entry" }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { utl::error FLW 23 "ECO: no master $master_name" }
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend registers $inst }
+        }
+        if {[llength $registers] == 0} { utl::error FLW 28 "ECO: no register matches $pattern" }
+        foreach register $registers {
+            set pin [$register findITerm CLK]
+            lassign [$register getLocation] rx ry
+            for {set i 0} {$i < $count} {incr i} {
+                set leaf_net [$pin getNet]
+                set name clock_delay_$clock_delay_count
+                set net [odb::dbNet_create $block ${name}_net]
+                $net setSigType CLOCK
+                set buffer [odb::dbInst_create $block $master $name]
+                $pin disconnect
+                $pin connect $net
+                [$buffer findITerm A] connect $leaf_net
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation $rx $ry
+                $buffer setPlacementStatus PLACED
+                incr clock_delay_count
+            }
+            utl::report "ECO: $count $master_name before the clock pin of [$register getName]"
+        }
+    }
+}
 global_connect
 if {$clock_delay_count > 0} {
     # new nets carry no parasitics until they are routed
