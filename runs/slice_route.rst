@@ -685,3 +685,60 @@ seconds, 11.8 GB, with `--record`, which wrote the slice's figures to `runs/sign
 Pass 10 with its third ECO (`build/flow/lsu_slice_p10/results/asap7/lsu_slice/eco3`,
 `make slice-eco3`) is signed off, and is the slice's database for `make signoff`, the top's
 sign-off GDS (`signoff/cheadle_lsu.toml`) and the top's views from now on.
+
+Pass 11: the RTL of the writeback, pacing and store-report changes
+------------------------------------------------------------------
+
+Pass 11 builds the slice from synthesis on the RTL of commit b267809 (the reserved-code beat
+count, the texel SRAM pair read ahead, the conversion span and the store staging report sent
+with the packed register), with the flow's defaults, at 8 threads (`make slice-final`, 1 hour
+45 minutes, 26.6 GB in the router). Synthesis gives 72,663 cells (pass 10: 72,895).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - note
+   * - placement (flow report, synthesis constraints)
+     - -80.7 ps
+     - index pitch into lane 1's address product
+   * - tree and repair (`4_1_cts.log`, 18 minutes)
+     - -38.4 ps (margin 5 ps)
+     - 20 endpoints, address products; 5,205 hold buffers
+   * - global route
+     - -64.4 ps
+     - 0 overflow; lane 1's row into its product
+   * - detailed route (60 minutes)
+     - -50.3 ps
+     - 37 violations after the first iterations, 0 at the end
+
+A trial run on the RTL of b22bb48 (before the store report change, variant `pre`) reached
+-14.2 ps after its tree repair, with the pack stage bits worst; pass 11's spread is the
+placement's, since neither change touches the address products or the pack stages.
+
+`signoff run signoff/lsu_slice.toml -D results=build/flow/lsu_slice/results/asap7/lsu_slice/base -j 6`
+(`build/signoff/slice-p11`, 25 minutes)::
+
+    PASS  lock, placement, size, structure, design, grid, lvs, equiv, crossings, macros,
+          parasitics, corners, bench (15 of 15), coverage, power, routing, ir, rtl,
+          gatesim (24 of 24), exceptions, constrained, sdc, drc, mutants
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 170 pins over; worst place35038/A 0.1544 ns (at most 0.12)
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[5], scan_out[6]
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.050347 ns (at least 0), u_store_path.lane_pack[3].slot_pack[1].beat_select[0]
+                 to ...u_pack.stage_bits[16]; 490 of 20540 endpoints
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/SS/clk: 0.063035 ns (at most 0.04715), u_load_path.release_valid at 0.2728, mean 0.3359
+    FAIL  record       setup_slack_ns: -0.050347, recorded as 0.007983
+
+The failing setup endpoints are the groups that pass 10's third ECO round mended: the store
+pack stages behind `u_store_path.u_convert_clock_gate` (to -50.3 ps) and the address products
+of all four lanes (to -49.8 ps), with a tail of unpack stage bits above -7 ps (a probe of the
+routed database with its SPEF at SS, `build/flow/lsu_slice/results/asap7/lsu_slice/base`).
+Pass 11's ECO (`make slice-eco`) therefore clocks those registers later in the same way, puts
+two BUFx4f before the clock pin of `u_load_path.release_valid` (63.0 ps ahead of the port
+registers' mean, 15.9 ps beyond the skew limit; `ECO_REGISTER_DELAY`, new in
+`flow/scripts/route_eco.tcl`), buffers the two scan outputs, and repairs slew, setup and hold
+with margins of 20, 20 and 8 ps.
