@@ -47,9 +47,10 @@ SLICE_ECO_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco
 SLICE_ECO_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/eco
 SLICE_ECO_CLOCK_DELAY ?= u_store_path.u_convert_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*2 *u_product_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*1
 SLICE_ECO_REGISTER_DELAY ?= u_load_path.release_valid*=BUFx4f_ASAP7_75t_L*2
-# the route stopped on DRT-1231 at these flops' pins in the first attempt (runs/slice_route.rst); the
+# the route stopped on DRT-1231 at these flops' pins in the first two attempts (runs/slice_route.rst); the
 # sub-make expands the names once more, so each dollar sign is doubled twice
-SLICE_ECO_NUDGE ?= lane_address\[2\].u_address.product_high\[13\]$$$$_DFF_P_ u_load_path.extract_data\[223\]$$$$_DFF_P_
+SLICE_ECO_NUDGE ?= lane_address\[2\].u_address.product_high\[13\]$$$$_DFF_P_ u_load_path.extract_data\[223\]$$$$_DFF_P_ \
+	u_load_path.lane_path\[3\].field_path\[2\].staging_field\[8\]$$$$_SDFFCE_PN0P_
 
 .PHONY: slice-eco
 slice-eco: slice-final

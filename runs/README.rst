@@ -497,6 +497,24 @@ Slack is setup at SS unless named; hold at FF.
      - not run (26.8% of spine bins over 100% in the estimate)
      - not run
      - 205,154 instances with taps
+   * - `slice_route` pass 11 (slice RTL of b267809, from synthesis)
+     - slice
+     - routed (1 h 45 min, 8 threads, 26.6 GB), finish, whole `signoff`; ECO round stopped twice on DRT-1231, third attempt running at this record
+     - -50.3 (signoff, SS, 490 endpoints); -80.7 placed, -38.4 after the tree, -64.4 at global route
+     - -0.92
+     - passes
+     - 0
+     - 0 router violations; drc, lvs, routing pass
+     - 72,663 cells at synthesis; slew 170 pins over; port skew 63.0 ps; utilization 53.4%, SLVT 9.3%, hold buffers 3.37%, scan shift 9,723 of 9,723
+   * - `top_place` run 43 (top RTL of b267809, from synthesis on pass 11's tree views)
+     - top
+     - synthesis to global route (25 min, 55 min, 37 min; 6 threads)
+     - -28.1 placed; -101.3 after the tree; -126.5 (tree study, SS, global route)
+     - -0.39 placed; -138.5 (study)
+     - -65.1 after the tree; -53.2 (study, SS)
+     - 9,260 (4,555 on M6)
+     - not routed
+     - hold buffers 7.23%, SLVT 0.0%, utilization 18.6%; clock check skew 356.7 ps SS, transition 328.1 ps
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.
@@ -513,6 +531,21 @@ unless a row names another.
    * - check
      - level
      - result
+   * - `signoff --only lock,design,bench,mutants,coverage`
+     - top and slice
+     - RTL and bench of 87ef1a6 (reserved beats, texel SRAM read-ahead, conversion span,
+       store report with the packed register; bench runs rates and the reserved part of
+       formats): top OPEN, bench 16 of 16 items (load_interval_cycles 2, issue_to_l1_cycles
+       11 over every store, passthrough_cycles 2), coverage 99.8% and 99.8%, mutants 24 of
+       30, control 18 of 20 (`build/signoff-fn-top`); slice bench 15 of 15, coverage 99.7%
+       and 99.7%, mutants 29 of 30, control 17 of 20 (`build/signoff-fn-slice`); `make
+       bench` 12 of 12, `make lint`, the unit tests and the four-state check pass; each
+       fault's bench part fails on the RTL before its mend (issue_to_l1_cycles 12; the
+       load rate 3.597 after a stall and 3.495 for RGBA8 and RG16F alternating; the
+       reserved store's neighbour writes the wrong data)
+   * - `make ci` in a fresh clone, empty environment
+     - top and slice
+     - commit c413086: passes in 24 minutes 35 seconds, beside the slice's ECO route
    * - `make ci` in a fresh clone, empty environment
      - top and slice
      - commit 9f9e9dc (top RTL of 7bbec8d, 44 scan chains on `clk`, bench of 6f3a069): passes

@@ -742,3 +742,27 @@ two BUFx4f before the clock pin of `u_load_path.release_valid` (63.0 ps ahead of
 registers' mean, 15.9 ps beyond the skew limit; `ECO_REGISTER_DELAY`, new in
 `flow/scripts/route_eco.tcl`), buffers the two scan outputs, and repairs slew, setup and hold
 with margins of 20, 20 and 8 ps.
+
+Pass 11's ECO round (`make slice-eco`, variant `eco`):
+
+- First attempt (`build/logs/slice-eco-attempt1.log`): the clock delays moved the worst setup
+  slack from -50.3 to -35.4 ps before the repairs (new nets without parasitics); repair_design
+  put 497 buffers in 293 nets for 303 slew violations, the setup repair resized 1,108 cells and
+  swapped 419 pins (to -2.1 ps against its 20 ps margin), and the hold repair added 186 buffers;
+  3,650 nets were rerouted (10,793 violations after the first iteration, 1,224 after the second),
+  and the route stopped in its third iteration with DRT-1231 at the scan enable of
+  `lane_address[2].u_address.product_high[13]` (and the data pin of
+  `u_load_path.extract_data[223]`).
+- A second start with those two flops in `ECO_NUDGE` ran with the names cut at their dollar sign,
+  because the flow's own make expands the variable once more (`no instance ... to move`), and was
+  stopped; `flow/flow.mk` now doubles the dollar signs for that expansion.
+- Second attempt, both flops moved (`build/logs/slice-eco-attempt2.log`, 59 minutes beside CI):
+  10,372 and 1,174 violations after the first two iterations, then DRT-1231 at the scan enable of
+  `u_load_path.lane_path[3].field_path[2].staging_field[8]`.
+- Third attempt, that flop moved as well: running when this record was written, so the ECO round
+  has no result yet. The round's repairs are the same in every attempt (the same database, 8
+  threads).
+
+The ECO round does not address the clock transition of 74.3 ps that the project's clock check
+reads at one tree buffer (`clkbuf_3_5_0_clk_regs`); pass 10 met that limit by splitting a clock
+net in its first round (`ECO_CLOCK_SPLIT`).
