@@ -499,7 +499,7 @@ Slack is setup at SS unless named; hold at FF.
      - 205,154 instances with taps
    * - `slice_route` pass 11 (slice RTL of b267809, from synthesis)
      - slice
-     - routed (1 h 45 min, 8 threads, 26.6 GB), finish, whole `signoff`; ECO round stopped twice on DRT-1231, third attempt running at this record
+     - routed (1 h 45 min, 8 threads, 26.6 GB), finish, whole `signoff`; ECO round stopped twice on DRT-1231, third attempt routed to 0 violations, probe at SS: setup -28.2 ps on 25 endpoints, hold -8.9 ps
      - -50.3 (signoff, SS, 490 endpoints); -80.7 placed, -38.4 after the tree, -64.4 at global route
      - -0.92
      - passes

@@ -759,9 +759,12 @@ Pass 11's ECO round (`make slice-eco`, variant `eco`):
 - Second attempt, both flops moved (`build/logs/slice-eco-attempt2.log`, 59 minutes beside CI):
   10,372 and 1,174 violations after the first two iterations, then DRT-1231 at the scan enable of
   `u_load_path.lane_path[3].field_path[2].staging_field[8]`.
-- Third attempt, that flop moved as well: running when this record was written, so the ECO round
-  has no result yet. The round's repairs are the same in every attempt (the same database, 8
-  threads).
+- Third attempt, that flop moved as well (`build/logs/slice-eco.log`): 10,380, 1,169 and 912
+  violations after the first three iterations, then 3 and 2, and 0 after about 45 minutes of
+  routing; finish and GDS followed (`build/flow/lsu_slice/results/asap7/lsu_slice/eco`). A probe of
+  its `6_final` at SS with its SPEF (OpenSTA, the functional constraints with the tree's port
+  budgets; not `signoff`, which has not run on it) reads setup -28.2 ps on 25 endpoints, TNS
+  -0.22 ns, and hold -8.9 ps, so a second round is needed. The round's repairs are the same in every attempt (the same database, 8 threads).
 
 The ECO round does not address the clock transition of 74.3 ps that the project's clock check
 reads at one tree buffer (`clkbuf_3_5_0_clk_regs`); pass 10 met that limit by splitting a clock

@@ -11,7 +11,7 @@ The figures below come from commit 87ef1a6 (RTL and bench, unchanged since) and 
 The RTL carries four mended faults that were found at the ports: a reserved code of 8-bit channels and count 3 now takes two store-data beats, the writeback reads loads back from the texel SRAM pair ahead of need so that it gives one beat a cycle after a stall, each slice waits before a load's conversion so that its result never meets a busy holding register (the release paces the next load by the same span), and a store that goes straight into staging is reported with its packed register, so that every store reaches the L1 within 11 cycles of the later of its issue and its last data beat.
 The testbench has a run or a part of one for each fault, each seen to fail on the RTL before its mend.
 
-The slice is rebuilt from synthesis on this RTL as pass 11 (`runs/slice_route.rst`), routed with no violation, and is to be closed by one timing ECO round (`make slice-eco`): the base route misses setup by 50.3 ps at SS on 490 endpoints (the store pack stages and the address products, as pass 10 did), data slew on 170 pins, port skew by 15.9 ps and two scan outputs' port buffers (`signoff` on pass 11, 25 minutes: 24 checks pass, among them drc, lvs, routing, gatesim 24 of 24, equiv, ir and power); its ECO round (the clock of the pack stages and products made later, two buffers before `u_load_path.release_valid`'s clock pin, port buffers, slew, setup and hold repair) routed twice into a flop pin without an access point and was running a third time, with those flops moved, when this commit was made, so the slice has no routed database that passes its timing limits on this RTL.
+The slice is rebuilt from synthesis on this RTL as pass 11 (`runs/slice_route.rst`), routed with no violation, and is to be closed by one timing ECO round (`make slice-eco`): the base route misses setup by 50.3 ps at SS on 490 endpoints (the store pack stages and the address products, as pass 10 did), data slew on 170 pins, port skew by 15.9 ps and two scan outputs' port buffers (`signoff` on pass 11, 25 minutes: 24 checks pass, among them drc, lvs, routing, gatesim 24 of 24, equiv, ir and power); its ECO round (the clock of the pack stages and products made later, two buffers before `u_load_path.release_valid`'s clock pin, port buffers, slew, setup and hold repair) stopped twice on a flop pin without an access point, and its third attempt, with those flops moved, routed to 0 violations: a probe of its database at SS with its SPEF (not `signoff`) reads setup -28.2 ps on 25 endpoints and hold -8.9 ps, so the slice has no routed database that passes its timing limits on this RTL, and the ECO has no sign-off run yet.
 The top is rebuilt from synthesis as run 43 (`runs/top_place.rst`) on timing views of pass 11's tree, through its tree and global route: placed setup WNS -28.1 ps at SS, -101.3 ps after the tree and its repairs (hold -65.1 ps, the flow's estimate), 9,260 overflow in global route, and at SS with global-route parasitics setup -126.5 ps (`iss_valid` into `u_issue/idle`, whose register the balance clocks early) and hold -53.2 ps; it is not routed.
 The top's routed figures in the tables (runs 41 and 36) are of the RTL before these changes, on the same floorplan, grid aside, and are kept as the best routed results until run 43 is routed.
 The slice's earlier sign-off (pass 10 with three ECO rounds, SIGNOFF PASS on the slice RTL of 599ba7c) no longer describes the delivered RTL; its ECO rounds are kept in `flow/eco_pass10.mk`, outside the build, and run at commit 7a6b8bf.
@@ -75,7 +75,7 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 
 ## Open items
 
-- The slice: pass 11 misses setup by 50.3 ps at SS, data slew on 170 pins, port skew (63.0 ps against 47) and two scan outputs' port buffers before its ECO round; the round (`make slice-eco`) stopped twice on a flop pin without an access point (DRT-1231), and its third attempt, with those flops moved, was running when this commit was made. Clock transition reads 74.3 ps at one tree buffer in the project's check, which the round does not address. The slice views that the top's later stages need come from its result.
+- The slice: pass 11 misses setup by 50.3 ps at SS, data slew on 170 pins, port skew (63.0 ps against 47) and two scan outputs' port buffers before its ECO round; the round (`make slice-eco`) stopped twice on a flop pin without an access point (DRT-1231), and its third attempt, with those flops moved, routed to 0 violations; a probe at SS with its SPEF reads setup -28.2 ps on 25 endpoints and hold -8.9 ps, not yet judged by `signoff`. Clock transition reads 74.3 ps at one tree buffer in the project's check, which the round does not address. The slice views that the top's later stages need come from its result.
 - Top routing and sign-off on this RTL. Run 43 has its tree and global route (9,260 overflow); its detailed route needs the machine alone for about 1 hour 35 minutes and 41 GB, and its views should first be written again from the routed slice. Every sign-off check of the top on this RTL is still to run; the DRC and LVS need about 40 GB and the clock audit about 5 hours.
 - Top timing. After run 43's tree the worst paths are input ports into registers and gates that the tree balance holds early by their launch room (`iss_valid` into `u_issue/idle` -126.5 ps at SS on global-route parasitics), with `clk` skew at the port registers of 356.7 ps against 47 ps. On the earlier RTL, run 41 routed missed setup by 428.9 ps at SS and hold by 163.9 ps at FF.
 - Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); run 43 has no figure yet.
