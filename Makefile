@@ -56,15 +56,19 @@ ci-top-flow:
 # project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT := build/signoff
 
-# the top merges the slice's final GDS, the one that sign-off's library names (signoff/cheadle_lsu.toml)
-SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/base
+# The A0 slice is pass 11 with its four timing ECO rounds; the top merges its final GDS, the one that
+# sign-off's library names (signoff/cheadle_lsu.toml). B0 is one ECO on that slice (make slice-b0).
+SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco4
+SLICE_B0_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/b0
 
 signoff:
-	$(MAKE) slice-final
+	$(MAKE) slice-b0
 	$(MAKE) slice-views VIEWS_SLICE_RESULTS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS) SLICE_VIEW_STAGE=6_final
 	$(MAKE) top-final SLICE_GDS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/lsu_slice.toml -D results=$(SLICE_SIGNOFF_RESULTS) -j 8 --out $(SIGNOFF_OUT)/lsu_slice || status=1; \
+	signoff run signoff/lsu_slice_b0.toml -D results=$(SLICE_B0_SIGNOFF_RESULTS) \
+		-D start=$(SLICE_SIGNOFF_RESULTS)/6_final.odb -j 8 --out $(SIGNOFF_OUT)/lsu_slice_b0 || status=1; \
 	signoff run signoff/cheadle_lsu.toml -j 8 --out $(SIGNOFF_OUT)/cheadle_lsu || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

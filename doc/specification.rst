@@ -720,3 +720,23 @@ scan-flop clock-to-output and setup, and 5% OCV on cells and nets (10% on the SR
 whose view is typical only), which leaves about 740 ps for logic and wire.
 Boundary paths between top and slice are budgeted 60% to the top and 40% to the slice;
 the store line (`sl_*`) is budgeted 45% to the top, 55% to the slice.
+
+Stepping B0
+-----------
+
+B0 keeps A0's RTL and changes only the hold and transition rules: 10 ps of hold uncertainty at
+FF and SS (5 ps in A0) and 90 ps on data nets (120 ps in A0), with clock nets at 60 ps in both.
+The B0 constraints (`lsu_slice_func_b0.sdc`, `lsu_slice_shift_b0.sdc`) read A0's and set those
+two values, so every other budget is A0's.
+
+Each level gets one ECO on its routed A0 database, `make slice-b0` for the slice: the routed
+ECO stage (`flow/scripts/route_eco.tcl`) with the B0 constraints, which repairs slew with a
+10 ps margin, setup with 10 ps and hold with 5 ps, places only new and resized cells (cells
+swapped in place to another threshold voltage keep their place and wires) and routes the nets
+that changed.
+The clock tree, the SRAMs, the pins and the scan chains are not edited.
+The B0 sign-off configuration (`signoff/lsu_slice_b0.toml`) holds the A0 limits, reads the B0
+constraints and compares the B0 database with A0's final database in its `[frozen]` table
+(ports, clock tree, logic, placement, pins, pin order and outline).
+Added cells must stay under 3% of the level's instances, and setup at SS must stay at or above
+zero.

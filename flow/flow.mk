@@ -66,6 +66,116 @@ slice-eco: slice-final
 		ECO_DRC_REPORT=$(SLICE_ECO_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO_NUDGE)'
 	$(SLICE_MAKE) FLOW_VARIANT=eco NUM_CORES=4 do-finish do-gds
 
+# second round on the first one's routed database: repair on its own parasitics with a 10 ps hold
+# margin, since the first round's route took about 30 ps of setup and 24 ps of hold from its
+# estimates (runs/slice_route.rst); cells swapped in place to another threshold voltage keep their wires
+SLICE_ECO2_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco2
+SLICE_ECO2_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/eco2
+SLICE_ECO2_NUDGE ?=
+
+.PHONY: slice-eco2 slice-eco2-run
+slice-eco2: slice-eco
+	$(MAKE) -C $(PROJECT_DIR) slice-eco2-run
+
+# the round alone, on the first round's saved database
+slice-eco2-run:
+	mkdir -p $(SLICE_ECO2_RESULTS) $(SLICE_ECO2_REPORTS)
+	cp $(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/5_route.sdc $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_ECO2_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO2_RESULTS)/
+	: > $(SLICE_ECO2_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=eco2 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_SLEW_MARGIN=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 \
+		ECO_DRC_REPORT=$(SLICE_ECO2_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO2_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=eco2 NUM_CORES=4 do-finish do-gds
+
+# third round on the second one's routed database (runs/slice_route.rst): the pack stages, with 169 ps
+# of room on the paths out of them, are clocked two BUFx4f later again; lane 0's product registers
+# one BUFx4f later (-26.1 ps in, +9.5 ps out); lane 1's index registers earlier, ahead of the tree's
+# delay buffer before their gate (-35.1 ps out, +22.8 ps in through a carry chain of RVT cells); the
+# weak repeaters of the earlier rounds' slew repair are sized up; the setup repair only resizes
+SLICE_ECO3_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco3
+SLICE_ECO3_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/eco3
+SLICE_ECO3_CLOCK_DELAY ?= u_store_path.u_convert_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*2 \
+	lane_address??0??.u_address.u_product_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*1
+SLICE_ECO3_CLOCK_ADVANCE ?= lane_address??1??.u_address.u_index_clock_gate.u_icg=none
+SLICE_ECO3_RESIZE ?= place30063=BUFx12f_ASAP7_75t_L load_slew44432=BUFx4f_ASAP7_75t_L \
+	wire44976=BUFx4f_ASAP7_75t_L load_slew44978=BUFx4f_ASAP7_75t_L wire44986=BUFx4f_ASAP7_75t_L
+SLICE_ECO3_NUDGE ?=
+
+.PHONY: slice-eco3 slice-eco3-run
+slice-eco3: slice-eco2
+	$(MAKE) -C $(PROJECT_DIR) slice-eco3-run
+
+slice-eco3-run:
+	mkdir -p $(SLICE_ECO3_RESULTS) $(SLICE_ECO3_REPORTS)
+	cp $(SLICE_ECO2_RESULTS)/5_route.odb $(SLICE_ECO2_RESULTS)/5_route.sdc $(SLICE_ECO2_RESULTS)/6_final.spef $(SLICE_ECO3_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO3_RESULTS)/
+	: > $(SLICE_ECO3_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=eco3 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_SLEW_MARGIN=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 ECO_SETUP_MOVES=sizeup \
+		'ECO_CLOCK_DELAY=$(SLICE_ECO3_CLOCK_DELAY)' 'ECO_CLOCK_ADVANCE=$(SLICE_ECO3_CLOCK_ADVANCE)' \
+		'ECO_RESIZE=$(SLICE_ECO3_RESIZE)' \
+		ECO_DRC_REPORT=$(SLICE_ECO3_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO3_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=eco3 NUM_CORES=4 do-finish do-gds
+
+# fourth round on the third one's routed database: lane 1's product registers two BUFx4f later and
+# its address registers one (products -20.6 ps in and +25.7 ps out, address registers +13.0 ps in
+# and +133.6 ps out, clocked 364 to 374 ps against the latest port register's 399 ps); lane 0's
+# product registers one BUFx2 later (-10.0 ps in, +10.1 ps out); its address registers are the
+# latest port registers and stay
+SLICE_ECO4_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco4
+SLICE_ECO4_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/eco4
+SLICE_ECO4_CLOCK_DELAY ?= lane_address??1??.u_address.u_product_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*2 \
+	lane_address??1??.u_address.u_address_clock_gate.u_icg=BUFx4f_ASAP7_75t_L*1 \
+	lane_address??0??.u_address.u_product_clock_gate.u_icg=BUFx2_ASAP7_75t_L*1
+SLICE_ECO4_NUDGE ?=
+
+.PHONY: slice-eco4 slice-eco4-run
+slice-eco4: slice-eco3
+	$(MAKE) -C $(PROJECT_DIR) slice-eco4-run
+
+slice-eco4-run:
+	mkdir -p $(SLICE_ECO4_RESULTS) $(SLICE_ECO4_REPORTS)
+	cp $(SLICE_ECO3_RESULTS)/5_route.odb $(SLICE_ECO3_RESULTS)/5_route.sdc $(SLICE_ECO3_RESULTS)/6_final.spef $(SLICE_ECO4_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO4_RESULTS)/
+	: > $(SLICE_ECO4_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=eco4 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_SLEW_MARGIN=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 ECO_SETUP_MOVES=sizeup \
+		'ECO_CLOCK_DELAY=$(SLICE_ECO4_CLOCK_DELAY)' \
+		ECO_DRC_REPORT=$(SLICE_ECO4_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO4_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=eco4 NUM_CORES=4 do-finish do-gds
+
+# B0 stepping: one ECO on the routed A0 slice for the raised hold margin (10 ps) and the tighter data
+# transition (90 ps) of the B0 constraints. The clock tree, SRAMs, pins and scan order stay; cells
+# keep their places unless resized, and new cells go into the free sites beside them.
+SLICE_A0_RESULTS ?= $(SLICE_ECO4_RESULTS)
+SLICE_B0_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0
+SLICE_B0_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0
+
+.PHONY: slice-b0 slice-b0-run
+slice-b0: slice-eco4
+	$(MAKE) -C $(PROJECT_DIR) slice-b0-run
+
+slice-b0-run:
+	mkdir -p $(SLICE_B0_RESULTS) $(SLICE_B0_REPORTS)
+	cp $(SLICE_A0_RESULTS)/6_final.odb $(SLICE_B0_RESULTS)/5_route.odb
+	cp $(SLICE_A0_RESULTS)/6_final.sdc $(SLICE_B0_RESULTS)/5_route.sdc
+	cp $(SLICE_A0_RESULTS)/6_final.spef $(SLICE_B0_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_B0_RESULTS)/
+	: > $(SLICE_B0_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=b0 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func_b0.sdc ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+		ECO_SLEW_MARGIN=10 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 \
+		ECO_DRC_REPORT=$(SLICE_B0_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=b0 NUM_CORES=4 do-finish do-gds
+
 slice-check:
 	cd $(PROJECT_DIR) && SLICE_CONFIG=flow/lsu_slice/config.mk \
 		SLICE_FLOORPLAN_DB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
@@ -75,7 +185,7 @@ slice-clean:
 	rm -rf $(BUILD_DIR)/lsu_slice
 
 # scan order of each level's final database, kept in runs/scan for the B0 freeze
-SCAN_ORDER_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_ORDER_SLICE_DB ?= $(SLICE_ECO4_RESULTS)/6_final.odb
 SCAN_ORDER_TOP_DB ?= $(BUILD_DIR)/cheadle_lsu/results/asap7/cheadle_lsu/base/6_final.odb
 
 .PHONY: scan-order

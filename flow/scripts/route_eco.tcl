@@ -138,6 +138,15 @@ if {[env_var_exists_and_non_empty ECO_RESIZE]} {
     }
 }
 
+# names of new clock buffers: the first free index, since an earlier round's buffers keep theirs
+proc new_clock_name {block prefix} {
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+        incr index
+    }
+    return ${prefix}_$index
+}
+
 # Useful skew: ECO_CLOCK_DELAY lists gate=master*count, and each clock gate whose name matches
 # the glob pattern gets count buffers of that master between its output and the net that it drove,
 # which clocks its registers that much later. Used where the paths into those registers miss setup
@@ -158,7 +167,7 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_DELAY]} {
             lassign [$gate getLocation] gx gy
             for {set i 0} {$i < $count} {incr i} {
                 set loads_net [$out getNet]
-                set name clock_delay_$clock_delay_count
+                set name [new_clock_name $block clock_delay]
                 set net [odb::dbNet_create $block ${name}_net]
                 $net setSigType CLOCK
                 set buffer [odb::dbInst_create $block $master $name]
@@ -174,6 +183,51 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_DELAY]} {
         }
     }
 }
+# ECO_CLOCK_ADVANCE lists gate=master: the clock gate's clock pin moves from the output of the tree
+# buffer that drives it to that buffer's input, through one new buffer of the given master (none:
+# straight), which clocks the gate's registers earlier by the difference of the two delays. Used
+# where the paths out of those registers miss setup and the paths into them have room.
+if {[env_var_exists_and_non_empty ECO_CLOCK_ADVANCE]} {
+    foreach entry $::env(ECO_CLOCK_ADVANCE) {
+        if {![regexp {^(.+)=(\S+)$} $entry -> pattern master_name]} { utl::error FLW 29 "ECO: cannot read ECO_CLOCK_ADVANCE entry $entry" }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL" && $master_name ne "none"} { utl::error FLW 23 "ECO: no master $master_name" }
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} { lappend gates $inst }
+        }
+        if {[llength $gates] == 0} { utl::error FLW 26 "ECO: no clock gate matches $pattern" }
+        foreach gate $gates {
+            set pin [$gate findITerm CLK]
+            set driver ""
+            foreach iterm [[$pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || [$driver findITerm A] eq "NULL"} { utl::error FLW 30 "ECO: the clock of [$gate getName] has no buffer to pass" }
+            if {$master_name eq "none"} {
+                $pin disconnect
+                $pin connect [[$driver findITerm A] getNet]
+                incr clock_delay_count
+                utl::report "ECO: [$gate getName] clocked ahead of [$driver getName]"
+                continue
+            }
+            set name [new_clock_name $block clock_advance]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master $name]
+            [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+            [$buffer findITerm Y] connect $net
+            $pin disconnect
+            $pin connect $net
+            lassign [$gate getLocation] gx gy
+            $buffer setLocation $gx $gy
+            $buffer setPlacementStatus PLACED
+            incr clock_delay_count
+            utl::report "ECO: [$gate getName] clocked ahead of [$driver getName] through $master_name"
+        }
+    }
+}
+
 # ECO_REGISTER_DELAY lists register=master*count in the same way for single registers: the buffers
 # go between the register's clock pin and its leaf net, for a port register that the tree clocks
 # far ahead of the other port registers (port skew)
@@ -192,7 +246,7 @@ if {[env_var_exists_and_non_empty ECO_REGISTER_DELAY]} {
             lassign [$register getLocation] rx ry
             for {set i 0} {$i < $count} {incr i} {
                 set leaf_net [$pin getNet]
-                set name clock_delay_$clock_delay_count
+                set name [new_clock_name $block clock_delay]
                 set net [odb::dbNet_create $block ${name}_net]
                 $net setSigType CLOCK
                 set buffer [odb::dbInst_create $block $master $name]
@@ -217,14 +271,28 @@ if {$clock_delay_count > 0} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
+# ECO_SETUP_MOVES keeps the setup repair to moves that the extracted parasitics still time: a
+# resized cell keeps its nets' SPEF, while a swapped pin, a clone or a new buffer leaves a net that
+# the resizer times without wire (EST-0027)
+if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+} else {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    set old_master [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : ""}]
+    set new_master [[$inst getMaster] getName]
+    if {[env_var_exists_and_non_empty ECO_KEEP_SWAPPED_WIRES]} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_master
+        regsub {_ASAP7_75t_(L|R|SL)$} $new_master {} new_master
+    }
+    if {$old_master ne "" && $old_master eq $new_master} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -263,9 +331,23 @@ if {[env_var_exists_and_non_empty ECO_NUDGE]} {
 # nets of the changed cells
 set changed_nets {}
 set changed 0
+# With ECO_KEEP_SWAPPED_WIRES, a cell that only changed threshold voltage in place keeps its wires:
+# the L, R and SL masters of a cell have the same pins. On pass 11's first round, 720 such swaps
+# among 1,734 changed cells sent their nets to the router, which detoured neighbouring nets
+# (one net's wire capacitance rose from 21 to 37 fF, 286 ps of slew).
+set vt_swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[env_var_exists_and_non_empty ECO_KEEP_SWAPPED_WIRES] && [dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_location
+        regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_base
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_base
+        if {$old_base eq $new_base && $old_location eq [$inst getLocation]} {
+            incr vt_swapped
+            continue
+        }
+    }
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -278,7 +360,7 @@ set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-utl::report "ECO: $changed cells new, resized or moved, $removed removed, [dict size $changed_nets] nets to reroute"
+utl::report "ECO: $changed cells new, resized or moved, $vt_swapped swapped in place, $removed removed, [dict size $changed_nets] nets to reroute"
 
 set changed_nets [dict merge $changed_nets $drc_nets $clock_split_nets]
 utl::report "ECO: [dict size $changed_nets] nets rerouted in all"
