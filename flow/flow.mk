@@ -151,21 +151,43 @@ slice-eco4-run:
 		ECO_DRC_REPORT=$(SLICE_ECO4_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_ECO4_NUDGE)'
 	$(SLICE_MAKE) FLOW_VARIANT=eco4 NUM_CORES=4 do-finish do-gds
 
+# fifth round, without new wires: lane 0's product registers missed by 5.8 ps into its address
+# registers (column[11] to address[36]) with 11.1 ps of room on the paths into them, so two of the
+# clock delay buffers after their gate become SLVT in place (a probe at SS with the fourth round's
+# SPEF: into +4.7 ps, out +2.0 ps); the port buffer of wb_id[2] (121.7 ps at the port) becomes SLVT
+# too (109.1 ps)
+SLICE_ECO5_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco5
+SLICE_ECO5_SWAP ?= clock_delay_14=BUFx2_ASAP7_75t_SL clock_delay_10=BUFx4f_ASAP7_75t_SL \
+	output1766=BUFx2_ASAP7_75t_SL
+
+.PHONY: slice-eco5 slice-eco5-run
+slice-eco5: slice-eco4
+	$(MAKE) -C $(PROJECT_DIR) slice-eco5-run
+
+slice-eco5-run:
+	mkdir -p $(SLICE_ECO5_RESULTS)
+	cp $(SLICE_ECO4_RESULTS)/6_1_fill.odb $(SLICE_ECO4_RESULTS)/6_1_fill.sdc $(SLICE_ECO5_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO5_RESULTS)/
+	$(SLICE_MAKE) FLOW_VARIANT=eco5 NUM_CORES=4 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/swap_eco.tcl RUN_LOG_NAME_STEM=6_0_swap_eco \
+		'ECO_SWAP=$(SLICE_ECO5_SWAP)'
+	$(SLICE_MAKE) FLOW_VARIANT=eco5 NUM_CORES=4 do-6_report do-gds
+
 # B0 stepping: one ECO on the routed A0 slice for the raised hold margin (10 ps) and the tighter data
 # transition (90 ps) of the B0 constraints. The clock tree, SRAMs, pins and scan order stay; cells
 # keep their places unless resized, and new cells go into the free sites beside them.
-SLICE_A0_RESULTS ?= $(SLICE_ECO4_RESULTS)
+SLICE_A0_RESULTS ?= $(SLICE_ECO5_RESULTS)
 SLICE_B0_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0
 SLICE_B0_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0
 
 .PHONY: slice-b0 slice-b0-run
-slice-b0: slice-eco4
+slice-b0: slice-eco5
 	$(MAKE) -C $(PROJECT_DIR) slice-b0-run
 
 slice-b0-run:
 	mkdir -p $(SLICE_B0_RESULTS) $(SLICE_B0_REPORTS)
 	cp $(SLICE_A0_RESULTS)/6_final.odb $(SLICE_B0_RESULTS)/5_route.odb
-	cp $(SLICE_A0_RESULTS)/6_final.sdc $(SLICE_B0_RESULTS)/5_route.sdc
+	cp $(SLICE_A0_RESULTS)/6_1_fill.sdc $(SLICE_B0_RESULTS)/5_route.sdc
 	cp $(SLICE_A0_RESULTS)/6_final.spef $(SLICE_B0_RESULTS)/
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_B0_RESULTS)/
 	: > $(SLICE_B0_REPORTS)/5_route_drc.rpt
@@ -185,7 +207,7 @@ slice-clean:
 	rm -rf $(BUILD_DIR)/lsu_slice
 
 # scan order of each level's final database, kept in runs/scan for the B0 freeze
-SCAN_ORDER_SLICE_DB ?= $(SLICE_ECO4_RESULTS)/6_final.odb
+SCAN_ORDER_SLICE_DB ?= $(SLICE_ECO5_RESULTS)/6_final.odb
 SCAN_ORDER_TOP_DB ?= $(BUILD_DIR)/cheadle_lsu/results/asap7/cheadle_lsu/base/6_final.odb
 
 .PHONY: scan-order

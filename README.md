@@ -5,16 +5,17 @@ It takes a 32-lane image load or store, computes each lane's address from its 16
 A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
-Neither level is signed off on the RTL of this commit.
-The figures below come from commit 87ef1a6 (RTL and bench, unchanged since) and the runs that each row names.
+The slice passes `signoff` on the RTL of this commit; the top is not signed off.
+Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names, and the README is that of the commit that adds them.
 
 The RTL carries four mended faults that were found at the ports: a reserved code of 8-bit channels and count 3 now takes two store-data beats, the writeback reads loads back from the texel SRAM pair ahead of need so that it gives one beat a cycle after a stall, each slice waits before a load's conversion so that its result never meets a busy holding register (the release paces the next load by the same span), and a store that goes straight into staging is reported with its packed register, so that every store reaches the L1 within 11 cycles of the later of its issue and its last data beat.
 The testbench has a run or a part of one for each fault, each seen to fail on the RTL before its mend.
 
-The slice is rebuilt from synthesis on this RTL as pass 11 (`runs/slice_route.rst`), routed with no violation, and is to be closed by one timing ECO round (`make slice-eco`): the base route misses setup by 50.3 ps at SS on 490 endpoints (the store pack stages and the address products, as pass 10 did), data slew on 170 pins, port skew by 15.9 ps and two scan outputs' port buffers (`signoff` on pass 11, 25 minutes: 24 checks pass, among them drc, lvs, routing, gatesim 24 of 24, equiv, ir and power); its ECO round (the clock of the pack stages and products made later, two buffers before `u_load_path.release_valid`'s clock pin, port buffers, slew, setup and hold repair) stopped twice on a flop pin without an access point, and its third attempt, with those flops moved, routed to 0 violations: a probe of its database at SS with its SPEF (not `signoff`) reads setup -28.2 ps on 25 endpoints and hold -8.9 ps, so the slice has no routed database that passes its timing limits on this RTL, and the ECO has no sign-off run yet.
-The top is rebuilt from synthesis as run 43 (`runs/top_place.rst`) on timing views of pass 11's tree, through its tree and global route: placed setup WNS -28.1 ps at SS, -101.3 ps after the tree and its repairs (hold -65.1 ps, the flow's estimate), 9,260 overflow in global route, and at SS with global-route parasitics setup -126.5 ps (`iss_valid` into `u_issue/idle`, whose register the balance clocks early) and hold -53.2 ps; it is not routed.
-The top's routed figures in the tables (runs 41 and 36) are of the RTL before these changes, on the same floorplan, grid aside, and are kept as the best routed results until run 43 is routed.
-The slice's earlier sign-off (pass 10 with three ECO rounds, SIGNOFF PASS on the slice RTL of 599ba7c) no longer describes the delivered RTL; its ECO rounds are kept in `flow/eco_pass10.mk`, outside the build, and run at commit 7a6b8bf.
+The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
+`signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
+The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
+The B0 slice is one ECO on that database for the tighter rules (`make slice-b0`): @B0SUMMARY@.
+The top is at run 44 (`runs/top_place.rst`), run 43's placement on this RTL with its tree built again on the routed slice's views: setup -79.8 ps and hold -74.0 ps after the tree (the flow's estimate); its global route and detailed route are not run on this RTL, and the top's routed figures in the tables (runs 41 and 36) are of the RTL before these changes, on the same floorplan, grid aside.
 
 ![cheadle_lsu](runs/images/top_place_43.png)
 
@@ -34,23 +35,23 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 | pass-through latency | exactly 2 cycles | 2 | bench `test=latency` |
 | testbench runs | all pass | top 16 of 16 items (12 runs), slice 15 of 15 | `signoff --only lock,design,bench,mutants,coverage` (`build/signoff-fn-top`, `build/signoff-fn-slice`) |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 24 of 30, missed; control 18 of 20 passes | `build/signoff-fn-top` |
-| mutants caught, slice | 85% of 30, 70% of 20 in control | 29 of 30; control 17 of 20, pass | `build/signoff-fn-slice` |
+| mutants caught, slice | 85% of 30, 70% of 20 in control | 29 of 30; control 17 of 20, pass (`build/signoff-fn-slice`; 96.7% and 85% in the A0 sign-off) | `build/signoff-fn-slice`, `build/signoff/slice-eco5` |
 | coverage, top and slice | 90% of lines and branches | top 99.8% and 99.8%; slice 99.7% and 99.7% | `build/signoff-fn-top`, `build/signoff-fn-slice` |
 | control outputs known after reset (four-state) | none unknown | pass, 695 cycles | `make -f tests/xcheck/xcheck.mk xcheck` |
 | converter vectors | all pass | 68,271 checks (3.3 M conversions) | `make converters-test` |
 | protocol models | no error | both pass | `make model` (an earlier session, not run on this commit) |
 | slice cells | about 28,000 (size bar 84,000) | 72,663 at synthesis, size passes | pass 11, `signoff` size |
 | top's own cells | about 17,000 (size bar 51,000) | 160,160 at synthesis, buffers and ties aside, missed (run 41, earlier RTL); run 43 not counted | `signoff` size (`runs/sizing.rst`) |
-| slice utilization | 52% | 53.4% routed (pass 11) | `make check-utilization` |
+| slice utilization | 52% | 54.0% routed (A0, pass 11 with its five ECO rounds) | `make check-utilization` (`build/checks/lsu_slice_eco5`) |
 | slice placed setup WNS at SS | no worse than -47 ps | -80.7 ps (flow report of pass 11's placement), missed | pass 11 |
-| slice routed setup / hold | at least 0 | setup -50.3 ps at SS on 490 endpoints, missed; hold passes (pass 11 before its ECO) | `signoff` (`build/signoff/slice-p11`) |
-| slice slew | 120 ps data, 60 ps clock | data 154.4 ps at SS on 170 pins over, missed; clock 74.3 ps at one tree buffer (6 pins over at SS), missed | `signoff` electrical; `make check-clock` (pass 11) |
-| slice clock skew at port registers | 47 ps (5% of the period) | `signoff` port skew 63.0 ps at SS (`u_load_path.release_valid` early), missed; the project's check, earliest to latest, 99.0 ps at SS and 54.4 ps at FF | pass 11 |
-| slice routing, DRC, LVS | clean | 0 router violations; routing 6 of 6, drc, lvs pass | `signoff` (pass 11) |
-| slice IR drop, power, gate-level simulation, logic | pass | ir, power, gatesim 24 of 24, equiv, rtl, structure, crossings pass | `signoff` (pass 11) |
-| slice scan shift | every flop | 9,723 of 9,723 scan flops through 12 chains of 810 or 811 flops, pass | `make check-scan-shift` (pass 11) |
-| SLVT share, slice | at most 25% | 9.3% | `make check-vt-mix` (pass 11) |
-| hold-buffer area, slice | under 8% | 3.37% | `make check-hold-buffers` (pass 11) |
+| slice routed setup / hold | at least 0 | A0: setup +1.1 ps at SS, hold +8.3 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco5`) |
+| slice slew | 120 ps data, 60 ps clock | A0: data passes `signoff` electrical, clock pins 47.1 ps at TT (`signoff` clocks); the project's check reads 83.5 ps at SS on 12 clock pins of the offset table's gated branch, missed | `signoff` (`build/signoff/slice-eco5`); `make check-clock` |
+| slice clock skew at port registers | 47 ps (5% of the period) | A0: `signoff` port skew 42.6 ps against the mean, pass; the project's check, earliest to latest, 72.9 ps at SS and 38.9 ps at FF | `signoff`; `make check-clock` (A0) |
+| slice routing, DRC, LVS | clean | A0: 0 router violations; routing 6 of 6, drc, lvs pass | `signoff` (`build/signoff/slice-eco5`) |
+| slice IR drop, power, gate-level simulation, logic | pass | A0: drop 0.31% (2.2 mV), 30.6 mW at the workload, gatesim 24 of 24, equiv, rtl, structure, crossings pass | `signoff` (`build/signoff/slice-eco5`) |
+| slice scan shift | every flop | A0: 9,723 of 9,723 scan flops through 12 chains of 810 or 811 flops, pass | `make check-scan-shift` (`build/checks/lsu_slice_eco5`) |
+| SLVT share, slice | at most 25% | A0: 10.5% | `make check-vt-mix` (`build/checks/lsu_slice_eco5`) |
+| hold-buffer area, slice | under 8% | A0: 3.89% | `make check-hold-buffers` (`build/checks/lsu_slice_eco5`) |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps (pass 5, not measured since) | `slice_pass_5` |
 | scan chains | at most 1,000 flops | slice 12 chains; top 44 on `clk` of 928 or 929 flops and one of 43 (run 24) | `make check-scan-shift` |
 | top placed setup WNS at SS | no worse than -47 ps | -28.1 ps, TNS -0.39 ns | run 43 (`runs/top_place.rst`) |
@@ -75,8 +76,8 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 
 ## Open items
 
-- The slice: pass 11 misses setup by 50.3 ps at SS, data slew on 170 pins, port skew (63.0 ps against 47) and two scan outputs' port buffers before its ECO round; the round (`make slice-eco`) stopped twice on a flop pin without an access point (DRT-1231), and its third attempt, with those flops moved, routed to 0 violations; a probe at SS with its SPEF reads setup -28.2 ps on 25 endpoints and hold -8.9 ps, not yet judged by `signoff`. Clock transition reads 74.3 ps at one tree buffer in the project's check, which the round does not address. The slice views that the top's later stages need come from its result.
-- Top routing and sign-off on this RTL. Run 43 has its tree and global route (9,260 overflow); its detailed route needs the machine alone for about 1 hour 35 minutes and 41 GB, and its views should first be written again from the routed slice. Every sign-off check of the top on this RTL is still to run; the DRC and LVS need about 40 GB and the clock audit about 5 hours.
+- The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 72.9 ps against 47 ps), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
+- Top routing and sign-off on this RTL. Run 43 has its tree and global route (9,260 overflow), and run 44 its tree again on the routed slice's views; the top's views are to be written once more from the signed-off A0 slice (`make slice-views`), and its detailed route needs the machine alone for about 1 hour 35 minutes and 41 GB. Every sign-off check of the top on this RTL is still to run; the DRC and LVS need about 40 GB and the clock audit about 5 hours.
 - Top timing. After run 43's tree the worst paths are input ports into registers and gates that the tree balance holds early by their launch room (`iss_valid` into `u_issue/idle` -126.5 ps at SS on global-route parasitics), with `clk` skew at the port registers of 356.7 ps against 47 ps. On the earlier RTL, run 41 routed missed setup by 428.9 ps at SS and hold by 163.9 ps at FF.
 - Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); run 43 has no figure yet.
 - Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
