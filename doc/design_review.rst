@@ -105,7 +105,9 @@ the README, or says that it has not run yet.
        where each column's upper SRAM's lowest pin meets the lower SRAM, none at the pin
        edges; pass 10 (0.54 um between each column's SRAMs) and its three timing ECO rounds
        route with no violation, and a whole `signoff` run on the third passes, routing,
-       drc and lvs among its checks (`runs/slice_route.rst`)
+       drc and lvs among its checks; pass 11 (the current RTL) and its five timing ECO
+       rounds route with no violation, and `signoff` passes on the fifth, the A0 slice
+       (`runs/slice_route.rst`)
    * - R10
      - A texel SRAM accessed every cycle drew about 3.9 mW, over the 3.5 mW budget.
      - medium
@@ -113,7 +115,8 @@ the README, or says that it has not run yet.
        writeback is free.
      - power report of the workload at both levels
      - slice 30.2 mW under the workload with each SRAM charged its 3.5 mW budget (pass 8
-       `signoff` layout group; 30.49 mW on pass 10 with its third ECO); top 356.75 mW, each
+       `signoff` layout group; 30.49 mW on pass 10 with its third ECO; 30.58 mW on the A0
+       slice, pass 11 with its fifth ECO round); top 356.75 mW, each
        slice counted with the 30.48 mW of its own run (run 36, `signoff` power); the SRAMs'
        own activity is not reported apart
    * - R11

@@ -515,6 +515,69 @@ Slack is setup at SS unless named; hold at FF.
      - 9,260 (4,555 on M6)
      - not routed
      - hold buffers 7.23%, SLVT 0.0%, utilization 18.6%; clock check skew 356.7 ps SS, transition 328.1 ps
+   * - `slice_route` pass 11, first ECO round (`make slice-eco`, third attempt)
+     - slice
+     - routed (about 45 min of routing), finish, whole `signoff` (`build/signoff/slice-eco1`)
+     - -28.2 (33 endpoints)
+     - -0.24
+     - -15.8 (60 endpoints)
+     - 0
+     - 0; drc, lvs, routing pass
+     - slew 39 pins over (286.4 ps, a detoured net); port skew 41.2 ps
+   * - `slice_route` pass 11, second ECO round (`make slice-eco2-run`)
+     - slice
+     - routed (about 50 min), finish, whole `signoff` (`build/signoff/slice-eco2`)
+     - -35.1 (17 endpoints)
+     - -0.21
+     - +8.6
+     - 0
+     - 0; drc, lvs, routing pass
+     - slew 17 pins over (144.3 ps); 979 nets rerouted
+   * - `slice_route` pass 11, third ECO round (`make slice-eco3-run`, third start)
+     - slice
+     - routed (about 40 min), finish, whole `signoff` (`build/signoff/slice-eco3`)
+     - -20.6 (7 endpoints)
+     - -0.06
+     - passes
+     - 0
+     - 0; drc, lvs, routing pass
+     - slew 9 pins over (136.0 ps); 576 nets rerouted
+   * - `slice_route` pass 11, fourth ECO round (`make slice-eco4-run`, second start; the first stopped by the out-of-memory killer)
+     - slice
+     - routed (about 40 min), finish, `signoff` stopped after 22 min with all but drc and mutants (`build/signoff/slice-eco4`)
+     - -5.8 (1 endpoint)
+     - -0.01
+     - passes
+     - 0
+     - 0; lvs, routing pass
+     - slew 1 pin over (`wb_id[2]`, 121.7 ps); 264 nets rerouted
+   * - `slice_route` pass 11, fifth ECO round, the A0 slice (`make slice-eco5-run`, three swaps in place)
+     - slice
+     - final report and GDS (6 min), whole `signoff`: SIGNOFF PASS (`build/signoff/slice-eco5`)
+     - +1.1
+     - 0
+     - +8.3
+     - 0
+     - 0; drc, lvs, routing pass
+     - 89,730 cells, 11,388.7 um2; port skew 42.6 ps; drop 0.31%; utilization 54.0%, SLVT 10.5%, hold buffers 3.89%, scan shift 9,723 of 9,723; clock check 83.5 ps transition and 72.9 ps skew at SS, missed
+   * - `slice_route` B0 ECO on the A0 slice (`make slice-b0-run`)
+     - slice
+     - repairs done (1,919 slew buffers, 35 hold buffers, 2.2% of cells), route under way at the session's end (19,568 violations after its first iteration)
+     - A0 at B0 rules: +1.1
+     - 
+     - A0 at B0 rules: +3.3
+     - 
+     - 
+     - A0 at B0 rules: 1,531 pins over 90 ps (`build/signoff/b0-before`)
+   * - `top_place` run 44 (run 43's placement, tree on the routed slice's views)
+     - top
+     - tree (69 min, 6 threads, 5.6 GB); global route started and stopped by hand after 23 min, beside the slice's fourth ECO round, for memory
+     - -79.8 after the tree (the flow's estimate)
+     - -15.1
+     - -74.0
+     - 
+     - not routed
+     - 3,365 delay buffers, 3,404 hold buffers, 11,750 port-hold cells
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.
