@@ -560,15 +560,15 @@ Slack is setup at SS unless named; hold at FF.
      - 0
      - 0; drc, lvs, routing pass
      - 89,730 cells, 11,388.7 um2; port skew 42.6 ps; drop 0.31%; utilization 54.0%, SLVT 10.5%, hold buffers 3.89%, scan shift 9,723 of 9,723; clock check 83.5 ps transition and 72.9 ps skew at SS, missed
-   * - `slice_route` B0 ECO on the A0 slice (`make slice-b0-run`)
+   * - `slice_route` B0 ECO on the A0 slice, first round (`make slice-b0-run`)
      - slice
-     - repairs done (1,919 slew buffers, 35 hold buffers, 2.2% of cells), route under way at the session's end (19,568 violations after its first iteration)
-     - A0 at B0 rules: +1.1
-     - 
-     - A0 at B0 rules: +3.3
-     - 
-     - 
-     - A0 at B0 rules: 1,531 pins over 90 ps (`build/signoff/b0-before`)
+     - routed (about 55 min, 8 iterations, 29 GB), finish, `signoff --only slack,electrical,frozen,placement` (`build/signoff/slice-b0`)
+     - -11.0 (22 endpoints; A0 at B0 rules +1.1)
+     - -0.12
+     - -30.9 (59 endpoints; A0 at B0 rules +3.3)
+     - 0
+     - 0 router violations; drc not run
+     - 1,954 cells added (2.2%), 124 resized, 55 moved; slew 190 pins over 90 ps (A0: 1,531)
    * - `top_place` run 44 (run 43's placement, tree on the routed slice's views)
      - top
      - tree (69 min, 6 threads, 5.6 GB); global route started and stopped by hand after 23 min, beside the slice's fourth ECO round, for memory
