@@ -488,8 +488,8 @@ Throughput and latency
 
 Without contention, `l1_req_valid` is high from the 10th rising edge after the issue
 handshake, so that the L1 can take the line at the 11th.
-For a store, the cycles count from the issue handshake or from the transfer of its last
-data beat, whichever is later.
+For a store, the L1 can take the line by the 11th rising edge after the issue handshake or
+after the transfer of its last data beat, whichever is later.
 Back-to-back loads of four-byte formats, in any mix, whose 32 lanes fall in two lines,
 with an L1 that accepts every request and `wb_ready` high, complete every 2 cycles.
 The rate of a stream of stores is not specified.

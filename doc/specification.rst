@@ -22,8 +22,8 @@ Parameters
      - meaning
    * - `CONVERTERS`
      - 2 (1 to 4 accepted)
-     - converter channels per lane, in each direction; at 1, a load of four one-byte
-       channels takes 4 cycles, and a store of three or four channels reaches the L1 up to
+     - converter channels per lane, in each direction; at 1, loads of three or four
+       channels take 3 or 4 cycles, and a store of three or four channels reaches the L1 up to
        13 cycles after its issue or last data beat, because each channel takes one
        converter step
    * - issue credits
@@ -238,7 +238,7 @@ A report one cycle old is safe, because a store stays in staging until its last 
 left the coalescer.
 A store whose conversion takes at most two steps and whose data came before or with its
 issue finds its registered report in cycle 7, when its head first waits for it.
-A later last data beat delays its first line by the same number of cycles.
+A later last data beat delays its first line by at most as many cycles.
 Each cycle the coalescer takes the lowest-numbered unserved active lane as leader,
 marks every unserved active lane with the same line address, and emits the line with
 its 32-bit lane match.
@@ -333,14 +333,16 @@ writes staging two cycles later, and steps follow each other every cycle.
        outputs in the cycle in which it is empty or gives its last beat
 
 The SRAMs keep their read data until the next read, so a load read ahead of time waits on
-the SRAM outputs, and the holding register gives one beat a cycle while loads wait there.
+the SRAM outputs.
 The release spacing keeps the conversion registers and the staging register free when
 the next load needs them.
 Lanes that no line matched write zero into staging.
 While `wb_ready` is high, every result moves straight to the holding register, and the
 texel SRAMs stay idle.
-After a writeback stall the waiting loads drain from the SRAM pair at one beat a cycle,
-and younger loads follow them there until the pair is empty.
+After a writeback stall younger loads follow the waiting ones into the SRAM pair until it
+is empty.
+The pair is read only in cycles without a staging write, so while a stream of one-beat
+loads lasts it gives one beat every two cycles.
 
 Writeback
 ---------

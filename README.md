@@ -8,9 +8,6 @@ It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_l
 The slice passes `signoff` on the RTL of this commit; the top is not signed off.
 Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names, and the README is that of the commit that adds them.
 
-The RTL carries four mended faults that were found at the ports: a reserved code of 8-bit channels and count 3 now takes two store-data beats, the writeback reads loads back from the texel SRAM pair ahead of need so that it gives one beat a cycle after a stall, each slice waits before a load's conversion so that its result never meets a busy holding register (the release paces the next load by the same span), and a store that goes straight into staging is reported with its packed register, so that every store reaches the L1 within 11 cycles of the later of its issue and its last data beat.
-The testbench has a run or a part of one for each fault, each seen to fail on the RTL before its mend.
-
 The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
 `signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
 The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
@@ -83,7 +80,7 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 - Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
 - Size: 160,160 cells of the top's own at synthesis (run 41) against a bar of 51,000; the planned size is corrected in the specification (`runs/sizing.rst`).
 - Top mutants are 24 of 30 (limit 85%); the survivors are the same changes that survived on the earlier RTL, where bench runs on mutated copies found no port difference under allowed inputs (`signoff/pending`).
-- `CONVERTERS` = 1 misses the load rate (4 cycles for four one-byte channels) and the store latency (13 cycles for three or four channels); the delivered value is 2.
+- `CONVERTERS` = 1 misses the load rate (at 1, loads of three or four channels take 3 or 4 cycles) and the store latency (13 cycles for three or four channels); the delivered value is 2.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
 - B0: the slice's first round misses setup (-11.0 ps), hold (-30.9 ps at FF), transition (190 pins) and the frozen placement (55 resized cells moved); the top's B0 waits for a routed A0 top (its six rows above, `signoff/pending`).
 - Every open item with its figure is in `signoff/pending`.
