@@ -198,6 +198,33 @@ slice-b0-run:
 		ECO_DRC_REPORT=$(SLICE_B0_REPORTS)/5_route_drc.rpt
 	$(SLICE_MAKE) FLOW_VARIANT=b0 NUM_CORES=4 do-finish do-gds
 
+# B0 second round, on the first round's routed database: the cells that the first round moved go back
+# to their A0 places (a grown cell that no longer fits there takes its A0 size), and the round repairs
+# what the first one left (slews on rerouted nets, setup at the sl_valid fan-out, hold at FF) with the
+# routed parasitics and small margins, since the stepping may add at most 3% of the A0 cells (margins
+# of 20% slew and 10 ps hold asked for 5,562 more cells); the setup repair only resizes, and no A0
+# cell moves
+SLICE_B0R2_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0r2
+SLICE_B0R2_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0r2
+SLICE_B0R2_NUDGE ?=
+
+.PHONY: slice-b0r2 slice-b0r2-run
+slice-b0r2: slice-b0
+	$(MAKE) -C $(PROJECT_DIR) slice-b0r2-run
+
+slice-b0r2-run:
+	mkdir -p $(SLICE_B0R2_RESULTS) $(SLICE_B0R2_REPORTS)
+	cp $(SLICE_B0_RESULTS)/5_route.odb $(SLICE_B0_RESULTS)/5_route.sdc $(SLICE_B0_RESULTS)/6_final.spef $(SLICE_B0R2_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_B0R2_RESULTS)/
+	: > $(SLICE_B0R2_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=b0r2 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func_b0.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 \
+		ECO_SLEW_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 ECO_SETUP_MOVES=sizeup \
+		ECO_START_DB=$(SLICE_A0_RESULTS)/6_final.odb ECO_ADDED_LIMIT_PCT=3 \
+		ECO_DRC_REPORT=$(SLICE_B0R2_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_B0R2_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=b0r2 NUM_CORES=4 do-finish do-gds
+
 slice-check:
 	cd $(PROJECT_DIR) && SLICE_CONFIG=flow/lsu_slice/config.mk \
 		SLICE_FLOORPLAN_DB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_PLACED_DB=$(SLICE_RESULTS)/3_place.odb \

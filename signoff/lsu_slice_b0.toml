@@ -20,8 +20,6 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out and placed again around the new cells"
 
 [[mode]]
 name = "func"

@@ -29,8 +29,72 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
 set db [ord::get_db]
+
+# ECO_START_DB names the database whose cells must keep their places (the B0 freeze): every cell of
+# it that an earlier round moved goes back to its start place and orientation, and a cell whose
+# larger size no longer fits there beside the start cells takes its start size again. The start
+# cells are kept out of the legalizer below, so only new cells move.
+set start_cells {}
+set start_rows [dict create]
+# start cells whose current footprint overlaps that of inst (rows: row y -> start cells in it)
+proc footprint_overlaps {inst rows} {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {![dict exists $rows $y]} { return "" }
+    foreach other [dict get $rows $y] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin]} { return [$other getName] }
+    }
+    return ""
+}
+# a start cell of another size than at the start that overlaps another start cell takes its start size
+proc settle_start_sizes {block start_cells rows} {
+    set db [ord::get_db]
+    set count 0
+    dict for {name start} $start_cells {
+        set inst [$block findInst $name]
+        set smaster [lindex $start 0]
+        if {[[$inst getMaster] getName] eq $smaster} continue
+        set other [footprint_overlaps $inst $rows]
+        if {$other eq ""} continue
+        utl::report "ECO: $name as [[$inst getMaster] getName] overlaps $other, so $smaster again"
+        $inst swapMaster [$db findMaster $smaster]
+        incr count
+    }
+    return $count
+}
+if {[env_var_exists_and_non_empty ECO_START_DB]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(ECO_START_DB)
+    set start_block [[$start_db getChip] getBlock]
+    foreach sinst [$start_block getInsts] {
+        # fill is taken out and placed again, so it is not a start cell
+        if {[string match FILLER_* [$sinst getName]]} continue
+        dict set start_cells [$sinst getName] [list [[$sinst getMaster] getName] [$sinst getLocation] [$sinst getOrient]]
+    }
+    set restored {}
+    foreach name [dict keys $start_cells] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { utl::error FLW 31 "ECO: start cell $name is missing" }
+        lassign [dict get $start_cells $name] smaster slocation sorient
+        if {[$inst getLocation] eq $slocation && [$inst getOrient] eq $sorient} continue
+        $inst setOrient $sorient
+        $inst setLocation {*}$slocation
+        lappend restored $inst
+    }
+    foreach name [dict keys $start_cells] {
+        set inst [$block findInst $name]
+        dict lappend start_rows [[$inst getBBox] yMin] $inst
+    }
+    foreach inst $restored {
+        utl::report "ECO: [$inst getName] back to [lindex [dict get $start_cells [$inst getName]] 1]"
+    }
+    set unsized [settle_start_sizes $block $start_cells $start_rows]
+    set restored [llength $restored]
+    utl::report "ECO: [dict size $start_cells] start cells, $restored back in their start places, $unsized of them at their start size"
+}
 
 # nets named in the last detailed route's violations lose their wires and are routed again
 set drc_nets {}
@@ -282,10 +346,92 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# only new and resized cells move
+# With ECO_START_DB, a start cell that the repairs sized up keeps its place: where the larger cell
+# overlaps another start cell, it takes its start size again.
+if {[dict size $start_cells] > 0} {
+    set reverted [settle_start_sizes $block $start_cells $start_rows]
+    utl::report "ECO: $reverted resized start cells take their start size again"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # cells added since the start, against the stepping's limit (ECO_ADDED_LIMIT_PCT of the start
+    # cells), checked before the route
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]]} { incr added }
+    }
+    set share [expr {100.0 * $added / [dict size $start_cells]}]
+    utl::report [format "ECO: %d cells added since the start, %.2f%% of %d start cells" $added $share [dict size $start_cells]]
+    if {[env_var_exists_and_non_empty ECO_ADDED_LIMIT_PCT] && $share >= $::env(ECO_ADDED_LIMIT_PCT)} {
+        utl::error FLW 32 "ECO: $added added cells reach the limit of $::env(ECO_ADDED_LIMIT_PCT)% of the start cells"
+    }
+
+    # New cells only fill free sites between locked start cells, so they get no padding. The
+    # legalizer keeps a placed cell where it is, so an earlier round's cell under a start cell that
+    # went back to its place is put into the nearest free gap of its own or a nearby row here.
+    set_placement_padding -global -left 0 -right 0
+    set under {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[footprint_overlaps $inst $start_rows] ne ""} { lappend under $inst }
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $under $inst] >= 0 || [$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+        list [lindex [$row getOrigin] 1] [lindex [$row getOrigin] 0] [$row getOrient] \
+            [[$row getSite] getWidth] [$row getSiteCount]
+    }]]
+    foreach inst $under {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        foreach row $rows {
+            lassign $row row_y row_x orient site_width site_count
+            if {abs($row_y - $y) > 20 * [[$inst getMaster] getHeight]} continue
+            set row_end [expr {$row_x + $site_width * $site_count}]
+            set edges [lsort -integer -index 0 [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]]
+            set gap_start $row_x
+            foreach edge [concat $edges [list [list $row_end $row_end]]] {
+                lassign $edge lo hi
+                set lo [expr {min($lo, $row_end)}]
+                if {$lo - $gap_start >= $width} {
+                    set first [expr {$row_x + (($gap_start - $row_x + $site_width - 1) / $site_width) * $site_width}]
+                    set last [expr {$row_x + (($lo - $width - $row_x) / $site_width) * $site_width}]
+                    if {$first <= $last} {
+                        set cx [expr {min(max($x, $first), $last)}]
+                        set cx [expr {$row_x + (($cx - $row_x) / $site_width) * $site_width}]
+                        set cost [expr {abs($cx - $x) + abs($row_y - $y)}]
+                        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $row_y $orient] }
+                    }
+                }
+                set gap_start [expr {max($gap_start, $hi)}]
+            }
+        }
+        if {$best eq ""} { utl::error FLW 33 "ECO: no free gap near [$inst getName]" }
+        lassign $best cost cx cy orient
+        $inst setOrient $orient
+        $inst setLocation $cx $cy
+        dict lappend taken $cy [list $cx [expr {$cx + $width}]]
+        utl::report "ECO: [$inst getName] lay under a start cell, placed at $cx $cy"
+    }
+    utl::report "ECO: [llength $under] added cells lay under start cells"
+}
+
+# only new and resized cells move; with ECO_START_DB no start cell moves
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        continue
+    }
     set old_master [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : ""}]
     set new_master [[$inst getMaster] getName]
     if {[env_var_exists_and_non_empty ECO_KEEP_SWAPPED_WIRES]} {
