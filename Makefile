@@ -57,12 +57,13 @@ ci-top-flow:
 SIGNOFF_OUT := build/signoff
 
 # The A0 slice is pass 11 with its five timing ECO rounds; the top merges its final GDS, the one that
-# sign-off's library names (signoff/cheadle_lsu.toml). B0 is one ECO on that slice (make slice-b0).
+# sign-off's library names (signoff/cheadle_lsu.toml). B0 is an ECO of two rounds on that slice
+# (make slice-b0, make slice-b0r2).
 SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco5
-SLICE_B0_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/b0
+SLICE_B0_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/b0r2
 
 signoff:
-	$(MAKE) slice-b0
+	$(MAKE) slice-b0r2
 	$(MAKE) slice-views VIEWS_SLICE_RESULTS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS) SLICE_VIEW_STAGE=6_final
 	$(MAKE) top-final SLICE_GDS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
@@ -80,6 +81,8 @@ checks:
 	status=0; \
 	$(MAKE) -k $(SLICE_FINAL_CHECKS) CHECK_CONFIG=flow/lsu_slice/config.mk CHECK_OUT=build/checks/lsu_slice \
 		CHECK_DB=$(SLICE_SIGNOFF_RESULTS)/6_final.odb CHECK_SPEF=$(SLICE_SIGNOFF_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) check-eco-cells CHECK_OUT=build/checks/lsu_slice_b0 CHECK_DB=$(SLICE_B0_SIGNOFF_RESULTS)/6_final.odb \
+		CHECK_START_DB=$(SLICE_SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) -k $(SLICE_FINAL_CHECKS) CHECK_CONFIG=flow/cheadle_lsu/config.mk CHECK_OUT=build/checks/cheadle_lsu \
 		CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_RESULTS)/6_final.spef \
 		FLAT_SLICE_RESULTS=$(SLICE_SIGNOFF_RESULTS) || status=1; \

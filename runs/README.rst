@@ -569,6 +569,15 @@ Slack is setup at SS unless named; hold at FF.
      - 0
      - 0 router violations; drc not run
      - 1,954 cells added (2.2%), 124 resized, 55 moved; slew 190 pins over 90 ps (A0: 1,531)
+   * - `slice_route` B0 ECO, second round (`make slice-b0r2-run`)
+     - slice
+     - routed (27 min, 7 iterations, 30.2 GB), finish, whole `signoff` (`build/signoff/slice-b0r2`)
+     - -77.7 (37 endpoints)
+     - -0.79
+     - +2.8
+     - 0
+     - 0 router violations; drc, lvs, routing pass
+     - 2,140 cells added since A0 (2.33%), none moved; slew 229 pins over 90 ps (495.6 ps worst)
    * - `top_place` run 44 (run 43's placement, tree on the routed slice's views)
      - top
      - tree (69 min, 6 threads, 5.6 GB); global route started and stopped by hand after 23 min, beside the slice's fourth ECO round, for memory

@@ -21,11 +21,17 @@ check_report = ; status=$$?; grep -E '^(PASS|FAIL|     )|^Error|^Traceback' $(CH
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECK_LOG); then echo "FAIL $@ stopped with code $$status"; fi; \
 	exit $$status
 
-.PHONY: check-utilization check-vt-mix check-hold-buffers check-clock check-flat-timing check-scan-shift
+.PHONY: check-utilization check-vt-mix check-hold-buffers check-clock check-flat-timing check-scan-shift check-eco-cells
 
 check-utilization check-vt-mix check-hold-buffers: check-%:
 	@mkdir -p $(CHECK_OUT)
 	@cd $(CHECKS_ROOT) && $(CHECK_ENV) $(OPENROAD_CHECK) flow/checks/$(subst -,_,$*).tcl > $(CHECK_LOG) 2>&1 $(check_report)
+
+# cells that an ECO added, resized, moved or removed against its start database (CHECK_START_DB)
+check-eco-cells:
+	@mkdir -p $(CHECK_OUT)
+	@cd $(CHECKS_ROOT) && $(CHECK_ENV) CHECK_START_DB=$(abspath $(CHECK_START_DB)) $(OPENROAD_CHECK) \
+		flow/checks/eco_cells.tcl > $(CHECK_LOG) 2>&1 $(check_report)
 
 # clock, one session a corner
 # With no CHECK_SPEF the parasitics are estimated from placement with the flow's wire settings.

@@ -11,7 +11,7 @@ Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layo
 The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
 `signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
 The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
-The B0 slice is one ECO on that database for the tighter rules (`make slice-b0`): judged by the B0 rules, the A0 slice already meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins; its first round adds 1,954 buffers (2.2% of the cells) and routes with no violation, but misses setup by 11.0 ps, hold by 30.9 ps at FF and transition on 190 pins after the route, and moves 55 resized cells, so B0 needs a second round (`runs/slice_route.rst`, B0 on the A0 slice).
+The B0 slice is an ECO of two rounds on that database for the tighter rules (`make slice-b0`, `make slice-b0r2`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the second round, which puts every A0 cell back in its place and repairs on the routed parasitics, `signoff` (`build/signoff/slice-b0r2`) passes hold, the freeze, drc, lvs, routing, gatesim, equiv, mutants and drop, and fails setup (-77.7 ps at SS on 37 endpoints) and transition (229 pins over 90 ps, worst 495.6 ps), since the ECO's route detoured the offset table's multiplexer select nets around the new hold buffers; 2,140 cells are added since A0 (2.33%), and the scan order is A0's (`runs/slice_route.rst`, B0).
 The top is at run 44 (`runs/top_place.rst`), run 43's placement on this RTL with its tree built again on the routed slice's views: setup -79.8 ps and hold -74.0 ps after the tree (the flow's estimate); its global route and detailed route are not run on this RTL, and the top's routed figures in the tables (runs 41 and 36) are of the RTL before these changes, on the same floorplan, grid aside.
 
 ![cheadle_lsu](runs/images/top_place_43.png)
@@ -64,12 +64,12 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 | top constraints and clocks audit | pass | earlier RTL: no verdict on runs 41 and 36 (stopped unfinished); run 24: sdc, constrained, exceptions pass, clocks 11 of 16 | `signoff` clocks, sdc, constrained, exceptions |
 | top gate-level simulation, logic | all pass | earlier RTL: run 41 gatesim 22 of 22, equiv, rtl, structure, crossings pass | `signoff` (run 41) |
 | flat timing across both levels | at least 0 | earlier RTL: run 41 with pass 10's third ECO, SS setup -428.9 ps, hold -100.9 ps, missed | `make check-flat-timing` |
-| B0: hold with 10 ps of uncertainty at FF and SS | at least 0 | slice: A0 +3.3 ps at FF; first B0 round -30.9 ps at FF (59 endpoints), missed; top not started | `signoff` B0 configuration (`build/signoff/b0-before`, `build/signoff/slice-b0`) |
-| B0: data transition | 90 ps (clock nets 60 ps) | slice: A0 1,531 pins over 90 ps at SS; first B0 round 190 (187.2 ps worst), missed; top not started | `build/signoff/b0-before`, `build/signoff/slice-b0` |
-| B0: added cells | under 3% of instances a level, existing cells moved only to legalize | slice: 1,954 added (2.2%), 124 resized, 55 of them moved in legalization; top not started | `signoff` frozen (`build/signoff/slice-b0`) |
-| B0: setup WNS at SS | at least 0 | slice: first B0 round -11.0 ps (22 endpoints), missed; top not started | `build/signoff/slice-b0` |
-| B0: frozen clock tree, SRAM placement, pins and scan order | unchanged from A0 | slice: ports, clock tree, logic, pins, pin order, outline and scan order kept; placement item fails on the 55 moved resized cells; top not started | `signoff` frozen; scan order diff against `runs/scan/lsu_slice.txt` |
-| B0: sign-off | SIGNOFF PASS at both levels | slice: first round routed with 0 violations, fails slack, electrical and frozen (only those and placement run); top not started | `build/signoff/slice-b0` |
+| B0: hold with 10 ps of uncertainty at FF and SS | at least 0 | slice: A0 +3.3 ps at FF; second B0 round +2.8 ps, pass (first round -30.9 ps at FF); top not started | `signoff` B0 configuration (`build/signoff/b0-before`, `build/signoff/slice-b0r2`) |
+| B0: data transition | 90 ps (clock nets 60 ps) | slice: A0 1,531 pins over 90 ps at SS; second B0 round 229 pins (495.6 ps worst), missed (first round 190); top not started | `build/signoff/b0-before`, `build/signoff/slice-b0r2` |
+| B0: added cells | under 3% of instances a level, existing cells moved only to legalize | slice: 2,140 added since A0 (2.33% of 92,028 instances), 73 resized in place, none moved or removed, pass; top not started | `make check-eco-cells` (`build/checks/lsu_slice_b0r2`); `signoff` frozen |
+| B0: setup WNS at SS | at least 0 | slice: second B0 round -77.7 ps (37 endpoints), missed (first round -11.0 ps); top not started | `build/signoff/slice-b0r2` |
+| B0: frozen clock tree, SRAM placement, pins and scan order | unchanged from A0 | slice: ports, clock tree, logic, placement, pins, pin order and outline kept (frozen 7 of 7), scan order A0's (no line of the written orders differs); top not started | `signoff` frozen (`build/signoff/slice-b0r2`); scan order diff |
+| B0: sign-off | SIGNOFF PASS at both levels | slice: second round SIGNOFF FAIL, 26 checks pass, slack, electrical and record fail (no recorded row yet); top not started | `build/signoff/slice-b0r2` |
 
 ## Open items
 
@@ -82,7 +82,7 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 - Top mutants are 24 of 30 (limit 85%); the survivors are the same changes that survived on the earlier RTL, where bench runs on mutated copies found no port difference under allowed inputs (`signoff/pending`).
 - `CONVERTERS` = 1 misses the load rate (at 1, loads of three or four channels take 3 or 4 cycles) and the store latency (13 cycles for three or four channels); the delivered value is 2.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
-- B0: the slice's first round misses setup (-11.0 ps), hold (-30.9 ps at FF), transition (190 pins) and the frozen placement (55 resized cells moved); the top's B0 waits for a routed A0 top (its six rows above, `signoff/pending`).
+- B0: the slice's second round misses setup (-77.7 ps) and transition (229 pins) on nets that its route detoured; a third round has to keep the router off the offset table's select nets, or fix hold there without buffers; the top's B0 waits for a signed-off A0 top (`signoff/pending`, lsu_slice_b0 and b0 rows).
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
