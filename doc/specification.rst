@@ -731,11 +731,16 @@ FF and SS (5 ps in A0) and 90 ps on data nets (120 ps in A0), with clock nets at
 The B0 constraints (`lsu_slice_func_b0.sdc`, `lsu_slice_shift_b0.sdc`) read A0's and set those
 two values, so every other budget is A0's.
 
-Each level gets one ECO on its routed A0 database, `make slice-b0` for the slice: the routed
-ECO stage (`flow/scripts/route_eco.tcl`) with the B0 constraints, which repairs slew with a
-10 ps margin, setup with 10 ps and hold with 5 ps, places only new and resized cells (cells
-swapped in place to another threshold voltage keep their place and wires) and routes the nets
-that changed.
+Each level gets an ECO on its routed A0 database, in rounds that each start from the last
+one's routed database (`make slice-b0`, then `make slice-b0r2` for the slice).
+Each round is the routed ECO stage (`flow/scripts/route_eco.tcl`) with the B0 constraints and
+the routed parasitics.
+It repairs slew, setup (by resizing only from the second round on) and hold, then places the
+new cells in the free sites between the A0 cells, which are locked where A0 placed them.
+A resized A0 cell keeps its place, and where the larger cell would overlap a neighbour it keeps
+its A0 size.
+Only the nets of new, resized or moved cells are routed again.
+A round stops before its route once the cells added since A0 reach 3% of A0's instances.
 The clock tree, the SRAMs, the pins and the scan chains are not edited.
 The B0 sign-off configuration (`signoff/lsu_slice_b0.toml`) holds the A0 limits, reads the B0
 constraints and compares the B0 database with A0's final database in its `[frozen]` table
