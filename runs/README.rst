@@ -588,6 +588,16 @@ Slack is setup at SS unless named; hold at FF.
      - not routed
      - 3,365 delay buffers, 3,404 hold buffers, 11,750 port-hold cells
 
+   * - `top_route` run 45 (run 43's placement, tree on the A0 slice's views)
+     - top
+     - tree (63 min), global route (47 min, 14.3 GB), router's first pass (1 h 42 min, 40.4 GB), fill, final report and GDS; no `signoff` run
+     - -79.6 after the tree (the flow's estimate)
+     - -14.9
+     - -87.4
+     - 9,573
+     - 76,762 router violations
+     - 3,369 delay buffers, 3,405 hold buffers, 11,753 port-hold cells
+
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.
 
