@@ -12,7 +12,7 @@ The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this R
 `signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
 The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
 The B0 slice is an ECO of two rounds on that database for the tighter rules (`make slice-b0`, `make slice-b0r2`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the second round, which puts every A0 cell back in its place and repairs on the routed parasitics, `signoff` (`build/signoff/slice-b0r2`) passes hold, the freeze, drc, lvs, routing, gatesim, equiv, mutants and drop, and fails setup (-77.7 ps at SS on 37 endpoints) and transition (229 pins over 90 ps, worst 495.6 ps), since the ECO's route detoured the offset table's multiplexer select nets around the new hold buffers; 2,140 cells are added since A0 (2.33%), and the scan order is A0's (`runs/slice_route.rst`, B0).
-The top is at run 44 (`runs/top_place.rst`), run 43's placement on this RTL with its tree built again on the routed slice's views: setup -79.8 ps and hold -74.0 ps after the tree (the flow's estimate); its global route and detailed route are not run on this RTL, and the top's routed figures in the tables (runs 41 and 36) are of the RTL before these changes, on the same floorplan, grid aside.
+The top is at run 45 (`runs/top_place.rst`, `runs/top_route.rst`), run 43's placement on this RTL with its tree built again on the A0 slice's views: setup -79.6 ps and hold -87.4 ps after the tree (the flow's estimate), 9,573 overflow after global route, and 76,762 violations after the router's first pass, with fill, extraction and GDS done; no `signoff` part has run on it yet, so the top's layout figures below still come from earlier runs.
 
 ![cheadle_lsu](runs/images/top_place_43.png)
 
