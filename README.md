@@ -23,7 +23,7 @@ The top is at run 45 (`runs/top_place.rst`, `runs/top_route.rst`), run 43's plac
 Each figure names the run that gave it; a blank result was not measured.
 Layout figures rest on the typical-only SRAM model and are estimates in that respect.
 Function figures are of this commit's RTL.
-Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the top RTL of 1120fe5 and f51c66a and the slice of pass 10, because run 43 has reached only global route.
+Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the top RTL of 1120fe5 and f51c66a and the slice of pass 10, because run 45, routed on this RTL, has not been judged by `signoff` or the project's checks yet.
 
 | target | limit | result | run |
 |---|---|---|---|
