@@ -665,8 +665,12 @@ and M8 and M9 carry power.
 Outlines
 --------
 
-The outlines below are those of the first routed pass and stand for the B0 freeze of the
-floorplan.
+The slice's outline follows its synthesized area (`flow/scripts/slice_outline.tcl`: the core is
+two stacked SRAMs and the pin band tall and wide enough for 46% utilization beside the SRAMs), and
+the top's follows the slice abstract (three column pitches and a slice wide, with a channel of
+about 10 um) and its bands, so both change with the RTL. The outlines below are those of the A0
+slice (pass 11) and of the top built on its abstract (run 46's floorplan); they stand for the B0
+freeze of the floorplan.
 Coordinates are in um from the die's lower left corner.
 
 .. list-table::
@@ -677,24 +681,23 @@ Coordinates are in um from the die's lower left corner.
      - core
      - die area (um2)
    * - `lsu_slice`
-     - 250.992 by 110.700
-     - 0.432, 0.540 to 250.560, 110.160
-     - 27,784.8
+     - 250.128 by 110.700
+     - 0.432, 0.540 to 249.696, 110.160
+     - 27,689.2
    * - `cheadle_lsu`
-     - 1,085.616 by 461.160
-     - 0.432, 0.540 to 1,085.184, 460.620
-     - 500,642.7
+     - 1,082.592 by 461.160
+     - 0.432, 0.540 to 1,082.160, 460.620
+     - 499,248.1
 
-The top's row is that of run 36, its first routed pass on a spine of 196 um instead of 160 um
-(runs 33 and later), for more horizontal tracks where the coalescer's wiring meets the store
-merge chains and the release line; run 24 routed the earlier outline, 1,089.504 by 423.900 um.
+The top's row holds a spine of 196 um (runs 33 and later) instead of 160 um, for more horizontal
+tracks where the coalescer's wiring meets the store merge chains and the release line. Earlier
+RTL gave wider outlines: a slice of 250.992 um (pass 10, and the trial run on the RTL of b22bb48)
+and a top of 1,085.616 to 1,086.048 um (runs 36 to 45).
 
-The slice is routed at 52.6% utilization (pass 10 with its second ECO; pass 8: 52.1%), so its
-outline is the one that the 52% target gives.
-The top is routed at 18.4% utilization outside the slices (50,805.0 um2 of cells over
-276,794.2 um2 of core less the slices, run 36).
-At 52% its cells would need 97,702 um2 beside the slices' 222,278.5 um2, a core of about
-319,980 um2, about two thirds of the present one.
+The A0 slice is routed at 54.0% utilization (`make check-utilization` on pass 11 with its fifth
+ECO round). The top is routed at 18.7% utilization outside the slices (51,689.6 um2 of cells over
+the core less the slices' 222,278.5 um2, run 45).
+
 The top's outline is set by the two rows of slices, the spine and the port strips rather
 than by its cell area, and the spare area belongs to the spine, whose centre is where the
 router's violations gather (see the routing record in runs/).

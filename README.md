@@ -88,7 +88,7 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 ## RTL freeze
 
 The RTL was frozen at the state that the first full pass routed: the top RTL of commit 9f9e9dc (run 24) and the slice RTL of commit 599ba7c (pass 8).
-The outlines are those of `doc/specification.rst`, section Outlines: the slice's die is 250.992 by 110.700 um (core 0.432, 0.540 to 250.560, 110.160), the top's die 1,085.616 by 461.160 um (core 0.432, 0.540 to 1,085.184, 460.620).
+The outlines are those of `doc/specification.rst`, section Outlines: the A0 slice's die is 250.128 by 110.700 um (core 0.432, 0.540 to 249.696, 110.160), and the top built on its abstract (run 46) has a die of 1,082.592 by 461.160 um (core 0.432, 0.540 to 1,082.160, 460.620). Runs 43 to 45 of the top were built on the abstract of a trial slice 0.864 um wider and are not A0 tops (`runs/top_route.rst`, Sign-off on run 45).
 A later RTL change needs a reason from a report, a review or a failing test.
 The changes since are the rounds of top RTL changes for the placed paths of runs 23 to 28 (commits e76d61e, 78d6137, 5b1c3b4, f51c66a), the core reset's single synchronizer output for the crossings check on run 36 (1120fe5), and the four faults that bench runs at the ports found in both levels (b22bb48 and b267809), each with a testbench run that fails before its mend.
 
