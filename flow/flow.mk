@@ -225,6 +225,83 @@ slice-b0r2-run:
 		ECO_DRC_REPORT=$(SLICE_B0R2_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_B0R2_NUDGE)'
 	$(SLICE_MAKE) FLOW_VARIANT=b0r2 NUM_CORES=4 do-finish do-gds
 
+# B0 third round, on the second round's routed database and parasitics: the second round's route
+# detoured some of its new slew repeaters' nets (load_slew47700 drove 39.2 fF of wire to five offset
+# table multiplexers 15 to 25 um away), so the round repairs those slews and the setup path through them
+# with the routed parasitics, with the same margins, A0 freeze and 3% limit as the second round
+SLICE_B0R3_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0r3
+SLICE_B0R3_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0r3
+SLICE_B0R3_NUDGE ?=
+
+.PHONY: slice-b0r3 slice-b0r3-run
+slice-b0r3: slice-b0r2
+	$(MAKE) -C $(PROJECT_DIR) slice-b0r3-run
+
+slice-b0r3-run:
+	mkdir -p $(SLICE_B0R3_RESULTS) $(SLICE_B0R3_REPORTS)
+	cp $(SLICE_B0R2_RESULTS)/5_route.odb $(SLICE_B0R2_RESULTS)/5_route.sdc $(SLICE_B0R2_RESULTS)/6_final.spef $(SLICE_B0R3_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_B0R3_RESULTS)/
+	: > $(SLICE_B0R3_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=b0r3 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func_b0.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 \
+		ECO_SLEW_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 ECO_SETUP_MOVES=sizeup \
+		ECO_START_DB=$(SLICE_A0_RESULTS)/6_final.odb ECO_ADDED_LIMIT_PCT=3 \
+		ECO_DRC_REPORT=$(SLICE_B0R3_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_B0R3_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=b0r3 NUM_CORES=4 do-finish do-gds
+
+# B0 fourth round, on the third round's routed database and parasitics: the third round left setup
+# -24.7 ps and 91 pins over 90 ps (the flow's final report), mostly on nets of start buffers that
+# the repair had sized up and that took their start size again for want of room (place30114 at
+# 43.9 fF and 192 ps); with ECO_SETTLE_REPAIR the repair runs a second time with such cells kept
+# at their start size, so that their nets are buffered instead
+SLICE_B0R4_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0r4
+SLICE_B0R4_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0r4
+SLICE_B0R4_NUDGE ?=
+
+.PHONY: slice-b0r4 slice-b0r4-run
+slice-b0r4: slice-b0r3
+	$(MAKE) -C $(PROJECT_DIR) slice-b0r4-run
+
+slice-b0r4-run:
+	mkdir -p $(SLICE_B0R4_RESULTS) $(SLICE_B0R4_REPORTS)
+	cp $(SLICE_B0R3_RESULTS)/5_route.odb $(SLICE_B0R3_RESULTS)/5_route.sdc $(SLICE_B0R3_RESULTS)/6_final.spef $(SLICE_B0R4_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_B0R4_RESULTS)/
+	: > $(SLICE_B0R4_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=b0r4 NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func_b0.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 \
+		ECO_SLEW_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 ECO_SETUP_MOVES=sizeup \
+		ECO_START_DB=$(SLICE_A0_RESULTS)/6_final.odb ECO_ADDED_LIMIT_PCT=3 ECO_SETTLE_REPAIR=1 \
+		ECO_DRC_REPORT=$(SLICE_B0R4_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_B0R4_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=b0r4 NUM_CORES=4 do-finish do-gds
+
+# B0 fifth round, on the fourth round's routed database and parasitics: the fourth round left setup
+# -8.2 ps and 70 pins over 90 ps (the flow's final report), on nets of A0 cells that the first
+# round rerouted with detours (net30113: 11.8 fF of wire at A0, 41.3 fF since) and that the repair,
+# judging its buffers on estimated wires, leaves alone; with ECO_REROUTE_VIOLATORS the nets of
+# every pin over the limit are routed again from scratch
+SLICE_B0R5_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0r5
+SLICE_B0R5_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0r5
+SLICE_B0R5_NUDGE ?=
+
+.PHONY: slice-b0r5 slice-b0r5-run
+slice-b0r5: slice-b0r4
+	$(MAKE) -C $(PROJECT_DIR) slice-b0r5-run
+
+slice-b0r5-run:
+	mkdir -p $(SLICE_B0R5_RESULTS) $(SLICE_B0R5_REPORTS)
+	cp $(SLICE_B0R4_RESULTS)/5_route.odb $(SLICE_B0R4_RESULTS)/5_route.sdc $(SLICE_B0R4_RESULTS)/6_final.spef $(SLICE_B0R5_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_B0R5_RESULTS)/
+	: > $(SLICE_B0R5_REPORTS)/5_route_drc.rpt
+	$(SLICE_MAKE) FLOW_VARIANT=b0r5 NUM_CORES=6 DETAILED_ROUTE_END_ITERATION=20 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func_b0.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 \
+		ECO_SLEW_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_KEEP_SWAPPED_WIRES=1 ECO_SETUP_MOVES=sizeup \
+		ECO_START_DB=$(SLICE_A0_RESULTS)/6_final.odb ECO_ADDED_LIMIT_PCT=3 ECO_SETTLE_REPAIR=1 ECO_REROUTE_VIOLATORS=1 \
+		ECO_DRC_REPORT=$(SLICE_B0R5_REPORTS)/5_route_drc.rpt 'ECO_NUDGE=$(SLICE_B0R5_NUDGE)'
+	$(SLICE_MAKE) FLOW_VARIANT=b0r5 NUM_CORES=4 do-finish do-gds
+
 slice-check:
 	cd $(PROJECT_DIR) && SLICE_CONFIG=flow/lsu_slice/config.mk \
 		SLICE_FLOORPLAN_DB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_PLACED_DB=$(SLICE_RESULTS)/3_place.odb \

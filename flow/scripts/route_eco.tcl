@@ -37,6 +37,8 @@ set db [ord::get_db]
 # cells are kept out of the legalizer below, so only new cells move.
 set start_cells {}
 set start_rows [dict create]
+# names of the start cells that settle_start_sizes took back to their start size
+set ::settled_names {}
 # start cells whose current footprint overlaps that of inst (rows: row y -> start cells in it)
 proc footprint_overlaps {inst rows} {
     set box [$inst getBBox]
@@ -62,6 +64,7 @@ proc settle_start_sizes {block start_cells rows} {
         utl::report "ECO: $name as [[$inst getMaster] getName] overlaps $other, so $smaster again"
         $inst swapMaster [$db findMaster $smaster]
         incr count
+        lappend ::settled_names $name
     }
     return $count
 }
@@ -112,6 +115,36 @@ if {[env_var_exists_and_non_empty ECO_DRC_REPORT]} {
 
 # clock nets whose far loads pass the transition target are split: a second driver of the same
 # cell, on the same input net, takes the loads on the far side of the first
+# With ECO_REROUTE_VIOLATORS, the nets of every pin over its transition limit on the routed
+# parasitics are routed again from scratch with the round's changed nets. On the B0 rounds the
+# router had detoured nets of A0 cells that the first round resized and rerouted (net30113: 11.8 fF
+# of wire at A0, 41.3 fF after the first round), and the repair, which judges its buffering on
+# estimated wires, found nothing to insert on them.
+if {[env_var_exists_and_non_empty ECO_REROUTE_VIOLATORS]} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} { set pin [get_pins -quiet [string map {\\ ""} $pin_name]] }
+        set dbnet NULL
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} { set dbnet [$block findNet [get_full_name $net]] }
+        } else {
+            set bterm [$block findBTerm [string map {\\ ""} $pin_name]]
+            if {$bterm ne "NULL"} { set dbnet [$bterm getNet] }
+        }
+        if {$dbnet eq "NULL"} { utl::error FLW 34 "ECO: no net for the slew violator $pin_name" }
+        if {[$dbnet getSigType] in {POWER GROUND CLOCK}} continue
+        if {![dict exists $drc_nets [$dbnet getName]]} { incr count }
+        dict set drc_nets [$dbnet getName] $dbnet
+    }
+    utl::report "ECO: $count nets of slew violators to route again"
+}
+
 proc split_clock_net {block driver_name} {
     set db [ord::get_db]
     set driver [$block findInst $driver_name]
@@ -349,8 +382,30 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # With ECO_START_DB, a start cell that the repairs sized up keeps its place: where the larger cell
 # overlaps another start cell, it takes its start size again.
 if {[dict size $start_cells] > 0} {
+    set ::settled_names {}
     set reverted [settle_start_sizes $block $start_cells $start_rows]
     utl::report "ECO: $reverted resized start cells take their start size again"
+    # With ECO_SETTLE_REPAIR, the repair runs once more with those cells kept at their start size
+    # (dont_touch), so that their nets are buffered instead: on the third B0 round, a start buffer
+    # whose larger size did not fit (place30114) was left driving 43.9 fF at 192 ps.
+    if {[env_var_exists_and_non_empty ECO_SETTLE_REPAIR] && $reverted > 0} {
+        foreach name $::settled_names {
+            utl::report "ECO: $name kept at its start size for the second repair"
+            set_dont_touch [get_cells $name]
+        }
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+        if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+                -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+        } else {
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
+        }
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        foreach name $::settled_names { unset_dont_touch [get_cells $name] }
+        set ::settled_names {}
+        set again [settle_start_sizes $block $start_cells $start_rows]
+        utl::report "ECO: after the second repair, $again resized start cells take their start size again"
+    }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 
