@@ -57,13 +57,13 @@ ci-top-flow:
 SIGNOFF_OUT := build/signoff
 
 # The A0 slice is pass 11 with its five timing ECO rounds; the top merges its final GDS, the one that
-# sign-off's library names (signoff/cheadle_lsu.toml). B0 is an ECO of two rounds on that slice
-# (make slice-b0, make slice-b0r2).
+# sign-off's library names (signoff/cheadle_lsu.toml). B0 is an ECO of five rounds on that slice
+# (make slice-b0, make slice-b0r2 to make slice-b0r5).
 SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco5
-SLICE_B0_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/b0r2
+SLICE_B0_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/b0r5
 
 signoff:
-	$(MAKE) slice-b0r2
+	$(MAKE) slice-b0r5
 	$(MAKE) slice-views VIEWS_SLICE_RESULTS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS) SLICE_VIEW_STAGE=6_final
 	$(MAKE) top-final SLICE_GDS=$(CURDIR)/$(SLICE_SIGNOFF_RESULTS)/6_final.gds
 	status=0; \

@@ -735,14 +735,17 @@ The B0 constraints (`lsu_slice_func_b0.sdc`, `lsu_slice_shift_b0.sdc`) read A0's
 two values, so every other budget is A0's.
 
 Each level gets an ECO on its routed A0 database, in rounds that each start from the last
-one's routed database (`make slice-b0`, then `make slice-b0r2` for the slice).
+one's routed database (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5` for the
+slice).
 Each round is the routed ECO stage (`flow/scripts/route_eco.tcl`) with the B0 constraints and
 the routed parasitics.
 It repairs slew, setup (by resizing only from the second round on) and hold, then places the
 new cells in the free sites between the A0 cells, which are locked where A0 placed them.
 A resized A0 cell keeps its place, and where the larger cell would overlap a neighbour it keeps
-its A0 size.
-Only the nets of new, resized or moved cells are routed again.
+its A0 size; from the fourth round on, the repair then runs once more with those cells held at
+their A0 size, so that their nets are buffered instead.
+Only the nets of new, resized or moved cells are routed again, and from the fifth round on also
+the nets of every pin over the transition limit on the routed parasitics.
 A round stops before its route once the cells added since A0 reach 3% of A0's instances.
 The clock tree, the SRAMs, the pins and the scan chains are not edited.
 The B0 sign-off configuration (`signoff/lsu_slice_b0.toml`) holds the A0 limits, reads the B0

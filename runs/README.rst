@@ -578,6 +578,33 @@ Slack is setup at SS unless named; hold at FF.
      - 0
      - 0 router violations; drc, lvs, routing pass
      - 2,140 cells added since A0 (2.33%), none moved; slew 229 pins over 90 ps (495.6 ps worst)
+   * - `slice_route` B0 ECO, third round (`make slice-b0r3-run`)
+     - slice
+     - routed (28 min, 0 violations), finish; `signoff` stopped by hand for the fourth round
+     - -24.7 (flow's final report)
+     - -0.04
+     - 
+     - 0
+     - 0 router violations
+     - 2,168 cells added since A0 (2.36%); 91 pins over 90 ps (flow's final report)
+   * - `slice_route` B0 ECO, fourth round (`make slice-b0r4-run`, second repair with A0 cells held at their size)
+     - slice
+     - routed (29 min, 0 violations), finish
+     - -8.2 (flow's final report)
+     - -0.01
+     - 
+     - 0
+     - 0 router violations
+     - 2,184 cells added (2.37%); 70 pins over 90 ps (flow's final report); detoured A0 nets (net30113 41.3 fF, 11.8 fF at A0)
+   * - `slice_route` B0 ECO, fifth round (`make slice-b0r5-run`, nets of slew violators routed again)
+     - slice
+     - routed (6 threads, 0 violations), finish, whole `signoff` (`build/signoff/slice-b0r5`, 25 min, SIGNOFF OPEN)
+     - -11.9 (24 endpoints; flow's final report -8.15)
+     - -0.15
+     - +2.7
+     - 0
+     - 0 router violations; drc, lvs, routing pass
+     - 2,186 cells added (2.38%), none moved; 61 pins over 90 ps at SS (388.7 ps worst); frozen 7 of 7
    * - `top_place` run 44 (run 43's placement, tree on the routed slice's views)
      - top
      - tree (69 min, 6 threads, 5.6 GB); global route started and stopped by hand after 23 min, beside the slice's fourth ECO round, for memory
@@ -590,13 +617,22 @@ Slack is setup at SS unless named; hold at FF.
 
    * - `top_route` run 45 (run 43's placement, tree on the A0 slice's views)
      - top
-     - tree (63 min), global route (47 min, 14.3 GB), router's first pass (1 h 42 min, 40.4 GB), fill, final report and GDS; no `signoff` run
-     - -79.6 after the tree (the flow's estimate)
-     - -14.9
-     - -87.4
+     - tree (63 min), global route (47 min, 14.3 GB), router's first pass (1 h 42 min, 40.4 GB), fill, final report and GDS; `signoff` timing, logic and layout parts (`build/signoff-top45-*`), own checks
+     - -501.3 at SS routed (-79.6 after the tree, the flow's estimate)
+     - -1,689
+     - -242.5 at FF routed (-87.4 after the tree)
      - 9,573
-     - 76,762 router violations
-     - 3,369 delay buffers, 3,405 hold buffers, 11,753 port-hold cells
+     - 76,762 router violations; decks not run
+     - macros fails: built on a trial slice's abstract 0.864 um wider than the A0 slice's, so not an A0 top; 13,093 pins over 120 ps at SS; scan shift 118,566 flops pass; clock skew 351.3 ps
+   * - `top_place` run 46 (from synthesis on the A0 slice's abstract)
+     - top
+     - synthesis to placement (28 min), tree (45 min, 5.6 GB), global route (51 min, 14.7 GB); not routed
+     - -39.0 placed; -64.0 after the tree (the flow's estimate)
+     - -6.85
+     - -97.7 after the tree
+     - 10,462
+     - not routed
+     - die 1,082.592 by 461.160 um; 3,547 delay buffers, 13,150 port-hold cells; hold buffers 7.57%
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.

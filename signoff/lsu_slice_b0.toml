@@ -1,10 +1,10 @@
 include = "signoff/lsu_slice.limits.toml"
 design = "designs/lsu_slice.json"
 
-# B0 stepping: the A0 slice's final database with the ECO of make slice-b0 and slice-b0r2; the A0 database that
+# B0 stepping: the A0 slice's final database with the ECO rounds of make slice-b0 to slice-b0r5; the A0 database that
 # it starts from with -D start=...
 [vars]
-results = "build/flow/lsu_slice/results/asap7/lsu_slice/b0r2"
+results = "build/flow/lsu_slice/results/asap7/lsu_slice/b0r5"
 start = "build/flow/lsu_slice/results/asap7/lsu_slice/eco5/6_final.odb"
 
 [files]

@@ -11,19 +11,20 @@ Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layo
 The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
 `signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
 The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
-The B0 slice is an ECO of two rounds on that database for the tighter rules (`make slice-b0`, `make slice-b0r2`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the second round, which puts every A0 cell back in its place and repairs on the routed parasitics, `signoff` (`build/signoff/slice-b0r2`) passes hold, the freeze, drc, lvs, routing, gatesim, equiv, mutants and drop, and fails setup (-77.7 ps at SS on 37 endpoints) and transition (229 pins over 90 ps, worst 495.6 ps), since the ECO's route detoured the offset table's multiplexer select nets around the new hold buffers; 2,140 cells are added since A0 (2.33%), and the scan order is A0's (`runs/slice_route.rst`, B0).
-The top is at run 45 (`runs/top_place.rst`, `runs/top_route.rst`), run 43's placement on this RTL with its tree built again on the A0 slice's views: setup -79.6 ps and hold -87.4 ps after the tree (the flow's estimate), 9,573 overflow after global route, and 76,762 violations after the router's first pass, with fill, extraction and GDS done; no `signoff` part has run on it yet, so the top's layout figures below still come from earlier runs.
+The B0 slice is an ECO of five rounds on that database for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the fifth round, `signoff` (`build/signoff/slice-b0r5`) passes hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and misses setup (-11.9 ps at SS on 24 endpoints; second round -77.7 ps) and transition (61 pins over 90 ps, worst 388.7 ps; second round 229): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows (one of them 241 um of wire against 55 um in A0), which routing them again alone does not mend; 2,186 cells are added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
+The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
+Run 46 builds the top again from synthesis on the A0 slice's abstract (`runs/top_place.rst`, run 46): setup -64.0 ps and hold -97.7 ps after the tree (the flow's estimate) and 10,462 overflow after global route; it is not routed yet.
 
-![cheadle_lsu](runs/images/top_place_43.png)
+![cheadle_lsu](runs/images/top_place_46.png)
 
-`cheadle_lsu` after global route (run 43, standard cells in grey), die 1,085.616 by 461.160 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer at its centre, port strips along the north and south edges and the L1 logic in the east strip.
+`cheadle_lsu` after global route (run 46, standard cells in grey), die 1,082.592 by 461.160 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer at its centre, port strips along the north and south edges and the L1 logic in the east strip.
 
 ## Targets and results
 
 Each figure names the run that gave it; a blank result was not measured.
 Layout figures rest on the typical-only SRAM model and are estimates in that respect.
 Function figures are of this commit's RTL.
-Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the top RTL of 1120fe5 and f51c66a and the slice of pass 10, because run 45, routed on this RTL, has not been judged by `signoff` or the project's checks yet.
+Top layout figures of run 45 are of this RTL, routed on the trial slice's abstract with the A0 slice's timing views and GDS, so they stand for the A0 top only as estimates; run 46, on the A0 slice's abstract, is not routed yet. Figures marked "earlier RTL" come from runs 41 and 36.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 | converter vectors | all pass | 68,271 checks (3.3 M conversions) | `make converters-test` |
 | protocol models | no error | both pass | `make model` (an earlier session, not run on this commit) |
 | slice cells | about 28,000 (size bar 84,000) | 72,663 at synthesis, size passes | pass 11, `signoff` size |
-| top's own cells | about 17,000 (size bar 51,000) | 160,160 at synthesis, buffers and ties aside, missed (run 41, earlier RTL); run 43 not counted | `signoff` size (`runs/sizing.rst`) |
+| top's own cells | about 17,000 (size bar 51,000) | 160,330 at synthesis, buffers and ties aside, missed | `signoff` size on run 45 (`build/signoff-top45-logic`, `runs/sizing.rst`) |
 | slice utilization | 52% | 54.0% routed (A0, pass 11 with its five ECO rounds) | `make check-utilization` (`build/checks/lsu_slice_eco5`) |
 | slice placed setup WNS at SS | no worse than -47 ps | -80.7 ps (flow report of pass 11's placement), missed | pass 11 |
 | slice routed setup / hold | at least 0 | A0: setup +1.1 ps at SS, hold +8.3 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco5`) |
@@ -51,38 +52,40 @@ Top layout figures marked "earlier RTL" come from runs 41 and 36, built on the t
 | hold-buffer area, slice | under 8% | A0: 3.89% | `make check-hold-buffers` (`build/checks/lsu_slice_eco5`) |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps (pass 5, not measured since) | `slice_pass_5` |
 | scan chains | at most 1,000 flops | slice 12 chains; top 44 on `clk` of 928 or 929 flops and one of 43 (run 24) | `make check-scan-shift` |
-| top placed setup WNS at SS | no worse than -47 ps | -28.1 ps, TNS -0.39 ns | run 43 (`runs/top_place.rst`) |
-| top clock tree | 60 ps transition, 47 ps skew | `clk` skew at the port registers 356.7 ps at SS and 237.9 ps at FF, transition 328.1 ps (433 pins over), `reg_clk` skew 87.9 ps, missed (placement estimate) | `make check-clock`, run 43 `4_cts` |
-| hold-buffer area, top | under 8% | 7.23% (51,889 cells) | `make check-hold-buffers`, run 43 `4_cts` |
-| SLVT share, top | at most 25% | 0.0% | `make check-vt-mix`, run 43 `4_cts` |
-| top utilization outside the slices | 52% | 18.6% | `make check-utilization`, run 43 `4_cts` |
-| top global route | no overflow | 9,260 (4,555 on M6), missed | run 43 |
-| top setup / hold | at least 0 | run 43 at SS on global-route parasitics: setup -126.5 ps, hold -53.2 ps; routed, earlier RTL: run 41 setup -428.9 ps at SS, hold -163.9 ps at FF, data slew over 120 ps on 12,585 pins, missed | tree study (run 43); `signoff` timing (run 41) |
-| top routing, GDS | clean | run 43 not routed; earlier RTL: run 41 74,158 router violations after the first pass (1 h 34 min, 41.4 GB) | `runs/top_route.rst` |
-| top DRC, LVS | clean | run 43 none; earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
-| top IR drop | 1.6% at the top | earlier RTL: run 41 VSS 6.49%, VDD 2.88%; its database with the flow's current grid (probe r41c) 1.83% and 1.78%, missed | `signoff --only ir` |
+| top placed setup WNS at SS | no worse than -47 ps | -39.0 ps, TNS -3.66 ns | run 46 (`runs/top_place.rst`) |
+| top clock tree | 60 ps transition, 47 ps skew | run 45 routed: `clk` skew at the port registers 351.3 ps at SS and 266.4 ps at FF, transition 327.3 ps at SS (1,207 pins over), `reg_clk` skew 88.8 ps, missed | `make check-clock` (`build/checks/cheadle_lsu_r45`) |
+| hold-buffer area, top | under 8% | run 46: 7.57% (54,123 cells, global route); run 45 routed: 7.45% | `make check-hold-buffers` (`build/checks/cheadle_lsu_r46`, `_r45`) |
+| SLVT share, top | at most 25% | 0.0% (runs 45 and 46) | `make check-vt-mix` |
+| top utilization outside the slices | 52% | 18.8% (run 46), 18.7% (run 45) | `make check-utilization` |
+| top global route | no overflow | run 46: 10,462 (4,700 on M6), missed | run 46 |
+| top setup / hold | at least 0 | run 45 routed, functional mode: setup -501.3 ps at SS, -262.9 ps at TT, -122.6 ps at FF; hold -194.7 ps at SS, -242.5 ps at FF; data slew over 120 ps on 13,093 pins at SS, missed; run 46 after the tree (flow estimate): setup -64.0 ps, hold -97.7 ps | `signoff` timing (`build/signoff-top45-timing`) |
+| top scan shift | every flop | run 45: 118,566 of 118,566 scan flops through 141 chains, with the A0 slice's database, pass | `make check-scan-shift` (`build/checks/cheadle_lsu_r45`) |
+| top routing, GDS | clean | run 46 not routed; run 45 76,762 router violations after the first pass (1 h 42 min, 40.4 GB), on the trial slice's abstract | `runs/top_route.rst` |
+| top DRC, LVS | clean | run 45 not run (its abstract is the trial slice's); earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
+| top macros (abstract against the layout) | pass | run 45: fails, 1,747 differences from the A0 slice's abstract (the trial slice's abstract) | `signoff` macros (`build/signoff-top45-layout`) |
+| top IR drop | 1.6% at the top | earlier RTL: run 41 VSS 6.49%, VDD 2.88%; its database with the flow's current grid (probe r41c) 1.83% and 1.78%, missed; runs 45 and 46 not run | `signoff --only ir` |
 | top constraints and clocks audit | pass | earlier RTL: no verdict on runs 41 and 36 (stopped unfinished); run 24: sdc, constrained, exceptions pass, clocks 11 of 16 | `signoff` clocks, sdc, constrained, exceptions |
-| top gate-level simulation, logic | all pass | earlier RTL: run 41 gatesim 22 of 22, equiv, rtl, structure, crossings pass | `signoff` (run 41) |
-| flat timing across both levels | at least 0 | earlier RTL: run 41 with pass 10's third ECO, SS setup -428.9 ps, hold -100.9 ps, missed | `make check-flat-timing` |
-| B0: hold with 10 ps of uncertainty at FF and SS | at least 0 | slice: A0 +3.3 ps at FF; second B0 round +2.8 ps, pass (first round -30.9 ps at FF); top not started | `signoff` B0 configuration (`build/signoff/b0-before`, `build/signoff/slice-b0r2`) |
-| B0: data transition | 90 ps (clock nets 60 ps) | slice: A0 1,531 pins over 90 ps at SS; second B0 round 229 pins (495.6 ps worst), missed (first round 190); top not started | `build/signoff/b0-before`, `build/signoff/slice-b0r2` |
-| B0: added cells | under 3% of instances a level, existing cells moved only to legalize | slice: 2,140 added since A0 (2.33% of 92,028 instances), 73 resized in place, none moved or removed, pass; top not started | `make check-eco-cells` (`build/checks/lsu_slice_b0r2`); `signoff` frozen |
-| B0: setup WNS at SS | at least 0 | slice: second B0 round -77.7 ps (37 endpoints), missed (first round -11.0 ps); top not started | `build/signoff/slice-b0r2` |
-| B0: frozen clock tree, SRAM placement, pins and scan order | unchanged from A0 | slice: ports, clock tree, logic, placement, pins, pin order and outline kept (frozen 7 of 7), scan order A0's (no line of the written orders differs); top not started | `signoff` frozen (`build/signoff/slice-b0r2`); scan order diff |
-| B0: sign-off | SIGNOFF PASS at both levels | slice: second round SIGNOFF FAIL, 26 checks pass, slack, electrical and record fail (no recorded row yet); top not started | `build/signoff/slice-b0r2` |
+| top gate-level simulation, logic | all pass | run 45: gatesim 24 of 24, equiv, rtl, structure, crossings, design, bench 16 of 16 pass | `signoff` (`build/signoff-top45-logic`) |
+| flat timing across both levels | at least 0 | run 45 with the A0 slice, SS: setup -519.2 ps, hold -214.7 ps, missed; FF stopped by hand for memory, no result | `make check-flat-timing` (`build/checks/flat_r45`) |
+| B0: hold with 10 ps of uncertainty at FF and SS | at least 0 | slice: A0 +3.3 ps at FF; fifth B0 round +2.7 ps, pass (first round -30.9 ps at FF); top not started | `signoff` B0 configuration (`build/signoff/b0-before`, `build/signoff/slice-b0r5`) |
+| B0: data transition | 90 ps (clock nets 60 ps) | slice: A0 1,531 pins over 90 ps at SS; fifth B0 round 61 pins (388.7 ps worst), missed (first round 190, second 229); top not started | `build/signoff/b0-before`, `build/signoff/slice-b0r5` |
+| B0: added cells | under 3% of instances a level, existing cells moved only to legalize | slice: 2,186 added since A0 (2.38% of 92,028 instances), 82 resized in place, none moved or removed, pass; top not started | `make check-eco-cells` (`build/checks/lsu_slice_b0r5`); `signoff` frozen |
+| B0: setup WNS at SS | at least 0 | slice: fifth B0 round -11.9 ps (24 endpoints), missed (first round -11.0 ps, second -77.7 ps); top not started | `build/signoff/slice-b0r5` |
+| B0: frozen clock tree, SRAM placement, pins and scan order | unchanged from A0 | slice: ports, clock tree, logic, placement, pins, pin order and outline kept (frozen 7 of 7), scan order A0's (no line of the written orders differs); top not started | `signoff` frozen (`build/signoff/slice-b0r5`); scan order diff |
+| B0: sign-off | SIGNOFF PASS at both levels | slice: fifth round SIGNOFF OPEN, 26 checks pass, slack, electrical and record open (`signoff/pending`); top not started | `build/signoff/slice-b0r5` |
 
 ## Open items
 
 - The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 72.9 ps against 47 ps), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
-- Top routing and sign-off on this RTL. Run 43 has its tree and global route (9,260 overflow), and run 44 its tree again on the routed slice's views; the top's views are to be written once more from the signed-off A0 slice (`make slice-views`), and its detailed route needs the machine alone for about 1 hour 35 minutes and 41 GB. Every sign-off check of the top on this RTL is still to run; the DRC and LVS need about 40 GB and the clock audit about 5 hours.
-- Top timing. After run 43's tree the worst paths are input ports into registers and gates that the tree balance holds early by their launch room (`iss_valid` into `u_issue/idle` -126.5 ps at SS on global-route parasitics), with `clk` skew at the port registers of 356.7 ps against 47 ps. On the earlier RTL, run 41 routed missed setup by 428.9 ps at SS and hold by 163.9 ps at FF.
-- Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); run 43 has no figure yet.
+- Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, has its tree and global route (10,462 overflow) and needs its detailed route (about 1 hour 45 minutes and 41 GB with the machine alone), then every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
+- Top timing. Run 45 routed misses setup by 501.3 ps at SS (the release line from the spine's centre into slice 4 through twelve wire repeaters) and hold by 242.5 ps at FF (slice 6's store report into its merge register, whose gated branch is clocked 520 ps after the slice's clock pin), where the flow estimated -79.6 ps and -87.4 ps after the tree; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 351.3 ps against 47 ps.
+- Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); runs 45 and 46 have no figure.
 - Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
 - Size: 160,160 cells of the top's own at synthesis (run 41) against a bar of 51,000; the planned size is corrected in the specification (`runs/sizing.rst`).
 - Top mutants are 24 of 30 (limit 85%); the survivors are the same changes that survived on the earlier RTL, where bench runs on mutated copies found no port difference under allowed inputs (`signoff/pending`).
 - `CONVERTERS` = 1 misses the load rate (at 1, loads of three or four channels take 3 or 4 cycles) and the store latency (13 cycles for three or four channels); the delivered value is 2.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
-- B0: the slice's second round misses setup (-77.7 ps) and transition (229 pins) on nets that its route detoured; a third round has to keep the router off the offset table's select nets, or fix hold there without buffers; the top's B0 waits for a signed-off A0 top (`signoff/pending`, lsu_slice_b0 and b0 rows).
+- B0: the slice's fifth round misses setup (-11.9 ps) and transition (61 pins) on A0 nets that the first round's route detoured through the offset table's rows; the next round has to lower the wiring that the rounds added there or give those nets back their A0 wires; the top's B0 waits for a signed-off A0 top (`signoff/pending`, lsu_slice_b0 and b0 rows).
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
@@ -115,6 +118,6 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
-`.ci/run` (`make ci`) passed in a fresh clone of commit c413086 with an empty environment (24 minutes 35 seconds, beside the slice's ECO route) and on landing at commit 6ad105e (1,055 seconds); the commits after them add the slice's ECO rounds and the B0 stage, change `signoff/pending` and the documents, and were not run through `.ci/run` by hand in this session.
-Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco` to `make slice-eco5` (the slice's five timing ECO rounds on its routed database, each from the round before; `make slice-ecoN-run` runs one round alone on the saved database of the round before), `make slice-b0` (the B0 ECO on the A0 slice), `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS, the slice's ECO rounds and B0 included, and runs `signoff` (the slice, its B0 configuration `signoff/lsu_slice_b0.toml` and the top) and the checks.
+`.ci/run` (`make ci`) passed in a fresh clone of commit c413086 with an empty environment (24 minutes 35 seconds) and on the landings of commits 6ad105e (1,055 seconds) and 950f9dd (954 seconds); the commits after 950f9dd add the top's run 46, the B0 slice's third to fifth rounds, and change `signoff/pending` and the documents, and were not run through `.ci/run` by hand.
+Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco` to `make slice-eco5` (the slice's five timing ECO rounds on its routed database, each from the round before; `make slice-ecoN-run` runs one round alone on the saved database of the round before), `make slice-b0` to `make slice-b0r5` (the B0 ECO rounds on the A0 slice), `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS, the slice's ECO rounds and B0 included, and runs `signoff` (the slice, its B0 configuration `signoff/lsu_slice_b0.toml` and the top) and the checks.
 `build/` holds every result and is rebuilt from the committed files.
