@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-regrid top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
+.PHONY: top-parasitics-study top-regrid top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -140,3 +140,16 @@ top-regrid:
 top-bumps:
 	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_PROJECT_DIR)/signoff/cheadle_lsu.bumps.toml \
 		openroad -exit -no_splash $(TOP_PROJECT_DIR)/flow/scripts/write_bump_sources.tcl
+
+# timing at SS with the placement estimate, the global route's parasitics and an extracted SPEF
+# side by side (flow/scripts/top_parasitics_study.tcl): STUDY_STAGE names the database of the
+# variant, STUDY_SPEF an extracted SPEF, STUDY_THROUGH and STUDY_TO pin patterns of one more path
+STUDY_STAGE ?= 5_1_grt
+STUDY_SPEF ?=
+STUDY_DIR ?= $(TOP_PROJECT_DIR)/build/top/parasitics-$(TOP_VARIANT)-$(STUDY_STAGE)
+top-parasitics-study:
+	$(TOP_MAKE) run NUM_CORES=4 RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/top_parasitics_study.tcl \
+		RUN_LOG_NAME_STEM=parasitics_study_$(STUDY_STAGE) \
+		STUDY_DB=$(TOP_VARIANT_RESULTS)/$(STUDY_STAGE).odb STUDY_SPEF=$(STUDY_SPEF) STUDY_DIR=$(STUDY_DIR) \
+		STUDY_SDC=$(TOP_PROJECT_DIR)/flow/constraints/cheadle_lsu_func.sdc \
+		STUDY_THROUGH='$(STUDY_THROUGH)' STUDY_TO='$(STUDY_TO)'

@@ -31,9 +31,9 @@ utl::report "Clock root rules removed from $cleared nets"
 # incremental routes
 # After the route the flow always runs an incremental route for power recovery. Without
 # -allow_congestion it stopped run 20 with GRT-0116 on the overflow that the first route keeps
-# on purpose, and with it the routes were lost for the parasitics estimate after it (EST-0005).
-# Here nothing changes the netlist between the route and the end of the step (no incremental
-# repair, no power recovery), so the incremental routes are left out.
+# on purpose. Without the repair after the route (TOP_GRT_REPAIR = 0) and without power recovery
+# nothing changes the netlist between the route and the end of the step, so the incremental
+# routes are left out.
 if {![llength [info commands global_route_stock]]} {
     rename global_route global_route_stock
     proc global_route {args} {
@@ -41,6 +41,11 @@ if {![llength [info commands global_route_stock]]} {
             && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
             utl::report "Incremental route left out: $args"
             return
+        }
+        # With the repair after the route (TOP_GRT_REPAIR), each incremental route keeps the
+        # overflow that the first route keeps on purpose, instead of stopping on it (GRT-0116).
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
         }
         global_route_stock {*}$args
     }
