@@ -173,13 +173,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 # after twenty, at 3 to 5 minutes an iteration, so the route stops at five and keeps its overflow
 # for the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-# TOP_GRT_REPAIR = 1 repairs slew, setup and hold again after the route, on the global route's
-# parasitics (the flow's own repair step). On run 46's global route the placement estimate read
-# setup -113.0 ps and hold -48.5 ps at SS and the route's own parasitics -375.6 ps and -155.5 ps,
-# nearer run 45's routed -501.3 ps and -194.7 ps (runs/top_route.rst, The estimate against the
-# route). Off until a run has judged it.
+export SKIP_INCREMENTAL_REPAIR = 1
+# TOP_GRT_REPAIR = 1 repairs setup once more after the route, on the global route's own parasitics
+# (top_grt_repair.tcl, on the worst TOP_GRT_TNS_PERCENT of the failing endpoints). On run 46's
+# global route the placement estimate read setup -113.0 ps and hold -48.5 ps at SS and the route's
+# own parasitics -375.6 ps and -155.5 ps, nearer run 45's routed -501.3 ps and -194.7 ps
+# (runs/top_route.rst, The estimate against the route). The flow's own repair step there
+# (SKIP_INCREMENTAL_REPAIR = 0) starts with repair_design, which took about 25 minutes for 10,000
+# of the 352,000 nets (run 47, stopped), so the hook repairs setup alone. Off until a run has
+# judged it.
 export TOP_GRT_REPAIR ?= 0
-export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(TOP_GRT_REPAIR)),0,1)
+export TOP_GRT_TNS_PERCENT ?= 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_repair.tcl
 # ASAP7 has no antenna rules, and the repair after the route found nothing in run 20.
 export SKIP_ANTENNA_REPAIR = 1
 # every port pin on a track before the detailed route (run 20 stopped on the clk pin, DRT-0255)

@@ -33,17 +33,18 @@ utl::report "Clock root rules removed from $cleared nets"
 # -allow_congestion it stopped run 20 with GRT-0116 on the overflow that the first route keeps
 # on purpose. Without the repair after the route (TOP_GRT_REPAIR = 0) and without power recovery
 # nothing changes the netlist between the route and the end of the step, so the incremental
-# routes are left out.
+# routes are left out; the setup repair after the route (TOP_GRT_REPAIR, top_grt_repair.tcl)
+# keeps them.
 if {![llength [info commands global_route_stock]]} {
     rename global_route global_route_stock
     proc global_route {args} {
         if {("-start_incremental" in $args || "-end_incremental" in $args)
-            && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
+            && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) && ![env_var_equals TOP_GRT_REPAIR 1]} {
             utl::report "Incremental route left out: $args"
             return
         }
-        # With the repair after the route (TOP_GRT_REPAIR), each incremental route keeps the
-        # overflow that the first route keeps on purpose, instead of stopping on it (GRT-0116).
+        # Each incremental route keeps the overflow that the first route keeps on purpose,
+        # instead of stopping on it (GRT-0116).
         if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }
