@@ -633,6 +633,42 @@ Slack is setup at SS unless named; hold at FF.
      - 10,462
      - not routed
      - die 1,082.592 by 461.160 um; 3,547 delay buffers, 13,150 port-hold cells; hold buffers 7.57%
+   * - `top_route` run 46 routed (`make -f flow/top.mk top-route-lean FLOW_VARIANT=r46 TOP_ROUTE_ITER=0`, then fill and final)
+     - top
+     - router's first pass (1 h 37 min 51 s, 8 threads, 40.3 GB), fill, final report (34 min 50 s, 18.1 GB), GDS with the A0 slice's GDS; `signoff` layout and part of logic read, timing not read (`build/signoff-top46-*`, lost)
+     - -375.6 (global route's own parasitics, SS; not judged routed)
+     - -848.9 (the same)
+     - -155.5 (the same, SS)
+     - 10,462
+     - 77,502 router violations (47,225 markers); decks not run
+     - macros 7 of 7 pass (the A0 slice's abstract), grid, placement and power (356.44 mW) pass; drop estimate 2.25%
+   * - `top_route` run 47 (run 46's tree, setup repair after the global route, `TOP_GRT_REPAIR=1`)
+     - top
+     - global route with the repair hook; outcome not read before the session ended, no result (the flow's own repair step stopped by hand before it)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - `slice_route` pass 11 rebuilt (`make slice-eco5` from an empty build folder, 2026-12-29)
+     - slice
+     - routed (8 threads, 55 min of routing), finish; ECO rounds in turn
+     - -50.35 (flow's final report; first build -50.3)
+     - -1.12
+     - 
+     - 0
+     - 0 router violations
+     - views written from its routed database for top run 48 (`build/views-pass11`)
+   * - `top_place` run 48 (from synthesis on the rebuilt pass 11's views, `FLOW_VARIANT=r48`, 6 threads)
+     - top
+     - see `runs/top_route.rst`, The build folder lost
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.

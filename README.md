@@ -7,24 +7,27 @@ It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_l
 
 The slice passes `signoff` on the RTL of this commit; the top is not signed off.
 Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names, and the README is that of the commit that adds them.
+The build folder that held the layout databases and the `build/signoff*` and `build/checks/*` folders named below was lost with its machine on 2026-12-29: their figures stand as they were read then, and `make` is rebuilding them from the committed files (`runs/top_route.rst`, The build folder lost).
 
 The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
 `signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
 The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
 The B0 slice is an ECO of five rounds on that database for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the fifth round, `signoff` (`build/signoff/slice-b0r5`) passes hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and misses setup (-11.9 ps at SS on 24 endpoints; second round -77.7 ps) and transition (61 pins over 90 ps, worst 388.7 ps; second round 229): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows (one of them 241 um of wire against 55 um in A0), which routing them again alone does not mend; 2,186 cells are added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
 The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
-Run 46 builds the top again from synthesis on the A0 slice's abstract (`runs/top_place.rst`, run 46): setup -64.0 ps and hold -97.7 ps after the tree (the flow's estimate) and 10,462 overflow after global route; it is not routed yet.
+Run 46 builds the top again from synthesis on this RTL and the A0 slice's abstract (`runs/top_place.rst`, run 46): 10,462 overflow at global route, where the route's own parasitics read setup -375.6 ps and hold -155.5 ps at SS (the flow's estimate after the tree: -64.0 ps and -97.7 ps); the router's first pass left 77,502 violations, and fill, extraction and a GDS merged with the A0 slice's GDS followed (`runs/top_route.rst`, Run 46 routed).
+Run 46 is the last finished top layout, routed and finished on the files of commit 5bad128, and it carries the four mends of b22bb48 and b267809. `signoff` on it passed macros (7 of 7, the A0 slice's abstract), grid, placement and power (356.44 mW); its timing, DRC, LVS, drop, clock audit and routing check have no verdict, and its databases were lost with the build folder.
+The new top layout is not finished: run 48 is built from synthesis on views written from the rebuilt pass 11 (the A0 slice's five ECO rounds were being rebuilt beside it), and has reached its placement.
 
-![cheadle_lsu](runs/images/top_place_46.png)
+![cheadle_lsu](runs/images/top_route_46.png)
 
-`cheadle_lsu` after global route (run 46, standard cells in grey), die 1,082.592 by 461.160 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer at its centre, port strips along the north and south edges and the L1 logic in the east strip.
+`cheadle_lsu` run 46 routed (the router's first pass), drawn from its GDS, die 1,082.592 by 461.160 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer at its centre, port strips along the north and south edges and the L1 logic in the east strip.
 
 ## Targets and results
 
 Each figure names the run that gave it; a blank result was not measured.
 Layout figures rest on the typical-only SRAM model and are estimates in that respect.
 Function figures are of this commit's RTL.
-Top layout figures of run 45 are of this RTL, routed on the trial slice's abstract with the A0 slice's timing views and GDS, so they stand for the A0 top only as estimates; run 46, on the A0 slice's abstract, is not routed yet. Figures marked "earlier RTL" come from runs 41 and 36.
+Top layout figures of run 45 are of this RTL, routed on the trial slice's abstract with the A0 slice's timing views and GDS, so they stand for the A0 top only as estimates; run 46, on the A0 slice's abstract, was routed by the router's first pass, and only its layout checks were judged. Figures marked "earlier RTL" come from runs 41 and 36.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -58,11 +61,11 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 | SLVT share, top | at most 25% | 0.0% (runs 45 and 46) | `make check-vt-mix` |
 | top utilization outside the slices | 52% | 18.8% (run 46), 18.7% (run 45) | `make check-utilization` |
 | top global route | no overflow | run 46: 10,462 (4,700 on M6), missed | run 46 |
-| top setup / hold | at least 0 | run 45 routed, functional mode: setup -501.3 ps at SS, -262.9 ps at TT, -122.6 ps at FF; hold -194.7 ps at SS, -242.5 ps at FF; data slew over 120 ps on 13,093 pins at SS, missed; run 46 after the tree (flow estimate): setup -64.0 ps, hold -97.7 ps | `signoff` timing (`build/signoff-top45-timing`) |
+| top setup / hold | at least 0 | run 45 routed, functional mode: setup -501.3 ps at SS, -262.9 ps at TT, -122.6 ps at FF; hold -194.7 ps at SS, -242.5 ps at FF; data slew over 120 ps on 13,093 pins at SS, missed; run 46 after the tree (flow estimate): setup -64.0 ps, hold -97.7 ps; run 46 at global route on the route's own parasitics, SS: setup -375.6 ps, hold -155.5 ps; run 46 routed not judged | `signoff` timing (`build/signoff-top45-timing`) |
 | top scan shift | every flop | run 45: 118,566 of 118,566 scan flops through 141 chains, with the A0 slice's database, pass | `make check-scan-shift` (`build/checks/cheadle_lsu_r45`) |
-| top routing, GDS | clean | run 46 not routed; run 45 76,762 router violations after the first pass (1 h 42 min, 40.4 GB), on the trial slice's abstract | `runs/top_route.rst` |
-| top DRC, LVS | clean | run 45 not run (its abstract is the trial slice's); earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
-| top macros (abstract against the layout) | pass | run 45: fails, 1,747 differences from the A0 slice's abstract (the trial slice's abstract) | `signoff` macros (`build/signoff-top45-layout`) |
+| top routing, GDS | clean | run 46: 77,502 router violations after the first pass (1 h 38 min, 40.3 GB), GDS merged with the A0 slice's, missed; run 45 76,762, on the trial slice's abstract | `runs/top_route.rst` |
+| top DRC, LVS | clean | run 46 not run (its build folder was lost before); run 45 not run (its abstract is the trial slice's); earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
+| top macros (abstract against the layout) | pass | run 46: pass, 7 of 7; run 45: fails, 1,747 differences from the A0 slice's abstract (the trial slice's abstract) | `signoff` macros (`build/signoff-top46-layout`, `build/signoff-top45-layout`) |
 | top IR drop | 1.6% at the top | earlier RTL: run 41 VSS 6.49%, VDD 2.88%; its database with the flow's current grid (probe r41c) 1.83% and 1.78%, missed; runs 45 and 46 not run | `signoff --only ir` |
 | top constraints and clocks audit | pass | earlier RTL: no verdict on runs 41 and 36 (stopped unfinished); run 24: sdc, constrained, exceptions pass, clocks 11 of 16 | `signoff` clocks, sdc, constrained, exceptions |
 | top gate-level simulation, logic | all pass | run 45: gatesim 24 of 24, equiv, rtl, structure, crossings, design, bench 16 of 16 pass | `signoff` (`build/signoff-top45-logic`) |
@@ -77,7 +80,8 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 ## Open items
 
 - The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 72.9 ps against 47 ps), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
-- Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, has its tree and global route (10,462 overflow) and needs its detailed route (about 1 hour 45 minutes and 41 GB with the machine alone), then every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
+- Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, was routed by the router's first pass (77,502 violations) and finished to GDS; only its layout checks were judged before its build folder was lost. Run 48 is built anew on the rebuilt slice and needs its global route, detailed route (about 1 hour 40 minutes and 41 GB with the machine alone) and every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
+- The A0 slice's databases and sign-off folders were lost with the build folder; `make slice-eco5` rebuilds them (pass 11 rebuilt reads the first build's setup, -50.35 ps), and the slice's SIGNOFF PASS is to be read again on the rebuilt fifth round.
 - Top timing. Run 45 routed misses setup by 501.3 ps at SS (the release line from the spine's centre into slice 4 through twelve wire repeaters) and hold by 242.5 ps at FF (slice 6's store report into its merge register, whose gated branch is clocked 520 ps after the slice's clock pin), where the flow estimated -79.6 ps and -87.4 ps after the tree; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 351.3 ps against 47 ps.
 - Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); runs 45 and 46 have no figure.
 - Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
@@ -85,7 +89,7 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 - Top mutants are 24 of 30 (limit 85%); the survivors are the same changes that survived on the earlier RTL, where bench runs on mutated copies found no port difference under allowed inputs (`signoff/pending`).
 - `CONVERTERS` = 1 misses the load rate (at 1, loads of three or four channels take 3 or 4 cycles) and the store latency (13 cycles for three or four channels); the delivered value is 2.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
-- B0: the slice's fifth round misses setup (-11.9 ps) and transition (61 pins) on A0 nets that the first round's route detoured through the offset table's rows; the next round has to lower the wiring that the rounds added there or give those nets back their A0 wires; the top's B0 waits for a signed-off A0 top (`signoff/pending`, lsu_slice_b0 and b0 rows).
+- B0: the slice's fifth round misses setup (-11.9 ps) and transition (61 pins) on A0 nets that the first round's route detoured through the offset table's rows; their A0 wires cannot be given back, since the rounds moved loads of those nets onto added buffers, and the detours follow global-route guides that span the table's window, which is congested in A0 as well (`runs/slice_route.rst`, Detours in the offset table's window); the next round has to route that window's nets together with more room on M4 and M5 (not tried); the top's B0 waits for a signed-off A0 top (`signoff/pending`, lsu_slice_b0 and b0 rows).
 - Every open item with its figure is in `signoff/pending`.
 
 ## RTL freeze
@@ -103,7 +107,7 @@ The changes since are the rounds of top RTL changes for the placed paths of runs
 | `tb/` | the top-level testbench, its reference model, and behavioural models of the SRAM and clock gate cells |
 | `model/` | Murphi models of the scoreboard and L1 ordering protocol |
 | `tests/` | unit tests, the four-state check and their vectors |
-| `flow/` | constraints by mode, ORFS configurations and Tcl hooks for both levels, the project's own physical checks (`flow/checks/`), and pass 10's ECO rounds for the record (`flow/eco_pass10.mk`, not included by the build) |
+| `flow/` | constraints by mode, ORFS configurations and Tcl hooks for both levels, the project's own physical checks (`flow/checks/`), and pass 10's ECO rounds for the record (`flow/eco_pass10.mk`, not included by the build; its rounds run at commit 7a6b8bf, whose `flow/flow.mk` holds them) |
 | `signoff/` | sign-off configurations, locked limits and the open list |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table and records |
