@@ -662,13 +662,13 @@ Slack is setup at SS unless named; hold at FF.
      - views written from its routed database for top run 48 (`build/views-pass11`)
    * - `top_place` run 48 (from synthesis on the rebuilt pass 11's views, `FLOW_VARIANT=r48`, 6 threads)
      - top
-     - see `runs/top_route.rst`, The build folder lost
-     - 
-     - 
-     - 
+     - synthesis to placement (23 min), tree (37 min, 5.5 GB), beside the slice's ECO rounds; no global route (`runs/top_route.rst`, Run 48 to its tree)
+     - -39.88 placed; -108.03 after the tree (the flow's estimate)
+     - -3.74 placed; -31.82 after the tree
+     - -61.81 after the tree
      - 
      - not routed
-     - 
+     - 9,019 hold buffers; hold buffers 6.54%, utilization 18.5%, SLVT 0.0% on its tree
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.
