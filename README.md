@@ -122,6 +122,6 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
-`.ci/run` (`make ci`) passed in a fresh clone of commit c413086 with an empty environment (24 minutes 35 seconds) and on the landings of commits 6ad105e (1,055 seconds) and 950f9dd (954 seconds); it passed again in a fresh clone of commit 1d8511b with an empty environment (18 minutes 12 seconds), which adds the top's run 46, the B0 slice's third to fifth rounds and the changes to `signoff/pending` and the documents.
+`.ci/run` (`make ci`) passed in a fresh clone of commit c413086 with an empty environment (24 minutes 35 seconds) and on the landings of commits 6ad105e (1,055 seconds) and 950f9dd (954 seconds); it passed again in a fresh clone of commit 1d8511b with an empty environment (18 minutes 12 seconds), which adds the top's run 46, the B0 slice's third to fifth rounds and the changes to `signoff/pending` and the documents. It passed in a fresh clone of commit 0103726 with an empty environment (17 minutes 59 seconds), on a machine whose build folder had been lost, beside the slice's rebuild.
 Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco` to `make slice-eco5` (the slice's five timing ECO rounds on its routed database, each from the round before; `make slice-ecoN-run` runs one round alone on the saved database of the round before), `make slice-b0` to `make slice-b0r5` (the B0 ECO rounds on the A0 slice), `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS, the slice's ECO rounds and B0 included, and runs `signoff` (the slice, its B0 configuration `signoff/lsu_slice_b0.toml` and the top) and the checks.
 `build/` holds every result and is rebuilt from the committed files.
