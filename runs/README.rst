@@ -653,13 +653,13 @@ Slack is setup at SS unless named; hold at FF.
      - 
    * - `slice_route` pass 11 rebuilt (`make slice-eco5` from an empty build folder, 2026-12-29)
      - slice
-     - routed (8 threads, 55 min of routing), finish; ECO rounds in turn
-     - -50.35 (flow's final report; first build -50.3)
-     - -1.12
-     - 
+     - routed (8 threads, 55 min of routing), finish, then the five ECO rounds (3 h 51 min in all), whole `signoff` on the fifth round (`build/signoff/slice-eco5`, 17 min, SIGNOFF FAIL)
+     - pass 11 -50.35, rounds -28.15, -35.05, -24.00, -16.34 (flow's final report; first build -50.3, -28.2, -35.1, -20.6, -5.8); fifth round -8.9 at SS (signoff, 3 endpoints; first build +1.1)
+     - -0.02 (fifth round)
+     - +8.4 (fifth round)
      - 0
-     - 0 router violations
-     - views written from its routed database for top run 48 (`build/views-pass11`)
+     - 0 router violations in every round; drc, lvs, routing pass
+     - 27 checks pass, slack fails; utilization 54.0%, SLVT 10.5%, hold buffers 3.89%, scan shift pass; clock check 73.8 ps skew and 83.5 ps transition at SS, missed; pass 11's views for run 48 (`build/views-pass11`)
    * - `top_place` run 48 (from synthesis on the rebuilt pass 11's views, `FLOW_VARIANT=r48`, 6 threads)
      - top
      - synthesis to placement (23 min), tree (37 min, 5.5 GB), beside the slice's ECO rounds; no global route (`runs/top_route.rst`, Run 48 to its tree)

@@ -5,18 +5,19 @@ It takes a 32-lane image load or store, computes each lane's address from its 16
 A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
-The slice passes `signoff` on the RTL of this commit; the top is not signed off.
+Neither level is signed off at this commit: the A0 slice passed `signoff` on its first build, but rebuilt from the committed files it misses setup by 8.9 ps at SS; the top is not signed off.
 Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names, and the README is that of the commit that adds them.
 The build folder that held the layout databases and the `build/signoff*` and `build/checks/*` folders named below was lost with its machine on 2026-12-29: their figures stand as they were read then, and `make` is rebuilding them from the committed files (`runs/top_route.rst`, The build folder lost).
 
 The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
 `signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
+That build was lost with the build folder. Rebuilt by `make slice-eco5` on 2026-12-29, pass 11 and the first two rounds repeat the first build's setup to 0.05 ps, but the third and fourth rounds read -24.0 ps and -16.3 ps by the flow's report (first build -20.6 ps and -5.8 ps), and the fifth round's three swaps, chosen on the first build, leave setup -8.9 ps at SS on 3 endpoints (lane 0's `row[0]` into `product_low[22]`): `signoff` on the rebuilt fifth round (`build/signoff/slice-eco5`, 17 minutes) reads SIGNOFF FAIL, 27 checks pass and slack fails, hold +8.4 ps (`runs/slice_route.rst`, The A0 slice rebuilt). A sixth round chosen on the rebuilt database has not been tried.
 The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
 The B0 slice is an ECO of five rounds on that database for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the fifth round, `signoff` (`build/signoff/slice-b0r5`) passes hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and misses setup (-11.9 ps at SS on 24 endpoints; second round -77.7 ps) and transition (61 pins over 90 ps, worst 388.7 ps; second round 229): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows (one of them 241 um of wire against 55 um in A0), which routing them again alone does not mend; 2,186 cells are added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
 The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
 Run 46 builds the top again from synthesis on this RTL and the A0 slice's abstract (`runs/top_place.rst`, run 46): 10,462 overflow at global route, where the route's own parasitics read setup -375.6 ps and hold -155.5 ps at SS (the flow's estimate after the tree: -64.0 ps and -97.7 ps); the router's first pass left 77,502 violations, and fill, extraction and a GDS merged with the A0 slice's GDS followed (`runs/top_route.rst`, Run 46 routed).
 Run 46 is the last finished top layout, routed and finished on the files of commit 5bad128, and it carries the four mends of b22bb48 and b267809. `signoff` on it passed macros (7 of 7, the A0 slice's abstract), grid, placement and power (356.44 mW); its timing, DRC, LVS, drop, clock audit and routing check have no verdict, and its databases were lost with the build folder.
-The new top layout is not finished: run 48 is built from synthesis on views written from the rebuilt pass 11 (the A0 slice's five ECO rounds were being rebuilt beside it), and has reached its placement.
+The new top layout is not finished: run 48 was built from synthesis to its tree on views written from the rebuilt pass 11, whose abstract turned out to differ from the rebuilt fifth round's in the top edge of its obstructions, so run 49 is built again from synthesis on the rebuilt fifth round's views (`runs/top_route.rst`, Run 48 to its tree, and the run table).
 
 ![cheadle_lsu](runs/images/top_route_46.png)
 
@@ -45,7 +46,7 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 | top's own cells | about 17,000 (size bar 51,000) | 160,330 at synthesis, buffers and ties aside, missed | `signoff` size on run 45 (`build/signoff-top45-logic`, `runs/sizing.rst`) |
 | slice utilization | 52% | 54.0% routed (A0, pass 11 with its five ECO rounds) | `make check-utilization` (`build/checks/lsu_slice_eco5`) |
 | slice placed setup WNS at SS | no worse than -47 ps | -80.7 ps (flow report of pass 11's placement), missed | pass 11 |
-| slice routed setup / hold | at least 0 | A0: setup +1.1 ps at SS, hold +8.3 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco5`) |
+| slice routed setup / hold | at least 0 | A0 rebuilt on 2026-12-29: setup -8.9 ps at SS on 3 endpoints, missed, hold +8.4 ps; A0 first build: setup +1.1 ps at SS, hold +8.3 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco5`, rebuilt; the first build's folder is lost) |
 | slice slew | 120 ps data, 60 ps clock | A0: data passes `signoff` electrical, clock pins 47.1 ps at TT (`signoff` clocks); the project's check reads 83.5 ps at SS on 12 clock pins of the offset table's gated branch, missed | `signoff` (`build/signoff/slice-eco5`); `make check-clock` |
 | slice clock skew at port registers | 47 ps (5% of the period) | A0: `signoff` port skew 42.6 ps against the mean, pass; the project's check, earliest to latest, 72.9 ps at SS and 38.9 ps at FF | `signoff`; `make check-clock` (A0) |
 | slice routing, DRC, LVS | clean | A0: 0 router violations; routing 6 of 6, drc, lvs pass | `signoff` (`build/signoff/slice-eco5`) |
@@ -81,7 +82,7 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 
 - The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 72.9 ps against 47 ps), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
 - Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, was routed by the router's first pass (77,502 violations) and finished to GDS; only its layout checks were judged before its build folder was lost. Run 48 is built anew on the rebuilt slice and needs its global route, detailed route (about 1 hour 40 minutes and 41 GB with the machine alone) and every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
-- The A0 slice's databases and sign-off folders were lost with the build folder; `make slice-eco5` rebuilds them (pass 11 rebuilt reads the first build's setup, -50.35 ps), and the slice's SIGNOFF PASS is to be read again on the rebuilt fifth round.
+- The A0 slice as rebuilt from the committed files misses setup by 8.9 ps at SS on 3 endpoints (`signoff`, `build/signoff/slice-eco5`, SIGNOFF FAIL), where its first build passed: the rebuild parts from the first build from the third ECO round on, and the fifth round's swaps were chosen on the first build. The B0 rounds were not run again on it (`signoff/pending`, lsu_slice:slack).
 - Top timing. Run 45 routed misses setup by 501.3 ps at SS (the release line from the spine's centre into slice 4 through twelve wire repeaters) and hold by 242.5 ps at FF (slice 6's store report into its merge register, whose gated branch is clocked 520 ps after the slice's clock pin), where the flow estimated -79.6 ps and -87.4 ps after the tree; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 351.3 ps against 47 ps.
 - Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); runs 45 and 46 have no figure.
 - Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
