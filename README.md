@@ -17,7 +17,7 @@ The B0 slice is an ECO of five rounds on that database for the tighter rules (`m
 The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
 Run 46 builds the top again from synthesis on this RTL and the A0 slice's abstract (`runs/top_place.rst`, run 46): 10,462 overflow at global route, where the route's own parasitics read setup -375.6 ps and hold -155.5 ps at SS (the flow's estimate after the tree: -64.0 ps and -97.7 ps); the router's first pass left 77,502 violations, and fill, extraction and a GDS merged with the A0 slice's GDS followed (`runs/top_route.rst`, Run 46 routed).
 Run 46 is the last finished top layout, routed and finished on the files of commit 5bad128, and it carries the four mends of b22bb48 and b267809. `signoff` on it passed macros (7 of 7, the A0 slice's abstract), grid, placement and power (356.44 mW); its timing, DRC, LVS, drop, clock audit and routing check have no verdict, and its databases were lost with the build folder.
-The new top layout is not finished: run 48 was built from synthesis to its tree on views written from the rebuilt pass 11, whose abstract turned out to differ from the rebuilt fifth round's in the top edge of its obstructions, so run 49 is built again from synthesis on the rebuilt fifth round's views (`runs/top_route.rst`, Run 48 to its tree, and the run table).
+The new top layout is not finished: run 48 was built from synthesis to its tree on views written from the rebuilt pass 11, whose abstract turned out to differ from the rebuilt fifth round's in the top edge of its obstructions, so run 49 is built again from synthesis on the rebuilt fifth round's views and has reached its tree: setup -92.9 ps and hold -97.8 ps by the flow's estimate, with no global route (`runs/top_route.rst`, Runs 48 and 49 to their trees, and the run table).
 
 ![cheadle_lsu](runs/images/top_route_46.png)
 
@@ -81,7 +81,7 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 ## Open items
 
 - The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 72.9 ps against 47 ps), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
-- Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, was routed by the router's first pass (77,502 violations) and finished to GDS; only its layout checks were judged before its build folder was lost. Run 48 is built anew on the rebuilt slice and needs its global route, detailed route (about 1 hour 40 minutes and 41 GB with the machine alone) and every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
+- Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, was routed by the router's first pass (77,502 violations) and finished to GDS; only its layout checks were judged before its build folder was lost. Run 49 is built anew on the rebuilt slice, to its tree, and needs its global route, detailed route (about 1 hour 40 minutes and 41 GB with the machine alone) and every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
 - The A0 slice as rebuilt from the committed files misses setup by 8.9 ps at SS on 3 endpoints (`signoff`, `build/signoff/slice-eco5`, SIGNOFF FAIL), where its first build passed: the rebuild parts from the first build from the third ECO round on, and the fifth round's swaps were chosen on the first build. The B0 rounds were not run again on it (`signoff/pending`, lsu_slice:slack).
 - Top timing. Run 45 routed misses setup by 501.3 ps at SS (the release line from the spine's centre into slice 4 through twelve wire repeaters) and hold by 242.5 ps at FF (slice 6's store report into its merge register, whose gated branch is clocked 520 ps after the slice's clock pin), where the flow estimated -79.6 ps and -87.4 ps after the tree; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 351.3 ps against 47 ps.
 - Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); runs 45 and 46 have no figure.
