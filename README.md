@@ -17,7 +17,7 @@ The B0 slice is an ECO of five rounds on that database for the tighter rules (`m
 The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
 Run 46 builds the top again from synthesis on this RTL and the A0 slice's abstract (`runs/top_place.rst`, run 46): 10,462 overflow at global route, where the route's own parasitics read setup -375.6 ps and hold -155.5 ps at SS (the flow's estimate after the tree: -64.0 ps and -97.7 ps); the router's first pass left 77,502 violations, and fill, extraction and a GDS merged with the A0 slice's GDS followed (`runs/top_route.rst`, Run 46 routed).
 Run 46 is the last finished top layout, routed and finished on the files of commit 5bad128, and it carries the four mends of b22bb48 and b267809. `signoff` on it passed macros (7 of 7, the A0 slice's abstract), grid, placement and power (356.44 mW); its timing, DRC, LVS, drop, clock audit and routing check have no verdict, and its databases were lost with the build folder.
-The new top layout is not finished: run 48 was built from synthesis to its tree on views written from the rebuilt pass 11, whose abstract turned out to differ from the rebuilt fifth round's in the top edge of its obstructions, so run 49 is built again from synthesis on the rebuilt fifth round's views and has reached its tree: setup -92.9 ps and hold -97.8 ps by the flow's estimate, with no global route (`runs/top_route.rst`, Runs 48 and 49 to their trees, and the run table).
+The new top layout is not finished: run 48 was built from synthesis to its tree on views written from the rebuilt pass 11, whose abstract turned out to differ from the rebuilt fifth round's in the top edge of its obstructions, so run 49 is built again from synthesis on the rebuilt fifth round's views and has reached its tree: setup -92.9 ps and hold -97.8 ps by the flow's estimate, with no global route (`runs/top_route.rst`, Run 48 to its tree and Run 49 to its tree, and the run table; both built on the files of commit 3fe893b, whose flow is unchanged since).
 
 ![cheadle_lsu](runs/images/top_route_46.png)
 
