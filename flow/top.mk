@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) -C $(TOP_PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/asap7/cheadle_lsu/base
 
-.PHONY: top-parasitics-study top-regrid top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
+.PHONY: top-layout top-parasitics-study top-regrid top-place-from-synth top-place-from-iop top-place-from-gp top-route-lean top-route-passes top-route-fill top-synth top-floorplan top-place top-cts top-grt top-route top-cts-from-place top-grt-from-cts top-route-from-grt top-final top-final-from-route top-check top-report top-tree-study top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -96,6 +96,24 @@ top-route-lean:
 		$(TOP_PROJECT_DIR)/flow/scripts/top_route.tcl
 
 top-final-from-route:
+	$(TOP_MAKE) do-finish do-gds
+
+# The whole top layout of one variant, synthesis to the GDS merged with the slice's, each stage from
+# the saved database of the one before: placement and tree at TOP_CORES threads, global route, the
+# router alone for TOP_LAYOUT_ROUTE_ITER + 1 passes (it needs the machine to itself), fill, final
+# report and GDS. The slice's views and GDS must be in place (make slice-views, or make slice-unpack).
+TOP_LAYOUT_ROUTE_ITER ?= 0
+.PHONY: top-layout
+top-layout:
+	@test -n "$(FLOW_VARIANT)" || { echo "top-layout: name a FLOW_VARIANT"; exit 1; }
+	@for f in $(TOP_PROJECT_DIR)/build/views/lsu_slice.lef $(TOP_PROJECT_DIR)/build/views/lsu_slice_slow.lib \
+		$(TOP_PROJECT_DIR)/build/views/lsu_slice_fast.lib; do test -f $$f || { echo "top-layout: $$f not found"; exit 1; }; done
+	$(TOP_MAKE) synth
+	$(TOP_MAKE) do-floorplan do-place
+	$(TOP_MAKE) do-4_1_cts do-4_cts
+	$(TOP_MAKE) do-5_1_grt
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-lean TOP_ROUTE_ITER=$(TOP_LAYOUT_ROUTE_ITER)
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-route-fill
 	$(TOP_MAKE) do-finish do-gds
 
 top-check:
