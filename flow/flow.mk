@@ -173,6 +173,39 @@ slice-eco5-run:
 		'ECO_SWAP=$(SLICE_ECO5_SWAP)'
 	$(SLICE_MAKE) FLOW_VARIANT=eco5 NUM_CORES=4 do-6_report do-gds
 
+# sixth round, without new wires: on the rebuilt fifth round, lane 0's row register into its
+# product registers missed by 8.9 ps at SS on 3 endpoints, and no swap of the clock branch mends
+# both sides of the product registers (runs/slice_route.rst), so data cells of those paths become
+# SLVT in place; the list is the one that make slice-swap-probe kept on the fifth round
+SLICE_ECO6_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco6
+SLICE_ECO6_SWAP ?= TBD
+
+.PHONY: slice-eco6 slice-eco6-run
+slice-eco6: slice-eco5
+	$(MAKE) -C $(PROJECT_DIR) slice-eco6-run
+
+slice-eco6-run:
+	mkdir -p $(SLICE_ECO6_RESULTS)
+	cp $(SLICE_ECO5_RESULTS)/6_1_fill.odb $(SLICE_ECO5_RESULTS)/6_1_fill.sdc $(SLICE_ECO6_RESULTS)/
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO6_RESULTS)/
+	$(SLICE_MAKE) FLOW_VARIANT=eco6 NUM_CORES=4 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/swap_eco.tcl RUN_LOG_NAME_STEM=6_0_swap_eco \
+		'ECO_SWAP=$(SLICE_ECO6_SWAP)'
+	$(SLICE_MAKE) FLOW_VARIANT=eco6 NUM_CORES=4 do-6_report do-gds
+
+# SLVT swaps tried on a finished round's 6_final (flow/scripts/swap_probe.tcl); writes nothing but
+# its log (logs/.../PROBE_VARIANT/6_9_swap_probe.log)
+PROBE_VARIANT ?= eco5
+SWAP_PROBE_GOAL ?= 3
+SWAP_PROBE_HOLD_FLOOR ?= 8
+SWAP_PROBE_PATHS ?= 20
+.PHONY: slice-swap-probe
+slice-swap-probe:
+	$(SLICE_MAKE) FLOW_VARIANT=$(PROBE_VARIANT) NUM_CORES=4 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/swap_probe.tcl RUN_LOG_NAME_STEM=6_9_swap_probe \
+		SWAP_PROBE_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc SWAP_PROBE_GOAL=$(SWAP_PROBE_GOAL) \
+		SWAP_PROBE_HOLD_FLOOR=$(SWAP_PROBE_HOLD_FLOOR) SWAP_PROBE_PATHS=$(SWAP_PROBE_PATHS)
+
 # B0 stepping: one ECO on the routed A0 slice for the raised hold margin (10 ps) and the tighter data
 # transition (90 ps) of the B0 constraints. The clock tree, SRAMs, pins and scan order stay; cells
 # keep their places unless resized, and new cells go into the free sites beside them.

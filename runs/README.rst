@@ -669,6 +669,15 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - not routed
      - 9,019 hold buffers; hold buffers 6.54%, utilization 18.5%, SLVT 0.0% on its tree
+   * - `top_place` run 49 (from synthesis on the rebuilt A0 slice's fifth-round views, `FLOW_VARIANT=r49`, 6 threads)
+     - top
+     - synthesis to placement (22 min), tree (46 min); no global route (`runs/top_route.rst`, Run 49 to its tree)
+     - -36.41 placed; -92.91 after the tree (the flow's estimate)
+     - -3.18 placed; -24.72 after the tree
+     - -97.78 after the tree
+     - 
+     - not routed
+     - 15,612 hold buffers; hold buffers 6.82%, utilization 18.6% on its tree
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.
@@ -682,15 +691,6 @@ unless a row names another.
 .. list-table::
    :header-rows: 1
 
-   * - `top_place` run 49 (from synthesis on the rebuilt A0 slice's fifth-round views, `FLOW_VARIANT=r49`, 6 threads)
-     - top
-     - synthesis to placement (22 min), tree (46 min); no global route (`runs/top_route.rst`, Run 49 to its tree)
-     - -36.41 placed; -92.91 after the tree (the flow's estimate)
-     - -3.18 placed; -24.72 after the tree
-     - -97.78 after the tree
-     - 
-     - not routed
-     - 15,612 hold buffers; hold buffers 6.82%, utilization 18.6% on its tree
    * - check
      - level
      - result
