@@ -56,10 +56,10 @@ ci-top-flow:
 # project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT := build/signoff
 
-# The A0 slice is pass 11 with its five timing ECO rounds; the top merges its final GDS, the one that
+# The A0 slice is pass 11 with its six timing ECO rounds; the top merges its final GDS, the one that
 # sign-off's library names (signoff/cheadle_lsu.toml). B0 is an ECO of five rounds on that slice
 # (make slice-b0, make slice-b0r2 to make slice-b0r5).
-SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco5
+SLICE_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/eco6
 SLICE_B0_SIGNOFF_RESULTS = build/flow/lsu_slice/results/asap7/lsu_slice/b0r5
 
 signoff:

@@ -174,11 +174,17 @@ slice-eco5-run:
 	$(SLICE_MAKE) FLOW_VARIANT=eco5 NUM_CORES=4 do-6_report do-gds
 
 # sixth round, without new wires: on the rebuilt fifth round, lane 0's row register into its
-# product registers missed by 8.9 ps at SS on 3 endpoints, and no swap of the clock branch mends
-# both sides of the product registers (runs/slice_route.rst), so data cells of those paths become
-# SLVT in place; the list is the one that make slice-swap-probe kept on the fifth round
+# product registers missed by 8.9 ps at SS on 3 endpoints, through a data path of SLVT cells but for
+# one hold buffer. make slice-swap-probe with SWAP_PROBE_CLOCK=1 on the fifth round kept these seven
+# swaps to SLVT, in this order: the index registers' clock branch, one trunk buffer of the tree, the
+# hold buffer, two of the tree's delay buffers and two buffers of lane 0's product branch (setup
+# +3.80 ps at SS, hold +8.66 ps at FF in the probe, with the fifth round's SPEF). Brackets are
+# escaped twice: once for the database's names and once for Tcl's list reading.
 SLICE_ECO6_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/eco6
-SLICE_ECO6_SWAP ?= TBD
+SLICE_ECO6_SWAP ?= clkbuf_2_1__f_lane_address\\[0\\].u_address.index_clk=BUFx8_ASAP7_75t_SL \
+	clkbuf_1_0__f_clk=BUFx8_ASAP7_75t_SL hold45654=BUFx2_ASAP7_75t_SL delaybuf_22_clk=BUFx8_ASAP7_75t_SL \
+	clkbuf_3_4__f_lane_address\\[0\\].u_address.product_clk=BUFx8_ASAP7_75t_SL \
+	clkbuf_3_1__f_lane_address\\[0\\].u_address.product_clk=BUFx8_ASAP7_75t_SL delaybuf_23_clk=BUFx8_ASAP7_75t_SL
 
 .PHONY: slice-eco6 slice-eco6-run
 slice-eco6: slice-eco5
@@ -195,26 +201,28 @@ slice-eco6-run:
 
 # SLVT swaps tried on a finished round's 6_final (flow/scripts/swap_probe.tcl); writes nothing but
 # its log (logs/.../PROBE_VARIANT/6_9_swap_probe.log)
-PROBE_VARIANT ?= eco5
+PROBE_VARIANT ?= eco6
 SWAP_PROBE_GOAL ?= 3
 SWAP_PROBE_HOLD_FLOOR ?= 8
 SWAP_PROBE_PATHS ?= 20
+SWAP_PROBE_CLOCK ?= 0
 .PHONY: slice-swap-probe
 slice-swap-probe:
 	$(SLICE_MAKE) FLOW_VARIANT=$(PROBE_VARIANT) NUM_CORES=4 run \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/swap_probe.tcl RUN_LOG_NAME_STEM=6_9_swap_probe \
 		SWAP_PROBE_SDC=$(PROJECT_DIR)/flow/constraints/lsu_slice_func.sdc SWAP_PROBE_GOAL=$(SWAP_PROBE_GOAL) \
-		SWAP_PROBE_HOLD_FLOOR=$(SWAP_PROBE_HOLD_FLOOR) SWAP_PROBE_PATHS=$(SWAP_PROBE_PATHS)
+		SWAP_PROBE_HOLD_FLOOR=$(SWAP_PROBE_HOLD_FLOOR) SWAP_PROBE_PATHS=$(SWAP_PROBE_PATHS) \
+		SWAP_PROBE_CLOCK=$(SWAP_PROBE_CLOCK)
 
 # B0 stepping: one ECO on the routed A0 slice for the raised hold margin (10 ps) and the tighter data
 # transition (90 ps) of the B0 constraints. The clock tree, SRAMs, pins and scan order stay; cells
 # keep their places unless resized, and new cells go into the free sites beside them.
-SLICE_A0_RESULTS ?= $(SLICE_ECO5_RESULTS)
+SLICE_A0_RESULTS ?= $(SLICE_ECO6_RESULTS)
 SLICE_B0_RESULTS = $(BUILD_DIR)/lsu_slice/results/asap7/lsu_slice/b0
 SLICE_B0_REPORTS = $(BUILD_DIR)/lsu_slice/reports/asap7/lsu_slice/b0
 
 .PHONY: slice-b0 slice-b0-run
-slice-b0: slice-eco5
+slice-b0: slice-eco6
 	$(MAKE) -C $(PROJECT_DIR) slice-b0-run
 
 slice-b0-run:
@@ -344,7 +352,7 @@ slice-clean:
 	rm -rf $(BUILD_DIR)/lsu_slice
 
 # scan order of each level's final database, kept in runs/scan for the B0 freeze
-SCAN_ORDER_SLICE_DB ?= $(SLICE_ECO5_RESULTS)/6_final.odb
+SCAN_ORDER_SLICE_DB ?= $(SLICE_A0_RESULTS)/6_final.odb
 SCAN_ORDER_TOP_DB ?= $(BUILD_DIR)/cheadle_lsu/results/asap7/cheadle_lsu/base/6_final.odb
 
 .PHONY: scan-order

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 VIEWS_DIR ?= $(VIEWS_PROJECT_DIR)/build/views
-VIEWS_SLICE_RESULTS ?= $(VIEWS_PROJECT_DIR)/build/flow/lsu_slice/results/asap7/lsu_slice/eco5
+VIEWS_SLICE_RESULTS ?= $(VIEWS_PROJECT_DIR)/build/flow/lsu_slice/results/asap7/lsu_slice/eco6
 
 # the latest slice database unless one is named
 SLICE_VIEW_STAGE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 2_floorplan,\

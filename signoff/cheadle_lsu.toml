@@ -26,7 +26,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name = "lsu_slice"
 lef = "build/views/lsu_slice.lef"
-gds = "build/flow/lsu_slice/results/asap7/lsu_slice/eco5/6_final.gds"
+gds = "build/flow/lsu_slice/results/asap7/lsu_slice/eco6/6_final.gds"
 lib = { slow = "build/views/lsu_slice_slow.lib", typical = "build/views/lsu_slice_typical.lib", fast = "build/views/lsu_slice_fast.lib" }
 
 [[inserted]]

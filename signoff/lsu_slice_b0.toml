@@ -5,7 +5,7 @@ design = "designs/lsu_slice.json"
 # it starts from with -D start=...
 [vars]
 results = "build/flow/lsu_slice/results/asap7/lsu_slice/b0r5"
-start = "build/flow/lsu_slice/results/asap7/lsu_slice/eco5/6_final.odb"
+start = "build/flow/lsu_slice/results/asap7/lsu_slice/eco6/6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -10,7 +10,7 @@ export SLICE_VIEWS ?= $(PROJECT_DIR)/build/views
 export SLICE_LEF = $(SLICE_VIEWS)/lsu_slice.lef
 export SLICE_SLOW_LIB = $(SLICE_VIEWS)/lsu_slice_slow.lib
 export SLICE_FAST_LIB = $(SLICE_VIEWS)/lsu_slice_fast.lib
-export SLICE_GDS ?= $(PROJECT_DIR)/build/flow/lsu_slice/results/asap7/lsu_slice/eco5/6_final.gds
+export SLICE_GDS ?= $(PROJECT_DIR)/build/flow/lsu_slice/results/asap7/lsu_slice/eco6/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # synthesis

@@ -55,7 +55,7 @@ check-clock:
 # layout, match nothing, so that stage fails on the SDC.
 FLAT_STAGE ?= final
 FLAT_CORNERS ?= slow fast
-FLAT_SLICE_RESULTS ?= build/flow/lsu_slice/results/asap7/lsu_slice/eco5
+FLAT_SLICE_RESULTS ?= build/flow/lsu_slice/results/asap7/lsu_slice/eco6
 FLAT_TOP_RESULTS ?= build/flow/cheadle_lsu/results/asap7/cheadle_lsu/base
 FLAT_SDC ?= flow/constraints/cheadle_lsu_func.sdc
 FLAT_LIB_CONFIG ?= flow/lsu_slice/config.mk

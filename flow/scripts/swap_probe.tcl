@@ -28,6 +28,7 @@ set_propagated_clock [all_clocks]
 set goal $::env(SWAP_PROBE_GOAL)
 set hold_floor $::env(SWAP_PROBE_HOLD_FLOOR)
 set path_count $::env(SWAP_PROBE_PATHS)
+set clock_too [expr {[env_var_exists_and_non_empty SWAP_PROBE_CLOCK] && $::env(SWAP_PROBE_CLOCK)}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -72,7 +73,11 @@ proc candidates {count} {
             set name [$odb_inst getName]
             set master [[$odb_inst getMaster] getName]
             if {!$launched} {
-                if {[regexp {^(DFF|SDF|DHL|DLL|fakeram)} $master] && [$pin is_driver]} { set launched 1 }
+                if {[regexp {^(DFF|SDF|DHL|DLL|fakeram)} $master] && [$pin is_driver]} { set launched 1; continue }
+                # SWAP_PROBE_CLOCK=1 also tries the launching clock branch's buffers and gates; the
+                # global slack readings then judge the capture side of every register that they clock
+                if {!$::clock_too || [regexp {^(DFF|SDF|DHL|DLL|fakeram)} $master]} { continue }
+                if {[lsearch -exact $names $name] < 0} { lappend names $name }
                 continue
             }
             # registers stay: a faster clock-to-output would also take hold from their scan paths,
