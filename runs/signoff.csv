@@ -10,15 +10,15 @@ cheadle_lsu,synth_cells,173011
 lsu_slice,bench_issue_to_l1_cycles,11
 lsu_slice,bench_load_interval_cycles,2
 lsu_slice,bench_passthrough_cycles,2
-lsu_slice,cell_area_um2,11388.7
+lsu_slice,cell_area_um2,11388.4
 lsu_slice,core_area_um2,27324.3
 lsu_slice,die_area_um2,27689.2
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,2
-lsu_slice,hold_slack_ns,0.008267
+lsu_slice,hold_slack_ns,0.004366
 lsu_slice,period_ns,0.943
-lsu_slice,power_mw,30.5774
-lsu_slice,setup_slack_ns,0.001112
+lsu_slice,power_mw,30.5838
+lsu_slice,setup_slack_ns,0.003801
 lsu_slice,synth_cells,72659
 lsu_slice,timed_endpoints,42822
-lsu_slice,wire_length_um,547762
+lsu_slice,wire_length_um,547781
