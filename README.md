@@ -5,15 +5,15 @@ It takes a 32-lane image load or store, computes each lane's address from its 16
 A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
-Neither level is signed off at this commit: the A0 slice passed `signoff` on its first build, but rebuilt from the committed files it misses setup by 8.9 ps at SS; the top is not signed off.
+The A0 slice is signed off; the top is not.
 Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names, and the README is that of the commit that adds them.
-The build folder that held the layout databases and the `build/signoff*` and `build/checks/*` folders named below was lost with its machine on 2026-12-29: their figures stand as they were read then, and `make` is rebuilding them from the committed files (`runs/top_route.rst`, The build folder lost).
+The build folders named below (`build/signoff*`, `build/checks/*`) were lost with their machines on 2026-12-29 and 2026-12-30 where the row says so; their figures stand as they were read then (`runs/top_route.rst`, The build folder lost).
 
-The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with five timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last round three buffers swapped to SLVT in place.
-`signoff` on the result (`build/signoff/slice-eco5`) reads setup +1.1 ps at SS, hold +8.3 ps at FF, no slew, capacitance or fanout miss, port skew 42.6 ps against 47.15 ps and 0.31% of static drop, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants and every other check: SIGNOFF PASS (27 checks, 26 minutes, `runs/signoff.csv` renewed with `--record`).
-That build was lost with the build folder. Rebuilt by `make slice-eco5` on 2026-12-29, pass 11 and the first two rounds repeat the first build's setup to 0.05 ps, but the third and fourth rounds read -24.0 ps and -16.3 ps by the flow's report (first build -20.6 ps and -5.8 ps), and the fifth round's three swaps, chosen on the first build, leave setup -8.9 ps at SS on 3 endpoints (lane 0's `row[0]` into `product_low[22]`): `signoff` on the rebuilt fifth round (`build/signoff/slice-eco5`, 17 minutes) reads SIGNOFF FAIL, 27 checks pass and slack fails, hold +8.4 ps (`runs/slice_route.rst`, The A0 slice rebuilt). A sixth round chosen on the rebuilt database has not been tried.
-The project's own clock check still reads 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 72.9 ps of port-register skew from earliest to latest at SS (`signoff/pending`, slice_clock).
-The B0 slice is an ECO of five rounds on that database for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`). Judged by the B0 rules, the A0 slice meets hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and misses the 90 ps transition limit on 1,531 pins. After the fifth round, `signoff` (`build/signoff/slice-b0r5`) passes hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and misses setup (-11.9 ps at SS on 24 endpoints; second round -77.7 ps) and transition (61 pins over 90 ps, worst 388.7 ps; second round 229): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows (one of them 241 um of wire against 55 um in A0), which routing them again alone does not mend; 2,186 cells are added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
+The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with six timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco6`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last two rounds cells swapped to SLVT in place (three, then seven, six of them clock buffers, chosen by `make slice-swap-probe`).
+`signoff` on the sixth round (`build/signoff/slice-eco6`, on the slice as kept in `hardened/lsu_slice`) reads setup +3.80 ps at SS, hold +4.37 ps at SS and +8.66 ps at FF, no slew, capacitance or fanout miss, port skew 46.3 ps against the mean (limit 47.15 ps), 0.31% of static drop and 30.6 mW, and passes drc, lvs, routing, gatesim 24 of 24, equiv, mutants (29 of 30) and every other check: SIGNOFF PASS (27 checks; `runs/signoff.csv` renewed with `--record`; `runs/slice_route.rst`, Sign-off on the sixth round).
+The slice is rebuilt from the committed files by `make slice-eco6` (about 4 hours 45 minutes at 8 threads; two rebuilds of pass 11 and its first five rounds gave the same figures at every stage), and `hardened/lsu_slice` holds its abstract, timing views, GDS, netlists, SPEF and database with their SHA-256 sums (`make slice-release`, `make slice-unpack`).
+The project's own clock check misses on it: 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 81.3 ps of port-register skew from earliest to latest at SS, against 47 ps (`signoff/pending`, slice_clock).
+The B0 slice is an ECO of five rounds for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`), built on the first build of the A0 slice's fifth round, which was lost with its build folder; the rounds were not run again on the sixth round. Judged by the B0 rules, that A0 slice met hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and missed the 90 ps transition limit on 1,531 pins. After the fifth B0 round, `signoff` (`build/signoff/slice-b0r5`) passed hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and missed setup (-11.9 ps at SS on 24 endpoints) and transition (61 pins over 90 ps, worst 388.7 ps): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows, which routing them again alone does not mend; 2,186 cells were added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
 The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
 Run 46 builds the top again from synthesis on this RTL and the A0 slice's abstract (`runs/top_place.rst`, run 46): 10,462 overflow at global route, where the route's own parasitics read setup -375.6 ps and hold -155.5 ps at SS (the flow's estimate after the tree: -64.0 ps and -97.7 ps); the router's first pass left 77,502 violations, and fill, extraction and a GDS merged with the A0 slice's GDS followed (`runs/top_route.rst`, Run 46 routed).
 Run 46 is the last finished top layout, routed and finished on the files of commit 5bad128, and it carries the four mends of b22bb48 and b267809. `signoff` on it passed macros (7 of 7, the A0 slice's abstract), grid, placement and power (356.44 mW); its timing, DRC, LVS, drop, clock audit and routing check have no verdict, and its databases were lost with the build folder.
@@ -37,23 +37,23 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 | pass-through latency | exactly 2 cycles | 2 | bench `test=latency` |
 | testbench runs | all pass | top 16 of 16 items (12 runs), slice 15 of 15 | `signoff --only lock,design,bench,mutants,coverage` (`build/signoff-fn-top`, `build/signoff-fn-slice`) |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 24 of 30, missed; control 18 of 20 passes | `build/signoff-fn-top` |
-| mutants caught, slice | 85% of 30, 70% of 20 in control | 29 of 30; control 17 of 20, pass (`build/signoff-fn-slice`; 96.7% and 85% in the A0 sign-off) | `build/signoff-fn-slice`, `build/signoff/slice-eco5` |
+| mutants caught, slice | 85% of 30, 70% of 20 in control | 29 of 30; control 17 of 20, pass | `build/signoff/slice-eco6` (A0 sign-off) |
 | coverage, top and slice | 90% of lines and branches | top 99.8% and 99.8%; slice 99.7% and 99.7% | `build/signoff-fn-top`, `build/signoff-fn-slice` |
 | control outputs known after reset (four-state) | none unknown | pass, 695 cycles | `make -f tests/xcheck/xcheck.mk xcheck` |
 | converter vectors | all pass | 68,271 checks (3.3 M conversions) | `make converters-test` |
 | protocol models | no error | both pass | `make model` (an earlier session, not run on this commit) |
-| slice cells | about 28,000 (size bar 84,000) | 72,663 at synthesis, size passes | pass 11, `signoff` size |
+| slice cells | about 28,000 (size bar 84,000) | 72,659 at synthesis, size passes | `signoff` size (`build/signoff/slice-eco6`) |
 | top's own cells | about 17,000 (size bar 51,000) | 160,330 at synthesis, buffers and ties aside, missed | `signoff` size on run 45 (`build/signoff-top45-logic`, `runs/sizing.rst`) |
-| slice utilization | 52% | 54.0% routed (A0, pass 11 with its five ECO rounds) | `make check-utilization` (`build/checks/lsu_slice_eco5`) |
+| slice utilization | 52% | 54.0% routed (A0, pass 11 with its six ECO rounds) | `make check-utilization` (`build/checks/lsu_slice_eco6`) |
 | slice placed setup WNS at SS | no worse than -47 ps | -80.7 ps (flow report of pass 11's placement), missed | pass 11 |
-| slice routed setup / hold | at least 0 | A0 rebuilt on 2026-12-29: setup -8.9 ps at SS on 3 endpoints, missed, hold +8.4 ps; A0 first build: setup +1.1 ps at SS, hold +8.3 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco5`, rebuilt; the first build's folder is lost) |
-| slice slew | 120 ps data, 60 ps clock | A0: data passes `signoff` electrical, clock pins 47.1 ps at TT (`signoff` clocks); the project's check reads 83.5 ps at SS on 12 clock pins of the offset table's gated branch, missed | `signoff` (`build/signoff/slice-eco5`); `make check-clock` |
-| slice clock skew at port registers | 47 ps (5% of the period) | A0: `signoff` port skew 42.6 ps against the mean, pass; the project's check, earliest to latest, 72.9 ps at SS and 38.9 ps at FF | `signoff`; `make check-clock` (A0) |
-| slice routing, DRC, LVS | clean | A0: 0 router violations; routing 6 of 6, drc, lvs pass | `signoff` (`build/signoff/slice-eco5`) |
-| slice IR drop, power, gate-level simulation, logic | pass | A0: drop 0.31% (2.2 mV), 30.6 mW at the workload, gatesim 24 of 24, equiv, rtl, structure, crossings pass | `signoff` (`build/signoff/slice-eco5`) |
-| slice scan shift | every flop | A0: 9,723 of 9,723 scan flops through 12 chains of 810 or 811 flops, pass | `make check-scan-shift` (`build/checks/lsu_slice_eco5`) |
-| SLVT share, slice | at most 25% | A0: 10.5% | `make check-vt-mix` (`build/checks/lsu_slice_eco5`) |
-| hold-buffer area, slice | under 8% | A0: 3.89% | `make check-hold-buffers` (`build/checks/lsu_slice_eco5`) |
+| slice routed setup / hold | at least 0 | A0 (sixth round): setup +3.80 ps at SS, +143.2 ps at TT, +208.4 ps at FF; hold +4.37 ps at SS, +8.66 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco6`) |
+| slice slew | 120 ps data, 60 ps clock | A0: data 116.8 ps worst at SS, passes `signoff` electrical; clock pins 47.7 ps at TT (`signoff` clocks); the project's check reads 83.5 ps at SS on 12 clock pins of the offset table's gated branch, missed | `signoff` (`build/signoff/slice-eco6`); `make check-clock` (`build/checks/lsu_slice_eco6`) |
+| slice clock skew at port registers | 47 ps (5% of the period) | A0: `signoff` port skew 46.3 ps at SS against the mean, pass; the project's check, earliest to latest, 81.3 ps at SS, missed, and 39.1 ps at FF | `signoff` (`build/signoff/slice-eco6`); `make check-clock` (`build/checks/lsu_slice_eco6`) |
+| slice routing, DRC, LVS | clean | A0: 0 router violations; routing 6 of 6, drc, lvs pass | `signoff` (`build/signoff/slice-eco6`) |
+| slice IR drop, power, gate-level simulation, logic | pass | A0: drop 0.31% (2.19 mV) on VSS, 0.24% on VDD, 30.6 mW at the workload, gatesim 24 of 24, equiv, rtl, structure, crossings pass | `signoff` (`build/signoff/slice-eco6`) |
+| slice scan shift | every flop | A0: 9,723 of 9,723 scan flops through 12 chains of 810 or 811 flops, pass | `make check-scan-shift` (`build/checks/lsu_slice_eco6`) |
+| SLVT share, slice | at most 25% | A0: 10.5% | `make check-vt-mix` (`build/checks/lsu_slice_eco6`) |
+| hold-buffer area, slice | under 8% | A0: 3.89% | `make check-hold-buffers` (`build/checks/lsu_slice_eco6`) |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps (pass 5, not measured since) | `slice_pass_5` |
 | scan chains | at most 1,000 flops | slice 12 chains; top 44 on `clk` of 928 or 929 flops and one of 43 (run 24) | `make check-scan-shift` |
 | top placed setup WNS at SS | no worse than -47 ps | -39.0 ps, TNS -3.66 ns | run 46 (`runs/top_place.rst`) |
@@ -80,9 +80,8 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 
 ## Open items
 
-- The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 72.9 ps against 47 ps), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
+- The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 81.3 ps against 47 ps; `build/checks/lsu_slice_eco6`), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
 - Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, was routed by the router's first pass (77,502 violations) and finished to GDS; only its layout checks were judged before its build folder was lost. Run 49 is built anew on the rebuilt slice, to its tree, and needs its global route, detailed route (about 1 hour 40 minutes and 41 GB with the machine alone) and every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
-- The A0 slice as rebuilt from the committed files misses setup by 8.9 ps at SS on 3 endpoints (`signoff`, `build/signoff/slice-eco5`, SIGNOFF FAIL), where its first build passed: the rebuild parts from the first build from the third ECO round on, and the fifth round's swaps were chosen on the first build. The B0 rounds were not run again on it (`signoff/pending`, lsu_slice:slack).
 - Top timing. Run 45 routed misses setup by 501.3 ps at SS (the release line from the spine's centre into slice 4 through twelve wire repeaters) and hold by 242.5 ps at FF (slice 6's store report into its merge register, whose gated branch is clocked 520 ps after the slice's clock pin), where the flow estimated -79.6 ps and -87.4 ps after the tree; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 351.3 ps against 47 ps.
 - Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); runs 45 and 46 have no figure.
 - Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
@@ -110,6 +109,7 @@ The changes since are the rounds of top RTL changes for the placed paths of runs
 | `tests/` | unit tests, the four-state check and their vectors |
 | `flow/` | constraints by mode, ORFS configurations and Tcl hooks for both levels, the project's own physical checks (`flow/checks/`), and pass 10's ECO rounds for the record (`flow/eco_pass10.mk`, not included by the build; its rounds run at commit 7a6b8bf, whose `flow/flow.mk` holds them) |
 | `signoff/` | sign-off configurations, locked limits and the open list |
+| `hardened/` | the delivered A0 slice (abstract, timing views, GDS, netlists, SPEF, database; gzip, SHA-256 in `MANIFEST`), written by `make slice-release` |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table and records |
 
@@ -124,5 +124,5 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
 `.ci/run` (`make ci`) passed in a fresh clone of commit c413086 with an empty environment (24 minutes 35 seconds) and on the landings of commits 6ad105e (1,055 seconds) and 950f9dd (954 seconds); it passed again in a fresh clone of commit 1d8511b with an empty environment (18 minutes 12 seconds), which adds the top's run 46, the B0 slice's third to fifth rounds and the changes to `signoff/pending` and the documents. It passed in a fresh clone of commit 0103726 with an empty environment (17 minutes 59 seconds), on a machine whose build folder had been lost, beside the slice's rebuild.
-Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco` to `make slice-eco5` (the slice's five timing ECO rounds on its routed database, each from the round before; `make slice-ecoN-run` runs one round alone on the saved database of the round before), `make slice-b0` to `make slice-b0r5` (the B0 ECO rounds on the A0 slice), `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS, the slice's ECO rounds and B0 included, and runs `signoff` (the slice, its B0 configuration `signoff/lsu_slice_b0.toml` and the top) and the checks.
+Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco` to `make slice-eco6` (the slice's six timing ECO rounds on its routed database, each from the round before; `make slice-ecoN-run` runs one round alone on the saved database of the round before), `make slice-swap-probe PROBE_VARIANT=...` (SLVT swaps tried in place on a finished round's worst paths, `SWAP_PROBE_CLOCK=1` for their launching clock branches too), `make slice-release` and `make slice-unpack` (the delivered slice kept in `hardened/lsu_slice` and put back into `build/`, with SHA-256 checks), `make slice-b0` to `make slice-b0r5` (the B0 ECO rounds on the A0 slice), `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, `make -f flow/top.mk top-layout FLOW_VARIANT=...` (one top variant from synthesis to the merged GDS), the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS, the slice's ECO rounds and B0 included, and runs `signoff` (the slice, its B0 configuration `signoff/lsu_slice_b0.toml` and the top) and the checks.
 `build/` holds every result and is rebuilt from the committed files.
