@@ -678,6 +678,33 @@ Slack is setup at SS unless named; hold at FF.
      - 
      - not routed
      - 15,612 hold buffers; hold buffers 6.82%, utilization 18.6% on its tree
+   * - `top_route` run 50 (from synthesis on the rebuilt pass 11's views with the fifth round's obstruction edge, `FLOW_VARIANT=r50`, 6 threads)
+     - top
+     - placement (29 min 33 s), tree (45 min 15 s), global route (40 min 20 s, 14.5 GB); not routed; its timing views are pass 11's, so it is not an A0 top (`runs/top_route.rst`, Run 50 to its global route)
+     - -39.88 placed; -108.03 after the tree; -472.8 at global route on its own parasitics
+     - -3.74 placed; -31.82 after the tree; -1,027.7 at global route
+     - -61.81 after the tree; -120.2 at global route (SS)
+     - 10,014
+     - not routed
+     - 9,019 hold buffers
+   * - `slice_route` pass 11 rebuilt again (`make slice-eco5`, 2026-12-30), then the sixth ECO round (`make slice-eco6`, seven SLVT swaps in place from `make slice-swap-probe PROBE_VARIANT=eco5 SWAP_PROBE_CLOCK=1`)
+     - slice
+     - rebuild 4 h 43 min (8 threads, 30.0 GB peak), every stage equal to the first rebuild; sixth round 6 min; views, `make slice-release`; whole `signoff` on the sixth round (`build/signoff/slice-eco6`, about 18 min): SIGNOFF PASS, the delivered A0 slice (`runs/slice_route.rst`, The A0 slice rebuilt again, and its sixth round)
+     - fifth round -8.94 (signoff); sixth round +3.80 (signoff)
+     - 0 (sixth round)
+     - +4.37 at SS, +8.66 at FF (sixth round)
+     - 0
+     - 0 router violations; drc, lvs, routing pass
+     - 11,388.4 um2, 89,731 cells; 27 checks pass; utilization 54.0%, SLVT 10.5%, hold buffers 3.89%, scan shift 9,723 of 9,723 pass; clock check 81.3 ps skew and 83.5 ps transition at SS, missed (`build/checks/lsu_slice_eco6`)
+   * - `top_route` run 51 (from synthesis on the delivered A0 slice's abstract and views, `make -f flow/top.mk top-layout FLOW_VARIANT=r51 TOP_CORES=6`, files of commit 3709aba)
+     - top
+     - synthesis to placement (26 min), tree (56 min 46 s), global route, the router's first pass alone (1 h 22 min, 40.4 GB), fill, final report (41 min) and GDS: 4 h 23 min; `signoff` in parts (`build/signoff/top51-*`; `runs/top_route.rst`, Run 51)
+     - -36.41 placed; -92.91 after the tree; -603.6 routed (signoff), -332.3 at TT, -168.9 at FF
+     - -3.18 placed; -21.32 after the tree; -1,562 routed
+     - -99.29 after the tree (SS); -267.8 routed at FF, -216.1 at SS (signoff)
+     - 9,887
+     - 76,086 router violations (47,133 markers); decks not run
+     - 15,660 hold buffers; utilization 18.6%, SLVT 0.0%, hold buffers 6.82% pass; clk skew 395.6 ps, clock transition 404.2 ps at SS, missed; slew over 120 ps on 12,761 pins at SS
 
 Records: `sizing.rst`, `slice_place_1.rst`, `slice_cts_1.rst`, `slice_grt_1.rst`,
 `slice_pass_3.rst`, `slice_pass_4.rst`, `slice_pass_5.rst`, `top_place.rst`.

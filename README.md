@@ -14,36 +14,35 @@ The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this R
 The slice is rebuilt from the committed files by `make slice-eco6` (about 4 hours 45 minutes at 8 threads; two rebuilds of pass 11 and its first five rounds gave the same figures at every stage), and `hardened/lsu_slice` holds its abstract, timing views, GDS, netlists, SPEF and database with their SHA-256 sums (`make slice-release`, `make slice-unpack`).
 The project's own clock check misses on it: 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 81.3 ps of port-register skew from earliest to latest at SS, against 47 ps (`signoff/pending`, slice_clock).
 The B0 slice is an ECO of five rounds for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`), built on the first build of the A0 slice's fifth round, which was lost with its build folder; the rounds were not run again on the sixth round. Judged by the B0 rules, that A0 slice met hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and missed the 90 ps transition limit on 1,531 pins. After the fifth B0 round, `signoff` (`build/signoff/slice-b0r5`) passed hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and missed setup (-11.9 ps at SS on 24 endpoints) and transition (61 pins over 90 ps, worst 388.7 ps): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows, which routing them again alone does not mend; 2,186 cells were added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
-The top is not signed off. Run 45 (run 43's placement on this RTL, routed by the router's first pass with 76,762 violations) was judged by `signoff` in parts: its macros check fails, since runs 43 to 45 were built on the abstract of a trial slice 0.864 um wider than the A0 slice (pins 0.432 um away from the A0 slice's), so run 45 is not an A0 top; its timing, read with the A0 slice's views, misses setup by 501.3 ps at SS and hold by 242.5 ps at FF, with 13,093 pins over 120 ps at SS (`build/signoff-top45-*`, `runs/top_route.rst`, Sign-off on run 45).
-Run 46 builds the top again from synthesis on this RTL and the A0 slice's abstract (`runs/top_place.rst`, run 46): 10,462 overflow at global route, where the route's own parasitics read setup -375.6 ps and hold -155.5 ps at SS (the flow's estimate after the tree: -64.0 ps and -97.7 ps); the router's first pass left 77,502 violations, and fill, extraction and a GDS merged with the A0 slice's GDS followed (`runs/top_route.rst`, Run 46 routed).
-Run 46 is the last finished top layout, routed and finished on the files of commit 5bad128, and it carries the four mends of b22bb48 and b267809. `signoff` on it passed macros (7 of 7, the A0 slice's abstract), grid, placement and power (356.44 mW); its timing, DRC, LVS, drop, clock audit and routing check have no verdict, and its databases were lost with the build folder.
-The new top layout is not finished: run 48 was built from synthesis to its tree on views written from the rebuilt pass 11, whose abstract turned out to differ from the rebuilt fifth round's in the top edge of its obstructions, so run 49 is built again from synthesis on the rebuilt fifth round's views and has reached its tree: setup -92.9 ps and hold -97.8 ps by the flow's estimate, with no global route (`runs/top_route.rst`, Run 48 to its tree and Run 49 to its tree, and the run table; both built on the files of commit 3fe893b, whose flow is unchanged since).
+The top is not signed off. Run 51 is the top built from synthesis on this RTL and on the delivered A0 slice's abstract and timing views, as kept in `hardened/lsu_slice` (`make slice-unpack`, then `make -f flow/top.mk top-layout FLOW_VARIANT=r51 TOP_CORES=6`, 4 hours 23 minutes, on the files of commit 3709aba): global route with 9,887 overflow (4,539 on M6), the router's first pass alone with 76,086 violations left, fill, extraction and a GDS merged with the sixth round's GDS (`runs/top_route.rst`, Run 51). It is the last finished top layout, and it carries the four mends of b22bb48 and b267809.
+`signoff` on run 51, in parts, each with its own `--out` (`build/signoff/top51-*`): function, logic and project pass (bench 16 of 16, coverage, equiv, rtl, structure, crossings, gatesim 24 of 24, goals, record, levels) but for mutants (24 of 30) and size (160,330 cells against 51,000); timing misses setup by 603.6 ps at SS (u_return's release data into slice 0, 7,638 of 89,218 endpoints) and hold by 267.8 ps at FF (slice 6's store data into its row's merge register, 11,194 endpoints), with 12,761 pins over the 120 ps slew limit at SS; parasitics and corners pass; layout passes (placement, grid, power at 356.0 mW, and macros 7 of 7 on the sixth round's abstract). The project's clock check reads `clk` skew at the port registers of 395.6 ps at SS and clock transition 404.2 ps (1,082 pins over 60 ps).Flat timing across both levels reads setup -623.1 ps at SS and hold -279.5 ps at FF, and 18.1 ps of hold missed into slice 1's core reset at SS (`build/checks/flat_r51`).
+The DRC, LVS, the clock audit (clocks, sdc, constrained, exceptions) and the routing check were not run on run 51 within the session (the DRC and the clock audit have each taken more than three hours at the top, and the LVS about 41 GB with the machine to itself), so the top has no verdict on them. The top's supply drop was last read on run 41's database with the current grid (`signoff/pending`, cheadle_lsu:ir).
 
-![cheadle_lsu](runs/images/top_route_46.png)
+![cheadle_lsu](runs/images/top_route_51.png)
 
-`cheadle_lsu` run 46 routed (the router's first pass), drawn from its GDS, die 1,082.592 by 461.160 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer at its centre, port strips along the north and south edges and the L1 logic in the east strip.
+`cheadle_lsu` run 51 routed (the router's first pass), drawn from its GDS, die 1,082.592 by 461.160 um: slices 0 to 3 in the north row and 4 to 7 in the south row, mirrored, the spine between them with the coalescer at its centre, port strips along the north and south edges and the L1 logic in the east strip. The router's markers on the flow's own picture of the same database are in `runs/images/top_route_51_markers.png`.
 
 ## Targets and results
 
 Each figure names the run that gave it; a blank result was not measured.
 Layout figures rest on the typical-only SRAM model and are estimates in that respect.
 Function figures are of this commit's RTL.
-Top layout figures of run 45 are of this RTL, routed on the trial slice's abstract with the A0 slice's timing views and GDS, so they stand for the A0 top only as estimates; run 46, on the A0 slice's abstract, was routed by the router's first pass, and only its layout checks were judged. Figures marked "earlier RTL" come from runs 41 and 36.
+Top layout figures are of run 51, this RTL on the delivered A0 slice's abstract, views and GDS, routed by the router's first pass only. Figures marked "earlier RTL" come from runs 41 and 36, which had no verdict on run 51 where the row says so.
 
 | target | limit | result | run |
 |---|---|---|---|
 | load interval, 32-lane loads of four-byte formats in two lines, any mix | at most 2.0 cycles | 2.000 (RGBA8); 2.000 from the 100th load after a one-cycle writeback stall (RGBA8, RG16F); 2.000 for RGBA8 and RG16F alternating; 2.010 over 200 loads of a random mix, whose first and last loads differ by one conversion step and one beat (the run allows 2 cycles for that) | bench `test=workload` and `test=rates` (`make bench`) |
 | issue to L1 request, no contention | at most 11 cycles | 11, every load and store, a store counted from the later of its issue and its last data beat (with `CONVERTERS` = 1, 13 for a store of three or four channels) | bench `test=latency` (`make bench`) |
 | pass-through latency | exactly 2 cycles | 2 | bench `test=latency` |
-| testbench runs | all pass | top 16 of 16 items (12 runs), slice 15 of 15 | `signoff --only lock,design,bench,mutants,coverage` (`build/signoff-fn-top`, `build/signoff-fn-slice`) |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 24 of 30, missed; control 18 of 20 passes | `build/signoff-fn-top` |
+| testbench runs | all pass | top 16 of 16 items (12 runs), slice 15 of 15 | `signoff` bench (`build/signoff/top51-fn`, `build/signoff/slice-eco6`) |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 24 of 30, missed; control 18 of 20 passes | `build/signoff/top51-fn` |
 | mutants caught, slice | 85% of 30, 70% of 20 in control | 29 of 30; control 17 of 20, pass | `build/signoff/slice-eco6` (A0 sign-off) |
-| coverage, top and slice | 90% of lines and branches | top 99.8% and 99.8%; slice 99.7% and 99.7% | `build/signoff-fn-top`, `build/signoff-fn-slice` |
+| coverage, top and slice | 90% of lines and branches | top 99.8% and 99.8%; slice 99.7% and 99.7% | `build/signoff/top51-fn`, `build/signoff/slice-eco6` |
 | control outputs known after reset (four-state) | none unknown | pass, 695 cycles | `make -f tests/xcheck/xcheck.mk xcheck` |
 | converter vectors | all pass | 68,271 checks (3.3 M conversions) | `make converters-test` |
 | protocol models | no error | both pass | `make model` (an earlier session, not run on this commit) |
 | slice cells | about 28,000 (size bar 84,000) | 72,659 at synthesis, size passes | `signoff` size (`build/signoff/slice-eco6`) |
-| top's own cells | about 17,000 (size bar 51,000) | 160,330 at synthesis, buffers and ties aside, missed | `signoff` size on run 45 (`build/signoff-top45-logic`, `runs/sizing.rst`) |
+| top's own cells | about 17,000 (size bar 51,000) | 160,330 at synthesis, buffers and ties aside, missed | `signoff` size (`build/signoff/top51-fn`, `runs/sizing.rst`) |
 | slice utilization | 52% | 54.0% routed (A0, pass 11 with its six ECO rounds) | `make check-utilization` (`build/checks/lsu_slice_eco6`) |
 | slice placed setup WNS at SS | no worse than -47 ps | -80.7 ps (flow report of pass 11's placement), missed | pass 11 |
 | slice routed setup / hold | at least 0 | A0 (sixth round): setup +3.80 ps at SS, +143.2 ps at TT, +208.4 ps at FF; hold +4.37 ps at SS, +8.66 ps at FF, pass (pass 11 before its ECO rounds: setup -50.3 ps on 490 endpoints) | `signoff` (`build/signoff/slice-eco6`) |
@@ -56,22 +55,22 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 | hold-buffer area, slice | under 8% | A0: 3.89% | `make check-hold-buffers` (`build/checks/lsu_slice_eco6`) |
 | SRAM clock lead over the registers | about 50 ps | 59 to 62 ps (pass 5, not measured since) | `slice_pass_5` |
 | scan chains | at most 1,000 flops | slice 12 chains; top 44 on `clk` of 928 or 929 flops and one of 43 (run 24) | `make check-scan-shift` |
-| top placed setup WNS at SS | no worse than -47 ps | -39.0 ps, TNS -3.66 ns | run 46 (`runs/top_place.rst`) |
-| top clock tree | 60 ps transition, 47 ps skew | run 45 routed: `clk` skew at the port registers 351.3 ps at SS and 266.4 ps at FF, transition 327.3 ps at SS (1,207 pins over), `reg_clk` skew 88.8 ps, missed | `make check-clock` (`build/checks/cheadle_lsu_r45`) |
-| hold-buffer area, top | under 8% | run 46: 7.57% (54,123 cells, global route); run 45 routed: 7.45% | `make check-hold-buffers` (`build/checks/cheadle_lsu_r46`, `_r45`) |
-| SLVT share, top | at most 25% | 0.0% (runs 45 and 46) | `make check-vt-mix` |
-| top utilization outside the slices | 52% | 18.8% (run 46), 18.7% (run 45) | `make check-utilization` |
-| top global route | no overflow | run 46: 10,462 (4,700 on M6), missed | run 46 |
-| top setup / hold | at least 0 | run 45 routed, functional mode: setup -501.3 ps at SS, -262.9 ps at TT, -122.6 ps at FF; hold -194.7 ps at SS, -242.5 ps at FF; data slew over 120 ps on 13,093 pins at SS, missed; run 46 after the tree (flow estimate): setup -64.0 ps, hold -97.7 ps; run 46 at global route on the route's own parasitics, SS: setup -375.6 ps, hold -155.5 ps; run 46 routed not judged | `signoff` timing (`build/signoff-top45-timing`) |
+| top placed setup WNS at SS | no worse than -47 ps | -36.41 ps, TNS -3.18 ns | run 51 (flow report) |
+| top clock tree | 60 ps transition, 47 ps skew | run 51 routed: `clk` skew at the port registers 395.6 ps at SS and 294.8 ps at FF, transition 404.2 ps at SS (1,082 pins over) and 402.5 ps at FF (529), `reg_clk` skew 90.8 ps at SS and 52.5 ps at FF, missed; `clk` insertion mean 920.0 ps at SS | `make check-clock` (`build/checks/cheadle_lsu_r51`) |
+| hold-buffer area, top | under 8% | run 51 routed: 6.82% (49,087 cells) | `make check-hold-buffers` (`build/checks/cheadle_lsu_r51`) |
+| SLVT share, top | at most 25% | run 51: 0.0% | `make check-vt-mix` (`build/checks/cheadle_lsu_r51`) |
+| top utilization outside the slices | 52% | run 51: 18.6% | `make check-utilization` (`build/checks/cheadle_lsu_r51`) |
+| top global route | no overflow | run 51: 9,887 (4,539 on M6), missed | run 51 (flow log) |
+| top setup / hold | at least 0 | run 51 routed, both modes: setup -603.6 ps at SS (7,638 endpoints), -332.3 ps at TT, -168.9 ps at FF; hold -216.1 ps at SS, -249.4 ps at TT, -267.8 ps at FF (11,194 endpoints); output hold -6.9 ps at FF on 6 ports; data slew over 120 ps on 12,761 pins at SS, missed; the flow's estimate after the tree: setup -92.91 ps, hold -99.29 ps | `signoff` timing (`build/signoff/top51-timing`) |
 | top scan shift | every flop | run 45: 118,566 of 118,566 scan flops through 141 chains, with the A0 slice's database, pass | `make check-scan-shift` (`build/checks/cheadle_lsu_r45`) |
-| top routing, GDS | clean | run 46: 77,502 router violations after the first pass (1 h 38 min, 40.3 GB), GDS merged with the A0 slice's, missed; run 45 76,762, on the trial slice's abstract | `runs/top_route.rst` |
-| top DRC, LVS | clean | run 46 not run (its build folder was lost before); run 45 not run (its abstract is the trial slice's); earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
-| top macros (abstract against the layout) | pass | run 46: pass, 7 of 7; run 45: fails, 1,747 differences from the A0 slice's abstract (the trial slice's abstract) | `signoff` macros (`build/signoff-top46-layout`, `build/signoff-top45-layout`) |
+| top routing, GDS | clean | run 51: 76,086 router violations after the first pass (47,133 markers), GDS merged with the A0 slice's, missed | `runs/top_route.rst`, Run 51 |
+| top DRC, LVS | clean | run 51 not run within the session; earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
+| top macros (abstract against the layout) | pass | run 51: pass, 7 of 7 (the sixth round's abstract) | `signoff` macros (`build/signoff/top51-layout`) |
 | top IR drop | 1.6% at the top | earlier RTL: run 41 VSS 6.49%, VDD 2.88%; its database with the flow's current grid (probe r41c) 1.83% and 1.78%, missed; runs 45 and 46 not run | `signoff --only ir` |
-| top constraints and clocks audit | pass | earlier RTL: no verdict on runs 41 and 36 (stopped unfinished); run 24: sdc, constrained, exceptions pass, clocks 11 of 16 | `signoff` clocks, sdc, constrained, exceptions |
-| top gate-level simulation, logic | all pass | run 45: gatesim 24 of 24, equiv, rtl, structure, crossings, design, bench 16 of 16 pass | `signoff` (`build/signoff-top45-logic`) |
-| flat timing across both levels | at least 0 | run 45 with the A0 slice, SS: setup -519.2 ps, hold -214.7 ps, missed; FF stopped by hand for memory, no result | `make check-flat-timing` (`build/checks/flat_r45`) |
-| B0: hold with 10 ps of uncertainty at FF and SS | at least 0 | slice: A0 +3.3 ps at FF; fifth B0 round +2.7 ps, pass (first round -30.9 ps at FF); top not started | `signoff` B0 configuration (`build/signoff/b0-before`, `build/signoff/slice-b0r5`) |
+| top constraints and clocks audit | pass | run 51 not run within the session; earlier RTL: no verdict on runs 41 and 36 (stopped unfinished); run 24: sdc, constrained, exceptions pass, clocks 11 of 16 | `signoff` clocks, sdc, constrained, exceptions |
+| top gate-level simulation, logic | all pass | run 51: gatesim 24 of 24, equiv, rtl, structure, crossings, design, levels, goals, record pass | `signoff` (`build/signoff/top51-logic`, `build/signoff/top51-record`) |
+| flat timing across both levels | at least 0 | run 51 with the A0 slice: SS setup -623.1 ps, hold -238.7 ps; FF setup -176.2 ps, hold -279.5 ps; hold into slice 1's core reset -18.1 ps at SS; 11,859 top drivers without SPEF, missed | `make check-flat-timing` (`build/checks/flat_r51`) |
+| B0: hold with 10 ps of uncertainty at FF and SS | at least 0 | slice, on the first build of the A0 fifth round: A0 +3.3 ps at FF; fifth B0 round +2.7 ps, pass (first round -30.9 ps at FF); not run again on the sixth round; top not started | `signoff` B0 configuration (`build/signoff/b0-before`, `build/signoff/slice-b0r5`) |
 | B0: data transition | 90 ps (clock nets 60 ps) | slice: A0 1,531 pins over 90 ps at SS; fifth B0 round 61 pins (388.7 ps worst), missed (first round 190, second 229); top not started | `build/signoff/b0-before`, `build/signoff/slice-b0r5` |
 | B0: added cells | under 3% of instances a level, existing cells moved only to legalize | slice: 2,186 added since A0 (2.38% of 92,028 instances), 82 resized in place, none moved or removed, pass; top not started | `make check-eco-cells` (`build/checks/lsu_slice_b0r5`); `signoff` frozen |
 | B0: setup WNS at SS | at least 0 | slice: fifth B0 round -11.9 ps (24 endpoints), missed (first round -11.0 ps, second -77.7 ps); top not started | `build/signoff/slice-b0r5` |
@@ -81,11 +80,12 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 ## Open items
 
 - The slice's clock transition and earliest-to-latest port-register skew in the project's check at SS (83.5 ps on 12 pins of the offset table's gated branch against 60 ps, 81.3 ps against 47 ps; `build/checks/lsu_slice_eco6`), which `signoff`'s own clock checks (clock-pin slew at TT, port skew against the mean) do not see.
-- Top routing and sign-off on this RTL. Run 46, on the A0 slice's abstract, was routed by the router's first pass (77,502 violations) and finished to GDS; only its layout checks were judged before its build folder was lost. Run 49 is built anew on the rebuilt slice, to its tree, and needs its global route, detailed route (about 1 hour 40 minutes and 41 GB with the machine alone) and every sign-off part; the DRC and LVS need about 40 GB and the clock audit about 5 hours. Runs 43 to 45 were built on a trial slice's abstract and are not A0 tops.
-- Top timing. Run 45 routed misses setup by 501.3 ps at SS (the release line from the spine's centre into slice 4 through twelve wire repeaters) and hold by 242.5 ps at FF (slice 6's store report into its merge register, whose gated branch is clocked 520 ps after the slice's clock pin), where the flow estimated -79.6 ps and -87.4 ps after the tree; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 351.3 ps against 47 ps.
-- Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%); runs 45 and 46 have no figure.
-- Top floorplan regions: 1,446 unit cells end outside their placement regions (run 41), because the detailed placer runs with the regions down.
-- Size: 160,160 cells of the top's own at synthesis (run 41) against a bar of 51,000; the planned size is corrected in the specification (`runs/sizing.rst`).
+- Top routing. Run 51's global route ends with 9,887 overflow (4,539 on M6), mostly over the spine's centre and along the slice rows' edges toward the spine, and the router's first pass leaves 76,086 violations; no repair iteration was run (the first pass alone takes 1 hour 22 minutes at 40.4 GB with the machine to itself). The overflow is the floorplan's, and so are the detours behind the timing misses below.
+- Top sign-off on run 51: the DRC, LVS, clock audit and routing check have no verdict (not run within the session); every other part was run and read.
+- Top timing. Run 51 routed misses setup by 603.6 ps at SS (u_return's release data into slice 0 at the west end of the north row) and hold by 267.8 ps at FF (slice 6's store data into its row's merge register), where the flow estimated -92.91 ps and -99.29 ps after the tree, with 12,761 pins over the slew limit at SS; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 395.6 ps against 47 ps, and clock transition 404.2 ps against 60 ps.
+- Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%).
+- Top floorplan regions: 1,360 unit cells end outside their placement regions (run 51), because the detailed placer runs with the regions down.
+- Size: 160,330 cells of the top's own at synthesis (run 51) against a bar of 51,000; the planned size is corrected in the specification (`runs/sizing.rst`).
 - Top mutants are 24 of 30 (limit 85%); the survivors are the same changes that survived on the earlier RTL, where bench runs on mutated copies found no port difference under allowed inputs (`signoff/pending`).
 - `CONVERTERS` = 1 misses the load rate (at 1, loads of three or four channels take 3 or 4 cycles) and the store latency (13 cycles for three or four channels); the delivered value is 2.
 - Scan uses 12 chains a slice and 44 on `clk` at the top, not the planned 8, so that no chain exceeds 1,000 flops.
@@ -95,7 +95,7 @@ Top layout figures of run 45 are of this RTL, routed on the trial slice's abstra
 ## RTL freeze
 
 The RTL was frozen at the state that the first full pass routed: the top RTL of commit 9f9e9dc (run 24) and the slice RTL of commit 599ba7c (pass 8).
-The outlines are those of `doc/specification.rst`, section Outlines: the A0 slice's die is 250.128 by 110.700 um (core 0.432, 0.540 to 249.696, 110.160), and the top built on its abstract (run 46) has a die of 1,082.592 by 461.160 um (core 0.432, 0.540 to 1,082.160, 460.620). Runs 43 to 45 of the top were built on the abstract of a trial slice 0.864 um wider and are not A0 tops (`runs/top_route.rst`, Sign-off on run 45).
+The outlines are those of `doc/specification.rst`, section Outlines: the A0 slice's die is 250.128 by 110.700 um (core 0.432, 0.540 to 249.696, 110.160), and the top built on its abstract (run 51) has a die of 1,082.592 by 461.160 um (core 0.432, 0.540 to 1,082.160, 460.620).
 A later RTL change needs a reason from a report, a review or a failing test.
 The changes since are the rounds of top RTL changes for the placed paths of runs 23 to 28 (commits e76d61e, 78d6137, 5b1c3b4, f51c66a), the core reset's single synchronizer output for the crossings check on run 36 (1120fe5), and the four faults that bench runs at the ports found in both levels (b22bb48 and b267809), each with a testbench run that fails before its mend.
 
