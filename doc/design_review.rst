@@ -116,9 +116,9 @@ the README, or says that it has not run yet.
      - power report of the workload at both levels
      - slice 30.2 mW under the workload with each SRAM charged its 3.5 mW budget (pass 8
        `signoff` layout group; 30.49 mW on pass 10 with its third ECO; 30.58 mW on the A0
-       slice, pass 11 with its fifth ECO round); top 356.75 mW, each
-       slice counted with the 30.48 mW of its own run (run 36, `signoff` power); the SRAMs'
-       own activity is not reported apart
+       slice, pass 11 with its sixth ECO round, `build/signoff/slice-eco6`); top 356.0 mW
+       (run 51, `signoff` power, `build/signoff/top51-layout`; 244.7 mW of it in the slices'
+       views); the SRAMs' own activity is not reported apart
    * - R11
      - Converter collision: with `CONVERTERS` = 2, load A (lanes 0 to 15 in its first
        line, 16 to 31 in its second) and load B (even lanes first, odd second) released

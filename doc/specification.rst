@@ -669,7 +669,7 @@ The slice's outline follows its synthesized area (`flow/scripts/slice_outline.tc
 two stacked SRAMs and the pin band tall and wide enough for 46% utilization beside the SRAMs), and
 the top's follows the slice abstract (three column pitches and a slice wide, with a channel of
 about 10 um) and its bands, so both change with the RTL. The outlines below are those of the A0
-slice (pass 11) and of the top built on its abstract (run 46's floorplan); they stand for the B0
+slice (pass 11) and of the top built on its abstract (run 51's floorplan); they stand for the B0
 freeze of the floorplan.
 Coordinates are in um from the die's lower left corner.
 
@@ -694,9 +694,9 @@ tracks where the coalescer's wiring meets the store merge chains and the release
 RTL gave wider outlines: a slice of 250.992 um (pass 10, and the trial run on the RTL of b22bb48)
 and a top of 1,085.616 to 1,086.048 um (runs 36 to 45).
 
-The A0 slice is routed at 54.0% utilization (`make check-utilization` on pass 11 with its fifth
-ECO round). The top is routed at 18.7% utilization outside the slices (51,689.6 um2 of cells over
-the core less the slices' 222,278.5 um2, run 45).
+The A0 slice is routed at 54.0% utilization (`make check-utilization` on pass 11 with its sixth
+ECO round). The top is routed at 18.6% utilization outside the slices (51,380.1 um2 of cells over
+the core less the slices' 221,513.4 um2, run 51).
 
 The top's outline is set by the two rows of slices, the spine and the port strips rather
 than by its cell area, and the spare area belongs to the spine, whose centre is where the

@@ -15,8 +15,8 @@ The slice is rebuilt from the committed files by `make slice-eco6` (about 4 hour
 The project's own clock check misses on it: 83.5 ps of clock transition at SS on 12 pins of one gated branch, against 60 ps, and 81.3 ps of port-register skew from earliest to latest at SS, against 47 ps (`signoff/pending`, slice_clock).
 The B0 slice is an ECO of five rounds for the tighter rules (`make slice-b0`, then `make slice-b0r2` to `make slice-b0r5`), built on the first build of the A0 slice's fifth round, which was lost with its build folder; the rounds were not run again on the sixth round. Judged by the B0 rules, that A0 slice met hold (+3.3 ps at FF with 10 ps of uncertainty) and setup, and missed the 90 ps transition limit on 1,531 pins. After the fifth B0 round, `signoff` (`build/signoff/slice-b0r5`) passed hold (+2.7 ps), the freeze (every A0 cell in its A0 place), drc, lvs, routing, gatesim, equiv, mutants and drop (26 checks), and missed setup (-11.9 ps at SS on 24 endpoints) and transition (61 pins over 90 ps, worst 388.7 ps): SIGNOFF OPEN. The remaining misses sit on A0 nets that the first round's route detoured through the offset table's rows, which routing them again alone does not mend; 2,186 cells were added since A0 (2.38%), and the scan order is A0's (`runs/slice_route.rst`, B0).
 The top is not signed off. Run 51 is the top built from synthesis on this RTL and on the delivered A0 slice's abstract and timing views, as kept in `hardened/lsu_slice` (`make slice-unpack`, then `make -f flow/top.mk top-layout FLOW_VARIANT=r51 TOP_CORES=6`, 4 hours 23 minutes, on the files of commit 3709aba): global route with 9,887 overflow (4,539 on M6), the router's first pass alone with 76,086 violations left, fill, extraction and a GDS merged with the sixth round's GDS (`runs/top_route.rst`, Run 51). It is the last finished top layout, and it carries the four mends of b22bb48 and b267809.
-`signoff` on run 51, in parts, each with its own `--out` (`build/signoff/top51-*`): function, logic and project pass (bench 16 of 16, coverage, equiv, rtl, structure, crossings, gatesim 24 of 24, goals, record, levels) but for mutants (24 of 30) and size (160,330 cells against 51,000); timing misses setup by 603.6 ps at SS (u_return's release data into slice 0, 7,638 of 89,218 endpoints) and hold by 267.8 ps at FF (slice 6's store data into its row's merge register, 11,194 endpoints), with 12,761 pins over the 120 ps slew limit at SS; parasitics and corners pass; layout passes (placement, grid, power at 356.0 mW, and macros 7 of 7 on the sixth round's abstract). The project's clock check reads `clk` skew at the port registers of 395.6 ps at SS and clock transition 404.2 ps (1,082 pins over 60 ps).Flat timing across both levels reads setup -623.1 ps at SS and hold -279.5 ps at FF, and 18.1 ps of hold missed into slice 1's core reset at SS (`build/checks/flat_r51`).
-The DRC, LVS, the clock audit (clocks, sdc, constrained, exceptions) and the routing check were not run on run 51 within the session (the DRC and the clock audit have each taken more than three hours at the top, and the LVS about 41 GB with the machine to itself), so the top has no verdict on them. The top's supply drop was last read on run 41's database with the current grid (`signoff/pending`, cheadle_lsu:ir).
+`signoff` on run 51, in parts, each with its own `--out` (`build/signoff/top51-*`): function, logic and project pass (bench 16 of 16, coverage, equiv, rtl, structure, crossings, gatesim 24 of 24, goals, record, levels) but for mutants (24 of 30) and size (160,330 cells against 51,000); timing misses setup by 603.6 ps at SS (u_return's release data into slice 0, 7,638 of 89,218 endpoints) and hold by 267.8 ps at FF (slice 6's store data into its row's merge register, 11,194 endpoints), with 12,761 pins over the 120 ps slew limit at SS; parasitics and corners pass; layout passes (placement, grid, power at 356.0 mW, and macros 7 of 7 on the sixth round's abstract). The project's clock check reads `clk` skew at the port registers of 395.6 ps at SS and clock transition 404.2 ps (1,082 pins over 60 ps). Flat timing across both levels reads setup -623.1 ps at SS and hold -279.5 ps at FF, and 18.1 ps of hold missed into slice 1's core reset at SS (`build/checks/flat_r51`).
+The DRC, LVS, the clock audit (clocks, sdc, constrained, exceptions) and the routing check were not run on run 51 within the session (the DRC and the clock audit have each taken more than three hours at the top, and the LVS about 41 GB with the machine to itself), so the top has no verdict on them. The supply drop misses: 1.85% on VSS and 1.72% on VDD against 1.6% (`build/signoff/top51-ir`).
 
 ![cheadle_lsu](runs/images/top_route_51.png)
 
@@ -62,11 +62,11 @@ Top layout figures are of run 51, this RTL on the delivered A0 slice's abstract,
 | top utilization outside the slices | 52% | run 51: 18.6% | `make check-utilization` (`build/checks/cheadle_lsu_r51`) |
 | top global route | no overflow | run 51: 9,887 (4,539 on M6), missed | run 51 (flow log) |
 | top setup / hold | at least 0 | run 51 routed, both modes: setup -603.6 ps at SS (7,638 endpoints), -332.3 ps at TT, -168.9 ps at FF; hold -216.1 ps at SS, -249.4 ps at TT, -267.8 ps at FF (11,194 endpoints); output hold -6.9 ps at FF on 6 ports; data slew over 120 ps on 12,761 pins at SS, missed; the flow's estimate after the tree: setup -92.91 ps, hold -99.29 ps | `signoff` timing (`build/signoff/top51-timing`) |
-| top scan shift | every flop | run 45: 118,566 of 118,566 scan flops through 141 chains, with the A0 slice's database, pass | `make check-scan-shift` (`build/checks/cheadle_lsu_r45`) |
+| top scan shift | every flop | run 51: 118,566 of 118,566 scan flops through 141 chains, with the A0 slice's database, pass | `make check-scan-shift` (`build/checks/cheadle_lsu_r51`) |
 | top routing, GDS | clean | run 51: 76,086 router violations after the first pass (47,133 markers), GDS merged with the A0 slice's, missed | `runs/top_route.rst`, Run 51 |
 | top DRC, LVS | clean | run 51 not run within the session; earlier RTL: run 41 no verdict (out of memory beside other runs); run 36 DRC 9,551 markers | `signoff` decks |
 | top macros (abstract against the layout) | pass | run 51: pass, 7 of 7 (the sixth round's abstract) | `signoff` macros (`build/signoff/top51-layout`) |
-| top IR drop | 1.6% at the top | earlier RTL: run 41 VSS 6.49%, VDD 2.88%; its database with the flow's current grid (probe r41c) 1.83% and 1.78%, missed; runs 45 and 46 not run | `signoff --only ir` |
+| top IR drop | 1.6% at the top | run 51: VSS 1.85% (13.0 mV), VDD 1.72% (12.1 mV), both at the south port strip's lowest rows, missed | `signoff --only ir` (`build/signoff/top51-ir`) |
 | top constraints and clocks audit | pass | run 51 not run within the session; earlier RTL: no verdict on runs 41 and 36 (stopped unfinished); run 24: sdc, constrained, exceptions pass, clocks 11 of 16 | `signoff` clocks, sdc, constrained, exceptions |
 | top gate-level simulation, logic | all pass | run 51: gatesim 24 of 24, equiv, rtl, structure, crossings, design, levels, goals, record pass | `signoff` (`build/signoff/top51-logic`, `build/signoff/top51-record`) |
 | flat timing across both levels | at least 0 | run 51 with the A0 slice: SS setup -623.1 ps, hold -238.7 ps; FF setup -176.2 ps, hold -279.5 ps; hold into slice 1's core reset -18.1 ps at SS; 11,859 top drivers without SPEF, missed | `make check-flat-timing` (`build/checks/flat_r51`) |
@@ -83,7 +83,7 @@ Top layout figures are of run 51, this RTL on the delivered A0 slice's abstract,
 - Top routing. Run 51's global route ends with 9,887 overflow (4,539 on M6), mostly over the spine's centre and along the slice rows' edges toward the spine, and the router's first pass leaves 76,086 violations; no repair iteration was run (the first pass alone takes 1 hour 22 minutes at 40.4 GB with the machine to itself). The overflow is the floorplan's, and so are the detours behind the timing misses below.
 - Top sign-off on run 51: the DRC, LVS, clock audit and routing check have no verdict (not run within the session); every other part was run and read.
 - Top timing. Run 51 routed misses setup by 603.6 ps at SS (u_return's release data into slice 0 at the west end of the north row) and hold by 267.8 ps at FF (slice 6's store data into its row's merge register), where the flow estimated -92.91 ps and -99.29 ps after the tree, with 12,761 pins over the slew limit at SS; the flow's wire estimate and the tree balance have to be brought to the routed figures. `clk` skew at the port registers reads 395.6 ps against 47 ps, and clock transition 404.2 ps against 60 ps.
-- Top supply drop: 1.83% on VSS and 1.78% on VDD with the current grid on run 41's database (limit 1.6%).
+- Top supply drop: 1.85% on VSS and 1.72% on VDD on run 51 (limit 1.6%), worst on the south port strip's lowest rows.
 - Top floorplan regions: 1,360 unit cells end outside their placement regions (run 51), because the detailed placer runs with the regions down.
 - Size: 160,330 cells of the top's own at synthesis (run 51) against a bar of 51,000; the planned size is corrected in the specification (`runs/sizing.rst`).
 - Top mutants are 24 of 30 (limit 85%); the survivors are the same changes that survived on the earlier RTL, where bench runs on mutated copies found no port difference under allowed inputs (`signoff/pending`).
@@ -123,6 +123,6 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff lock`, `make lint`, the unit tests and the four-state check, then side by side: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check (`flow/scripts/check_floorplan.tcl`) and `signoff run --early` on it, and the top's synthesis with `signoff run --early` on its netlist.
-`.ci/run` (`make ci`) passed in a fresh clone of commit c413086 with an empty environment (24 minutes 35 seconds) and on the landings of commits 6ad105e (1,055 seconds) and 950f9dd (954 seconds); it passed again in a fresh clone of commit 1d8511b with an empty environment (18 minutes 12 seconds), which adds the top's run 46, the B0 slice's third to fifth rounds and the changes to `signoff/pending` and the documents. It passed in a fresh clone of commit 0103726 with an empty environment (17 minutes 59 seconds), on a machine whose build folder had been lost, beside the slice's rebuild.
+`.ci/run` (`make ci`) passed in a fresh clone of commit 029b043 with an empty environment (905 seconds), beside run 51's drop analysis and scan-shift check; the commits after it change documents only.
 Other targets: `make bench`, `make model`, `make slice-place`, `make slice-route`, `make slice-final`, `make slice-eco` to `make slice-eco6` (the slice's six timing ECO rounds on its routed database, each from the round before; `make slice-ecoN-run` runs one round alone on the saved database of the round before), `make slice-swap-probe PROBE_VARIANT=...` (SLVT swaps tried in place on a finished round's worst paths, `SWAP_PROBE_CLOCK=1` for their launching clock branches too), `make slice-release` and `make slice-unpack` (the delivered slice kept in `hardened/lsu_slice` and put back into `build/`, with SHA-256 checks), `make slice-b0` to `make slice-b0r5` (the B0 ECO rounds on the A0 slice), `make slice-views`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route` (the router alone, `make top-route-lean`, then `make top-route-fill`), `make top-final`, `make -f flow/top.mk top-layout FLOW_VARIANT=...` (one top variant from synthesis to the merged GDS), the same stages from the saved database of the stage before without make's date check (`make top-cts-from-place`, `top-grt-from-cts`, `top-route-from-grt`, `top-final-from-route`), `make top-bumps` (the supply bumps that sign-off feeds the top's grid from), `make top-tree-study FLOW_VARIANT=...` (worst paths and every register's clock arrival of a saved top stage at SS), `make scan-order`, the physical checks `make check-NAME` (`flow/checks/checks.mk`), and `make signoff`, which builds both levels to GDS, the slice's ECO rounds and B0 included, and runs `signoff` (the slice, its B0 configuration `signoff/lsu_slice_b0.toml` and the top) and the checks.
 `build/` holds every result and is rebuilt from the committed files.
