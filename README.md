@@ -6,7 +6,7 @@ A 16-entry scoreboard keeps stores and loads to one tile in order.
 It is built for ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level, `cheadle_lsu`, around eight copies of the hardened slice `lsu_slice` with four `fakeram7_64x256` SRAMs each.
 
 The A0 slice is signed off; the top is not.
-Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names, and the README is that of the commit that adds them.
+Function figures come from commit 87ef1a6 (RTL and bench, unchanged since), layout figures from the runs that each row names; the A0 slice's sign-off and run 51 were run on the files of commit 3709aba, whose RTL, bench, flow and constraints are unchanged at this commit.
 The build folders named below (`build/signoff*`, `build/checks/*`) were lost with their machines on 2026-12-29 and 2026-12-30 where the row says so; their figures stand as they were read then (`runs/top_route.rst`, The build folder lost).
 
 The A0 slice is pass 11 (`runs/slice_route.rst`), built from synthesis on this RTL and routed with no violation, with six timing ECO rounds on its routed database (`make slice-eco` to `make slice-eco6`): later clocks for the store pack stages and the address products behind their clock gates, an earlier clock for one lane's index registers, two buffers before one port register's clock pin, port buffers, slew, setup and hold repair, and in the last two rounds cells swapped to SLVT in place (three, then seven, six of them clock buffers, chosen by `make slice-swap-probe`).
